@@ -1,0 +1,155 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written, by reviewers who had
+only the requirements and the plan. Each finding below was worked through a
+concrete case, and the plan, now the specification, carries each fix. The
+last column names the bench run, assertion or flow check that covers it. Bench
+runs are named by their ``+test`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Block floating point with one guard bit overflows: products (16383,
+       -16383) at bin 128 and (-16383, 16383) at bin 640 give 46,338 in stage
+       1; one path at delay 4, 45 degrees, modulus 20,000 wraps at stage 5;
+       a full-scale subcarrier times a unit root gives 46,340 out of the
+       correlator.
+     - serious
+     - Shift by 0, 1 or 2 so that every stage input stays below 2^13. The
+       correlator saturates and records its own maximum, so stage 0 is
+       scaled too.
+     - ``review`` run with the three vectors against the model; the model's
+       own check that no stage input reaches 2^13.
+   * - The record path took 14 cycles for lane 0, and records from two lanes
+       met in one chain register (lane 0's record sent at cycle 300 sat in
+       lane 1's register in lane 1's slot).
+     - serious
+     - Half-word select folded into capture, squares in two stages, compare
+       and sum in one, slots defined at the port, and the same number of bus
+       registers from every lane.
+     - Bench check on every record of every run that it arrives 10 to 12
+       cycles after its window's final read, in its lane's slot; record
+       count in ``review`` with overlapping readouts.
+   * - Latency depended on the window table: tables ending at 1,023 and 1,015
+       gave last records 8 cycles apart.
+     - serious
+     - The readout starts after the last window's end and wraps, so the last
+       window's final read is always the 1,024th read.
+     - ``workload`` with two tables of different ends;
+       ``latency_spread_cycles`` must be 0.
+   * - A work set could be refilled during its readout: back-to-back L = 139
+       occasions from idle refill lane 1's set A while it is read out.
+     - serious
+     - A set is released when its readout ends, and beat ``L - 1`` waits until
+       its lane is idle, so the next fill of that set cannot start earlier.
+     - ``review`` with back-to-back L = 139 occasions from idle, every record
+       checked.
+   * - A pending swap let the next root overwrite the new one before the next
+       first beat made it active.
+     - serious
+     - Every root write fails while a swap is pending. ``STATUS`` shows the
+       active bank, the pending swap and the first occasion on the new bank.
+       Length and thresholds belong to the bank.
+     - ``swap`` run: root writes during a pending swap, ``STATUS``, and the
+       records of the first occasion on each bank.
+   * - Synchronous resets left the ports live at the reset edge (a beat
+       handed over 0.3 ns after ``core_rst_n`` fell), and gated flops saw no
+       edge during reset.
+     - serious
+     - ``s_axis_tready`` and ``rec_valid`` are ANDed after their port flops
+       with the asynchronously asserted reset, and that arc is timed. The
+       reset is ORed into every clock gate's enable.
+     - ``resets`` run: no beat accepted and no record valid while
+       ``core_rst_n`` is low, with the reset at every phase of a fill; the
+       four-state reset check.
+   * - Pin channels of 10 um get no taps, so the capture flops and hold
+       buffers at the SRAM pins fail placement.
+     - serious
+     - Macros abutted back to back where they have no pins, channels of at
+       least 15 um shared by facing pin edges, widths from the trial
+       synthesis.
+     - The early sign-off tap rule in CI on the placed design, and the
+       floorplan check of channel widths.
+   * - The control registers and window table (about 850 um2) did not fit
+       the north gap between SRAMs.
+     - minor
+     - Control registers in the central channel of the middle slice; only
+       the ``pclk`` half of the bridge near the APB pins.
+     - Floorplan check and the placement picture.
+   * - The SRS length could not change with its root without about 6,300
+       idle cycles.
+     - minor
+     - Each root bank carries its own SRS length and thresholds.
+     - ``formats`` run with SRS lengths 624 and 1,024.
+   * - cos 0 stored as 32,768 wraps to -1.
+     - minor
+     - Store 32,767; the model matches.
+     - Every run loads the table from the model's twiddle file.
+   * - The kit's SRAM simulation model ORs a write into the old word, so an
+       in-place IFFT fails in simulation.
+     - minor
+     - The project's own SRAM model, which writes.
+     - Every bench run uses it.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - After a root swap, occasion N is tracked about 5,000 cycles after its
+       first beat, by which time its bank's threshold may have been rewritten,
+       or the tracker would use the newly active bank's.
+     - serious
+     - Length and threshold are taken with the tag at the first beat and kept
+       with the occasion until its last record.
+     - ``swap`` run rewrites the inactive bank's thresholds while an
+       occasion of that bank is in flight.
+   * - The asynchronously asserted reset reached some synchronously reset
+       flops of a request before the edge and others not, leaving a partly
+       cleared request for a whole ``pclk`` cycle; the same output in a
+       clock gate's enable could cut a runt pulse.
+     - serious
+     - The asynchronously asserted output gates ports only. Two more flops
+       in each domain drive every synchronous reset and clock-gate enable,
+       and the minimum reset length covers them.
+     - Timing of the reset flops as ordinary paths in sign-off; the
+       crossings check on the reset pins; ``resets`` run at the minimum
+       length.
+   * - Under continuous traffic a core reset left the window and twiddle
+       tables unwritable for ever, because about three occasions are always
+       in flight.
+     - serious
+     - ``CTRL.stream_en``, cleared by core reset, stops new first beats;
+       ``STATUS`` shows when none is in flight.
+     - ``review`` run: core reset under continuous traffic, then the tables
+       are rewritten and streaming resumes.
+   * - A swap write repeated after ``presetn`` cut its answer switched back
+       to the old bank.
+     - serious
+     - ``SWAP`` names the wanted bank, and a write for the bank that is
+       already active or pending changes nothing.
+     - ``swap`` run writes ``SWAP`` twice; ``resets`` run cuts an access with
+       ``presetn``.
+   * - The last coefficient of an odd-length root (838 of L = 839) stayed in
+       an assembly register and never reached the SRAM.
+     - serious
+     - Every accepted 32-bit root write reads, merges and writes back its
+       64-bit word before the APB answer.
+     - ``apb`` run reads back the last coefficient of an odd root; every run
+       loads 839 and 139 coefficients only.

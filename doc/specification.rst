@@ -1,0 +1,446 @@
+=====================================================
+PRACH and SRS correlation analyzer: specification
+=====================================================
+
+The analyzer takes one occasion of frequency-domain subcarriers from the
+front-end FFT, multiplies each subcarrier by the conjugate of a stored
+Zadoff-Chu root, and runs a 1,024-point IFFT on the product. The result is the
+delay profile of the received preamble or sounding sequence. A peak tracker
+walks that profile through a table of cyclic-shift windows and sends one 64-bit
+record per window to the results processor. ``NUM_LANES`` lanes (3) run in
+parallel, so one occasion can be filled while up to three are transformed.
+Everything runs on ``clk_core`` at 1.0 GHz, except the APB side, which runs on
+``pclk`` at 100 MHz.
+
+The block is laid out flat as one level, ``prach_analyzer``, which is also the
+top module. The lane stays a module in the RTL and a slice in the floorplan,
+but it is not hardened. Because the block is one flat level, flat timing across
+levels does not apply, and the static IR-drop limit of 2.5% is not shared out.
+
+What is seen at the ports and registers is given in the interface
+specification (*PRACH and SRS correlation analyzer: interface*). This document
+covers how the block produces it.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingest
+     - ``axis_ingest``
+     - West AXI4-Stream slave. Takes the tag on the first beat, counts beats
+       against the length of the format, holds the first beat until its work
+       set is free and the last beat until its lane can start.
+   * - correlator
+     - ``correlator``
+     - Reads the active root bank, forms subcarrier times conjugate root,
+       rounds and saturates to 16-bit I and Q, packs two products a word and
+       writes them into the lane's fill set.
+   * - root store
+     - ``root_store``
+     - Four 256x64 SRAMs in two banks of two. The correlator reads the active
+       bank, and the loader writes the other one.
+   * - lane
+     - ``lane``
+     - Two work sets, the FFT engine, the twiddle table, the readout, the
+       profile store and the peak tracker.
+   * - FFT engine
+     - ``fft_engine``, ``butterfly``
+     - In-place radix-2 decimation-in-frequency IFFT over one work set, with
+       block floating point.
+   * - readout and tracker
+     - ``lane_readout``, ``peak_tracker``
+     - Reads the result in natural delay order, forms power, writes the
+       profile, tracks each window and builds its record.
+   * - record path
+     - ``record_merge``
+     - Carries the lanes' records east on one bus and registers them at the
+       port.
+   * - control
+     - ``apb_bridge``, ``ctrl_regs``
+     - APB4 slave on ``pclk``, handshake into ``clk_core``, registers, window
+       table, loaders and readback.
+   * - wrappers
+     - ``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - The only modules that name kit cells or macros.
+
+Number formats
+==============
+
+Samples and products are complex, with 16-bit two's complement I and Q. A
+32-bit word holds I in bits 15:0 and Q in bits 31:16, on the stream, in the
+root store and in the APB registers alike. Roots and twiddles are Q1.15.
+
+Arithmetic shifts (``>>>``) round towards minus infinity. "Round" below means
+adding 2^14 before a shift right by 15.
+
+The record float is a 16-bit unsigned float with a 6-bit exponent ``e`` in bits
+15:10 and a 10-bit mantissa ``m`` in bits 9:0. For an unsigned integer ``x``:
+
+* ``x = 0`` gives 0x0000.
+* Otherwise let ``n = floor(log2(x))``. If ``n > 62`` the result is 0xFFFF.
+  Otherwise ``e = n + 1``, and ``m`` is the ten bits below the leading one
+  (``(x >> (n - 10)) & 0x3FF`` for ``n >= 10``, ``(x << (10 - n)) & 0x3FF``
+  below).
+
+The value is about ``(1024 + m) * 2^(e - 11)``, and it is exact below 2^11.
+Floats of this format compare like unsigned integers, so thresholds are
+compared as 16-bit numbers.
+
+Data path
+=========
+
+Correlator
+----------
+
+Subcarrier ``k`` (beat ``k`` of the occasion, ``0 <= k < L``) is ``y`` and the
+root coefficient ``k`` of the active bank is ``x``. The product is
+``p = y * conj(x)``::
+
+    p.re = sat((y.re * x.re + y.im * x.im + 2^14) >>> 15)
+    p.im = sat((y.im * x.re - y.re * x.im + 2^14) >>> 15)
+
+where ``sat`` limits to -32767 .. 32767. Product ``k`` goes into bin ``k`` of
+the fill set. Word ``w = k >> 1`` holds bins ``2w`` (bits 31:0) and ``2w + 1``
+(bits 63:32). For odd ``L`` the last word is written with its upper bin zero.
+Words at and above ``ceil(L / 2)`` are not written; the first FFT stage reads
+them as zero. The correlator records the largest ``|p.re|`` or ``|p.im|`` of the
+occasion (``M0``).
+
+Work sets and bank mapping
+--------------------------
+
+A work set is two 256x64 SRAMs (bank 0 and bank 1) and holds 512 words, 1,024
+samples. Word ``w`` (9 bits) lies in bank ``parity(w)`` (the XOR of its nine
+bits) at row ``w[8:1]``. In every stage with a span of two samples or more, the
+two words of a butterfly pair differ in exactly one address bit, so they lie in
+different banks, and the engine reads both in one cycle.
+
+IFFT with block floating point
+------------------------------
+
+The engine runs ten radix-2 decimation-in-frequency stages ``s = 0 .. 9`` with
+span ``h = 512 >> s``. Before stage ``s`` every input component is shifted
+right by ``shift[s]``, which is 0, 1 or 2 from the largest component ``M`` that
+the previous step wrote (the correlator for stage 0, stage ``s - 1``
+otherwise)::
+
+    shift = 2 if M >= 2^14, 1 if M >= 2^13, else 0
+
+Every stage input is then below 2^13 in magnitude. A radix-2 butterfly can grow
+a component by up to 2.83 times, so one guard bit would not be enough. For each
+pair ``(i, i + h)`` with ``i & h = 0``, ``a = x[i] >>> shift[s]`` and
+``b = x[i + h] >>> shift[s]``::
+
+    x[i]     = a + b
+    d        = a - b
+    x[i + h].re = (d.re * c - d.im * sn + 2^14) >>> 15
+    x[i + h].im = (d.re * sn + d.im * c + 2^14) >>> 15
+
+with twiddle exponent ``t = (i mod h) << s`` (0 .. 511) and ``(c, sn)`` read
+from the quarter-wave table ``C``, ``S`` (256 entries, loaded over APB)::
+
+    t < 256:   c = C[t],         sn = S[t]
+    t >= 256:  c = -S[t - 256],  sn = C[t - 256]
+
+This is ``exp(+j 2 pi t / 1024)``, the IFFT's sign. The table is meant to hold
+``round(32768 cos(2 pi r / 1024))`` and ``round(32768 sin(2 pi r / 1024))``,
+with ``C[0]`` stored as 32,767 because 1.0 does not fit Q1.15. The multiply is
+made even where ``t = 0``, so such outputs lose one part in 32,768 like the
+rest. No output can overflow 16 bits: ``|a + b| < 2^14`` and each component of
+``d * W`` stays below 23,171.
+
+The block exponent of the correlation is ``E = shift[0] + ... + shift[9]``
+(0 to 20). After stage 9 the sample at index ``i`` is delay ``bitrev10(i)``.
+
+Readout, power and profile
+--------------------------
+
+The readout reads the 1,024 delays in natural order, one a cycle, starting at
+the delay after the last window's end (``start0``, below) and wrapping. Delay
+``d`` lies at sample ``bitrev10(d)``. Its power is ``P = re^2 + im^2``
+(unsigned, 32 bits), and its true power is ``P << 2E``.
+
+The profile store (one 256x64 SRAM a lane) holds the float of ``P << 2E`` for
+every delay, four a word: row ``r`` holds delays ``4r`` to ``4r + 3`` in bits
+15:0, 31:16, 47:32 and 63:48. Every row is written once a pass, when its four
+values are known. The row that ``start0`` splits is completed at the end of
+the pass from values held since its start.
+
+Peak tracker
+------------
+
+The window table has ``WIN_COUNT`` entries (1 to 64), each a start delay
+``start[i]`` and a length ``len[i]`` (4 to 1,024). Window ``i`` ends at
+``end[i] = (start[i] + len[i] - 1) mod 1024``, and the pass starts at
+``start0 = (end[WIN_COUNT - 1] + 1) mod 1024``, so the last window's final
+read is always the 1,024th read of the pass. The tracker follows the reads
+exactly as below, so every table, however badly ordered, has one defined
+result::
+
+    w = 0; open = 0
+    for r in 0 .. 1023:
+        d = (start0 + r) mod 1024
+        if not open and w < WIN_COUNT and d == start[w]:
+            open = 1; peak = -1; sum = 0
+        if open:
+            if P(d) > peak: peak = P(d); peak_delay = d
+            sum = sum + P(d)
+            if d == end[w]:
+                emit record w; open = 0; w = w + 1
+
+Ties keep the first delay. The running maximum is a 32-bit compare and select
+that closes in one cycle; it is a recurrence and cannot be pipelined. The sum
+has 42 bits. Tables are meant to list disjoint windows in readout order; with
+any other table the records are still those of the rule above, and windows
+whose start is never met send nothing.
+
+Record fields come from the rule above and from the values that the ingest
+captured at the occasion's first beat (tag, sequence number, threshold), never
+from registers read later, because software may rewrite an inactive bank's
+threshold while the occasion is in flight.
+
+Scheduling and latency
+======================
+
+Occasions go to the lanes in turn (0, 1, 2, 0, ...). A dropped occasion does
+not advance the turn, and its work set is filled again by the next occasion.
+Each lane has two work sets and alternates between them. A lane's fill set
+takes the next occasion while its engine transforms the previous one.
+
+A work set is released when the readout of its occasion has issued its last
+read. The ingest holds an occasion's first beat (``s_axis_tready`` low) until
+the set that it will fill is released and the stream is enabled. It holds beat
+``L - 1`` until that lane's engine and readout are idle and the cycle's slot is
+the lane's own (below). From the accepted beat ``L - 1``, everything runs on a
+fixed schedule with no backpressure.
+
+Cycle ``t`` is the ``clk_core`` edge at which beat ``L - 1`` is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - first read of FFT stage ``s``
+     - ``t + 16 + 528 s``
+   * - readout read ``r`` (address sampled by the SRAM)
+     - ``t + 5,296 + r``
+   * - set released, lane idle
+     - after ``t + 6,319``
+   * - record of a window whose final read is read ``r``
+     - ``t + 5,296 + r + k``, ``k`` from 10 to 12
+
+A stage reads a pair of words every other cycle (256 pairs in 512 cycles) and
+writes each pair back on an odd cycle later, so each bank alternates read and
+write. The remaining 16 cycles of the 528-cycle stage drain the pipeline, and
+the next stage starts only after the last write of the previous one.
+
+Record path and slots
+---------------------
+
+A global slot counter counts ``clk_core`` cycles modulo ``NUM_LANES`` from core
+reset. Lane ``l`` accepts its beat ``L - 1`` only in a cycle of slot ``l``, and
+its records enter the port register only at edges of slot ``l``. A record that
+reaches the port in its lane's slot therefore meets no other record on the way.
+
+From the edge at which the SRAM samples the address of a window's final read
+(``k = 0``), the record path is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - stage
+   * - 1
+     - capture of the SRAM word, with the half-word select
+   * - 2, 3
+     - squares, then their sum
+   * - 4
+     - tracking (compare, select and sum together)
+   * - 5, 6
+     - conversion to floats, record register of the lane
+   * - 6 + w
+     - phase wait ``w`` of 0 to ``NUM_LANES - 1``
+   * - ``NUM_LANES`` more
+     - bus registers (lanes nearer the port are padded to the same depth)
+   * - ``7 + NUM_LANES + w``
+     - port register, ``rec_valid`` high
+
+With ``NUM_LANES = 3``, ``k`` is 10, 11 or 12. A window is at least four delays
+long, so a lane never has more than one record waiting.
+
+Latency
+-------
+
+The latency is counted from edge ``t`` to the edge that loads the occasion's
+last record into the port register. The last window's final read is always
+read 1,023 at ``t + 6,319``, and ``t`` always falls in the lane's slot, so the
+phase wait of the last record is always the same. With ``NUM_LANES = 3`` the
+latency is 6,330 cycles for every length and every window table (6,319 is 1
+modulo 3, so ``k = 11``). The limit is 6,600.
+
+Throughput
+----------
+
+A lane's next beat ``L - 1`` can be accepted at the first cycle of its slot
+after ``t + 6,319``, that is ``t + 6,321``. Three lanes in turn therefore take
+one occasion every 2,107 cycles when the stream keeps up, against 2,200
+required, and each lane completes a correlation in 6,321 cycles, against
+6,400. A fill takes ``L`` cycles (at most 1,024), which hides behind the other
+lanes.
+
+Cycle budget of one correlation in one lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - correlator pipeline and write bus after beat ``L - 1``
+     - 16
+   * - ten stages of 512 cycles (256 pairs, read and write)
+     - 5,120
+   * - pipeline drain, 10 x 16
+     - 160
+   * - readout of 1,024 delays
+     - 1,024
+   * - last record to the east port
+     - 11
+   * - latency
+     - 6,330
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - content
+   * - root store
+     - fakeram_256x64
+     - 4
+     - bank ``b`` macro ``j``: root words ``256 j`` to ``256 j + 255`` of bank ``b``
+   * - work sets
+     - fakeram_256x64
+     - 4 a lane
+     - two sets of two banks
+   * - profile store
+     - fakeram_256x64
+     - 1 a lane
+     - four floats a row
+   * - twiddle table
+     - fakeram7_256x32
+     - 1 a lane
+     - ``C[r]`` in bits 15:0, ``S[r]`` in 31:16
+
+With three lanes that is 19 fakeram_256x64 and 3 fakeram7_256x32, 22 in all.
+Both macros are single-port with no write mask, so every write is a whole word
+and loaders assemble words before they write. A 32-bit root write reads the
+64-bit word of the inactive bank, merges its half and writes it back before
+``apb_pready``. The kit's SRAM simulation model ORs a write into the old word,
+so the wrappers come with the project's own model, which writes. Their Liberty
+is typical-only, so every timing and power figure that rests on it is an
+estimate.
+
+Every SRAM output goes straight into a flop placed at its pins, and the bank
+selection comes after that flop. Only the readout folds the half-word select
+into that capture cycle. Address, data and enables come straight from flops.
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - everything but the APB half of the bridge
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - ``apb_bridge`` APB half
+
+The two clocks are asynchronous. Setup uncertainty is 30 ps and hold 10 ps, in
+both modes. Timing is signed off at SS (0.63 V, 100 C) and FF, with 5% OCV.
+
+``core_rst_n`` and ``presetn`` are active low and asynchronous at the pins.
+Each goes through its own ``reset_sync``: two flops with asynchronous assertion
+and synchronous release, then two plain flops. The output of the first pair is
+used only to gate ports (``s_axis_tready`` and ``rec_valid`` are ANDed with it
+after their port flops, and the APB answer is masked by it). Every other flop
+takes its synchronous reset from the second pair, and so does the reset term
+ORed into every clock gate's enable. Using the asynchronously asserted output
+deeper would let distribution skew reset some flops of a request and not
+others for a whole cycle, or cut a gated clock into a runt pulse.
+
+ASAP7's scan flops have no reset pin, so every flop but the synchronizers uses
+a synchronous reset or none.
+
+Reset lengths
+-------------
+
+Each reset must stay low for at least 80 ns (8 ``pclk`` periods). That covers
+the four flops of its own ``reset_sync``, the two-flop synchronizer through
+which the other domain sees it, and the four-phase handshake that it must
+clear (a core reset ends a pending APB access with PSLVERR within four
+``pclk`` cycles). ``core_rst_n`` alone resets the core and leaves the APB half
+running. ``presetn`` alone resets the APB half, and the core completes any
+access already handed to it.
+
+Test
+----
+
+There are two modes, ``func`` and ``shift``. In ``func``, ``test_mode`` and
+``scan_en`` are 0 by case analysis. In ``shift``, ``test_mode`` is 1 and
+``scan_en`` is free, so the shift paths are timed and repaired at 100 MHz.
+``test_mode`` bypasses both reset synchronizers. Scan is full: every flop but
+the synchronizers is a scan flop, in 8 chains stitched by location, 7 on
+``clk_core`` and 1 on ``pclk``, so no chain crosses a clock. The scan ports
+stand in the RTL with ``scan_out`` tied low until stitching. Clock gates are
+``clock_gate`` wrappers on the kit's ICG cell, with ``scan_en`` on the test
+enable. There is at least one for each lane's engine, readout and work sets,
+and for the root loader and the configuration registers.
+
+Floorplan
+=========
+
+The die is a 2.5:1 rectangle with its long edges north and south. The planning
+figures are 14,396 um2 of SRAM (19 x 702.2 and 3 x 351.1) and about 7,000 um2
+of cells, so 52% gives a core of about 41,000 um2, about 320 x 128 um. The
+trial synthesis replaces the cell figure, and the outline is frozen with the
+RTL.
+
+From west to east the core holds the ingest, correlator and root store, the
+lanes in slices, and the record output. All SRAMs stand in R0 or MY, flush with
+the north or south core edge, and none is rotated by 90 degrees, because their
+pins are M4 shapes on one vertical edge. Edges without pins are abutted back
+to back, and each pin edge faces a channel that two facing pin edges can
+share. A channel is at least 15 um wide, so that its rows are 14 um or more
+and get taps, and it holds the capture flops and the hold buffers of the SRAM
+pins. The central channel, about 44 um high (128 um less two 42 um SRAM rows),
+carries the correlator's write bus east through the lanes and the record bus
+east to the pins. Signals cross the SRAM rows on M5 to M7, above the macros'
+M4 obstructions. The control registers and window table sit in the central
+channel of the middle slice, and only the ``pclk`` half of the APB bridge
+stands near the APB pins on the north edge.
+
+Pins: the stream goes west, the records east, and APB, scan, clocks and resets
+north. Signals use M1 to M7, and M8 and M9 carry only power. The grid has rails
+on M1 and M2, straps on M5 and M6, M5 straps over each SRAM to meet its M4
+pins, and wide M8 and M9 straps whose M9 shapes are the block's supply pins.
+Static IR drop is at most 2.5% per rail, with 3.0 mW per 256x64 and 1.8 mW per
+256x32.
