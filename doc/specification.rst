@@ -132,7 +132,9 @@ otherwise)::
 
     shift = 2 if M >= 2^14, 1 if M >= 2^13, else 0
 
-Every stage input is then below 2^13 in magnitude. A radix-2 butterfly can grow
+``M`` is the largest absolute value of any I or Q component, so -16,384
+counts as 16,384. Every stage input then lies in -2^13 .. 2^13 - 1 (the shift
+rounds down, so -2^13 itself can occur). A radix-2 butterfly can grow
 a component by up to 2.83 times, so one guard bit would not be enough. For each
 pair ``(i, i + h)`` with ``i & h = 0``, ``a = x[i] >>> shift[s]`` and
 ``b = x[i + h] >>> shift[s]``::
