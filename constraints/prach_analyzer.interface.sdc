@@ -1,0 +1,74 @@
+# prach_analyzer ports, crossings and derates, common to both modes (ps, fF)
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# stream, west
+set core_outside [at_mean_arrival clk_core]
+set stream_in [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_outside -max 400 $stream_in
+set_input_delay {*}$core_outside -min 0 $stream_in
+set_output_delay {*}$core_outside -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# records, east
+set_output_delay {*}$core_outside -max 450 [get_ports rec_*]
+set_output_delay {*}$core_outside -min 0 [get_ports rec_*]
+
+# APB, north
+set apb_outside [at_mean_arrival pclk]
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 4500 $apb_in
+set_input_delay {*}$apb_outside -min 0 $apb_in
+set_output_delay {*}$apb_outside -max 4500 $apb_out
+set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# resets, each against the clock that it resets
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
+
+# scan ports: chains 0 to 6 on clk_core, chain 7 on pclk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 4000 [concat $core_scan_in [get_ports scan_en]]
+set_input_delay {*}$core_outside -min 0 [concat $core_scan_in [get_ports scan_en]]
+set_output_delay {*}$core_outside -max 4000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
+
+# The resets are asynchronous at the pins. Assertion must reach every flop that it clears, and the port gates
+# behind the first synchronizer pair, within one cycle of the clock that it resets; release is synchronized
+# inside, so hold does not apply.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# APB reset, bounded by one pclk cycle as above.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# Release of both resets is synchronized by reset_sync, see the maximum delays above.
+set_false_path -hold -from [get_ports {core_rst_n presetn}]
+
+# Every signal between pclk and clk_core passes a two-flop synchronizer or is held stable by a four-phase
+# handshake through one. The bound keeps the bits of a word within one core cycle of each other.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+# Core to APB half, bounded as above.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+# Hold between the clocks is meaningless for the handshake above.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# Hold between the clocks, as above.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so they get 10% in place of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# Typical view only, as above.
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]

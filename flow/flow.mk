@@ -1,0 +1,93 @@
+# Layout flow of prach_analyzer: technology set-up, synthesis, floorplan and placement.
+# SYNTHESIS and LAYOUT come from tools/tools.mk.
+
+BUILD ?= build
+TECH_DIR := $(BUILD)/tech
+SYN_DIR := $(BUILD)/syn
+PNR_DIR := $(BUILD)/pnr
+PYTHON ?= python3
+OPENROAD ?= openroad -exit
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := constraints/prach_analyzer.func.sdc constraints/prach_analyzer.shift.sdc \
+             constraints/prach_analyzer.interface.sdc
+TECH_FILES := $(TECH_DIR)/technology.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/parasitics.tcl
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
+NETLIST := $(SYN_DIR)/prach_analyzer.v
+
+LAYOUT_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) SDC_DIR=constraints NETLIST=$(NETLIST)
+
+.PHONY: tech synth floorplan place check-floorplan test-floorplan-check FORCE
+
+tech: $(TECH_DIR)/technology.tcl
+synth: $(NETLIST)
+floorplan: $(PNR_DIR)/3_scan.odb
+place: $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.png
+
+# A stamp holds the hashes of a stage's inputs and is replaced only when they change, so that a stage
+# runs again on new content and not on a new time stamp.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a logged step; the log's tail shows on failure
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "$(1) > $(2)"
+	@$(1) > $(2) 2>&1 || { tail -30 $(2); false; }
+endef
+
+# technology set-up
+$(BUILD)/stamps/tech: flow/technology.py FORCE
+	$(content_stamp)
+
+$(TECH_FILES) &: $(BUILD)/stamps/tech
+	$(PYTHON) flow/technology.py --out $(TECH_DIR)
+
+# synthesis
+$(BUILD)/stamps/synth: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES) FORCE
+	$(content_stamp)
+
+$(NETLIST): $(BUILD)/stamps/synth
+	@mkdir -p $(SYN_DIR)
+	$(call logged,$(SYNTHESIS) $(SYN_DIR) $(TECH_DIR)/technology.tcl constraints/prach_analyzer.func.sdc $(RTL_FILES),$(SYN_DIR)/synth.log)
+
+# floorplan, power grid and scan swap
+$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC_FILES) flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(TECH_FILES) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/1_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl,$(PNR_DIR)/logs/1_floorplan.log)
+
+$(BUILD)/stamps/power: $(PNR_DIR)/1_floorplan.odb flow/power.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/2_power.odb: $(BUILD)/stamps/power
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/power.tcl,$(PNR_DIR)/logs/2_power.log)
+
+$(BUILD)/stamps/scan: $(PNR_DIR)/2_power.odb flow/scan.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/3_scan.odb: $(BUILD)/stamps/scan
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/scan.tcl,$(PNR_DIR)/logs/3_scan.log)
+
+# global placement, its timing and picture
+$(BUILD)/stamps/place: $(PNR_DIR)/3_scan.odb $(SDC_FILES) flow/place.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/4_place.odb: $(BUILD)/stamps/place
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/place.tcl,$(PNR_DIR)/logs/4_place.log)
+
+$(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb flow/picture.tcl
+	$(call logged,env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/4_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,$(PNR_DIR)/logs/4_place_picture.log)
+
+# floorplan and scan targets on the placed layout
+check-floorplan: $(PNR_DIR)/4_place.odb
+	$(PYTHON) checks/floorplan_check --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl \
+	  --tech $(TECH_DIR)/technology.tcl --netlist $(NETLIST)
+
+# the check must refuse a layout with a rotated SRAM
+test-floorplan-check: $(PNR_DIR)/4_place.odb
+	sh tests/floorplan_check_rotated_macro.sh $(PNR_DIR)/4_place.def
