@@ -201,6 +201,10 @@ them.
   in the lane's slot (up to 6,321 cycles after the lane's previous beat
   ``L - 1``).
 
+When the active bank's ``SRS_LEN`` is 1, a first beat can also be beat
+``L - 1``, so while it is 1 every first beat waits as beat ``L - 1`` does,
+whatever its format.
+
 A source that keeps ``s_axis_tvalid`` high sees one occasion taken every
 2,107 cycles or fewer, and about one beat a cycle within an occasion.
 
@@ -260,7 +264,10 @@ reads 0 when:
 
 * the address is not in the map, or a write goes to a read-only register;
 * the rule of the register refuses it (below);
-* ``core_rst_n`` is low, or goes low before the access is answered.
+* ``core_rst_n`` is low, or goes low before the access is answered, or rose
+  less than four ``pclk`` cycles before the access began (the APB half sees
+  the core leave reset through a two-flop synchronizer, so an access in that
+  window may still end with PSLVERR; a later one is served).
 
 Register map
 ------------

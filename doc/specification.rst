@@ -310,9 +310,9 @@ Cycle budget of one correlation in one lane:
      - 5,120
    * - pipeline drain, 10 x 16
      - 160
-   * - readout of 1,024 delays
-     - 1,024
-   * - last record to the east port
+   * - readout of 1,024 delays, first read to last
+     - 1,023
+   * - last read to the last record at the east port
      - 11
    * - latency
      - 6,330
