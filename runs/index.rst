@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+One line per run of the layout flow. Slacks are at SS with 5% OCV (10% on
+the SRAMs, whose Liberty is typical-only, so every figure that rests on them
+is an estimate) and 30 ps setup uncertainty. A dash means that the run did not
+reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis
+     - 1b7726b
+     - synthesis
+     - -210.8 (estimate before repair)
+     - -12,411
+     - -
+     - -
+     - -
+     - 7,277 logic, 21,673 with SRAMs
+     - `Trial synthesis <trial_synthesis.rst>`_
+   * - first placement
+     - 1b7726b
+     - placement (ideal clocks)
+     - +54.7
+     - 0
+     - +10.3
+     - -
+     - -
+     - 23,240 placed
+     - `First placement <first_placement.rst>`_
