@@ -10,7 +10,7 @@ include flow/flow.mk
 include tools/checks.mk
 -include tools/equivalence.mk
 
-.PHONY: all ci cases model-test bench signoff
+.PHONY: all ci cases model-test bench signoff check-slvt test-slvt-check
 
 all: place
 
@@ -25,8 +25,16 @@ model-test:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# SLVT share of the placed cells
+check-slvt: $(PNR_DIR)/4_place.def
+	checks/slvt_share $<
+
+test-slvt-check:
+	tests/slvt_share_over_limit.sh
+
 # landing checks
-ci: cases model-test reset-check test-reset-check bench place check-floorplan test-floorplan-check
+ci: cases model-test reset-check test-reset-check bench place check-floorplan test-floorplan-check \
+    check-slvt test-slvt-check
 
 signoff: layout
 	$(SIGNOFF) run $(CONFIG)
