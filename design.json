@@ -56,7 +56,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=formats +seed=1",
+      "+test=formats +seed=2",
+      "+test=apb",
+      "+test=swap",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=drops +seed=1",
+      "+test=drops +seed=2",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",
