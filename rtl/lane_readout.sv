@@ -176,7 +176,7 @@ module lane_readout #(
 
   assign read_load = read_address.valid;
   assign read_bank = read_address.bank;
-  assign capture_half = read_capture.half;
+  assign capture_half = read_capture.valid & read_capture.half;
 
   // read pipeline
   always_ff @(posedge gclk) begin
