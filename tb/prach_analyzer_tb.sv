@@ -1281,6 +1281,7 @@ module prach_analyzer_tb;
 
     task automatic run_apb();
       logic [31:0] data;
+      logic [15:0] saved_threshold;
       logic [15:0] unmapped [12];
       logic [15:0] read_only [7];
       logic [3:0]  strobes [10];
@@ -1334,6 +1335,10 @@ module prach_analyzer_tb;
       apb_expect(REG_WIN + 16'd20, (4 << 16) | 1023, '1);
       apb_write(REG_WIN + 16'd24, 32'hF800_FC00 | (100 << 16) | 1023, 1'b0);
       apb_expect(REG_WIN + 16'd24, (100 << 16) | 1023, '1);
+      apb_write(REG_WIN + 16'd28, (32'd700 << 16) | 32'd3, 1'b0);
+      apb_expect(REG_WIN + 16'd28, (32'd700 << 16) | 32'd3, '1);
+      apb_write(REG_WIN + 16'd28, (32'd323 << 16) | 32'd1020, 1'b0);
+      apb_expect(REG_WIN + 16'd28, (32'd323 << 16) | 32'd1020, '1);
       apb_write(srs_register(1), 0, 1'b1);
       apb_write(srs_register(1), 1025, 1'b1);
       apb_expect(srs_register(1), 1024, '1);
@@ -1400,6 +1405,22 @@ module prach_analyzer_tb;
       wait_quiet();
       wait_not_in_flight();
 
+      // Every bit of the now inactive bank's SRS_LEN
+      write_srs(0, 341);
+      apb_expect(srs_register(0), 341, '1);
+      write_srs(0, 682);
+      apb_expect(srs_register(0), 682, '1);
+
+      // a threshold write leaves the bank's SRS_LEN alone
+      saved_threshold = threshold_model[0][0];
+      write_threshold(0, 0, 16'h5A5A);
+      apb_expect(srs_register(0), 682, '1);
+      write_srs(0, 341);
+      write_threshold(0, 1, threshold_model[0][1]);
+      apb_expect(srs_register(0), 341, '1);
+      write_threshold(0, 0, saved_threshold);
+      write_srs(0, 1024);
+
       // One window of 1,024 after the flight
       w = -1;
       for (int v = 0; v < TABLES; v++)
@@ -1410,6 +1431,16 @@ module prach_analyzer_tb;
       load_table(w);
       push_occasion(find_occasion(1, root, 139, 1), 0, GOOD, 0);
       push_occasion(find_occasion(1, root, 139, 2), 0, GOOD, 0);
+      push_occasion(find_occasion(1, root, 139, 0), 0, GOOD, 0);
+
+      // lane busy bits in STATUS while the three occasions transform
+      wait_stream_idle();
+      wait_cycles(100);
+      t = cycle;
+      apb_read(REG_STATUS, data, 1'b0);
+      for (int l = 0; l < NUM_LANES; l++)
+        if (lane_last_t[l] > 0 && t > lane_last_t[l] + 20 && cycle < lane_last_t[l] + 6300 && data[24 + l] !== 1'b1)
+          fail($sformatf("STATUS %08h while lane %0d transforms, its busy bit expected", data, l));
       wait_quiet();
       check_status(0);
 
