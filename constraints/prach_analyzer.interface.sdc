@@ -41,8 +41,6 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 

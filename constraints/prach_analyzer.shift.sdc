@@ -11,8 +11,6 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] prach_analyzer.interface.sdc]
 
-# scan_en is timed against each clock for that clock's flops. Its arrival for one clock says nothing of
-# the other clock's flops, which the bound between the clocks would otherwise take for a crossing.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
-# As above, for the core's arrival at the APB half.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+# scan_en is launched against clk_core only. Its path to the pclk flops' scan enables crosses to the other
+# clock, so it gets its own bound of one shift period in place of the 1 ns bound between the clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
