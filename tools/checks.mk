@@ -21,3 +21,25 @@ test-reset-check:
 	fi
 	@grep -q "RESET CHECK FAIL" $(BUILD)/checks/reset_check_bad.log
 	@echo "reset check: fails without a reset, as it must"
+
+# Scan shift through every chain of the final layout's netlist, with the kit's RVT models renamed at run
+# time for LVT and SLVT. A netlist runs from X with the cell models' specify blocks left out.
+SCAN_STAGE ?= final
+SCAN_DIR = $(BUILD)/checks/scan_shift
+SCAN_NETLIST = $(SCAN_DIR)/$(SCAN_STAGE).v
+SCAN_SIMULATOR = $(SIMULATOR) --top scan_shift_tb -nospecify
+SCAN_NETLIST_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) STAGE=$(SCAN_STAGE) NETLIST_OUT=$(SCAN_NETLIST)
+
+.PHONY: check-scan-shift test-scan-shift-check
+
+$(SCAN_NETLIST): $(PNR_DIR)/$(SCAN_STAGE).odb flow/write_netlist.tcl
+	$(call logged,env $(SCAN_NETLIST_ENV) $(LAYOUT) flow/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
+
+check-scan-shift: $(SCAN_NETLIST)
+	$(PYTHON) checks/scan_shift --netlist $< --chains $(PNR_DIR)/scan_chains.txt \
+	  --simulator "$(SCAN_SIMULATOR)" --models $(CELL_MODELS) --work $(SCAN_DIR)/run
+
+# the same check must fail with one link of a chain cut
+test-scan-shift-check: $(SCAN_NETLIST)
+	SIMULATOR="$(SCAN_SIMULATOR)" sh tests/scan_shift_cut_link.sh $< $(PNR_DIR)/scan_chains.txt \
+	  $(CELL_MODELS)

@@ -23,7 +23,7 @@ set_keep_hierarchy sync_2ff reset_sync
 read_rtl -top prach_analyzer {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/prach_analyzer.v
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
