@@ -23,6 +23,110 @@ proc read_constraints {mode {tree_built 0}} {
   set_dont_use $tech(dont_use)
 }
 
+# Slow and fast views for the stages from the clock tree on, which time both modes at both corners
+proc read_corner_libraries {} {
+  global tech
+  foreach file [concat $tech(lib_ss) $tech(lib_ff) $tech(lib_macros)] {
+    read_liberty $file
+  }
+}
+
+proc define_scenes {} {
+  global tech
+  foreach mode {func shift} {
+    set_mode $mode
+  }
+  foreach mode {func shift} {
+    define_scene ${mode}_ss -mode $mode -liberty [concat $tech(lib_ss) $tech(lib_macros)]
+    define_scene ${mode}_ff -mode $mode -liberty [concat $tech(lib_ff) $tech(lib_macros)]
+  }
+  source $::env(TECH_DIR)/parasitics.tcl
+  set_dont_use $tech(dont_use)
+}
+
+# Both modes' constraints, read again after the tree so that port budgets follow it
+proc read_mode_constraints {{tree_built 1}} {
+  set ::clock_tree_built $tree_built
+  foreach mode {func shift} {
+    read_sdc -mode $mode $::env(SDC_DIR)/prach_analyzer.$mode.sdc
+    if {$tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}
+
+# Latency of the registers' clock pins by clock and scene, clock gates and SRAMs left out, from the
+# port budgets' own measure
+proc report_clock_arrivals {path} {
+  set file [open $path w]
+  puts $file [format "%-9s %-9s %7s %9s %9s %9s %9s" clock scene pins min mean max spread]
+  foreach clock {clk_core pclk} {
+    dict for {scene pins} [::clock_arrival::sinks $clock] {
+      set times {}
+      dict for {pin time} $pins {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+          lappend times $time
+        }
+      }
+      set times [lsort -real $times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $file [format "%-9s %-9s %7d %9.1f %9.1f %9.1f %9.1f" $clock $scene [llength $times] \
+        [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    }
+  }
+  close $file
+}
+
+# slack by scene, the worst paths, and limits
+proc report_stage {name} {
+  global results
+  set reports $results/reports
+  file mkdir $reports
+  file delete -force $reports/${name}_paths.txt
+  set table [format "%-10s %10s %12s %10s %12s\n" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    set found [sta::find_scene $scene]
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $found $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found $side]]
+    }
+    append table [format "%-10s %10.1f %12.1f %10.1f %12.1f\n" $scene {*}$values]
+  }
+  set file [open $reports/${name}_timing.txt w]
+  puts -nonewline $file $table
+  close $file
+  puts $table
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 >> $reports/${name}_paths.txt
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+      -digits 1 >> $reports/${name}_paths.txt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.txt
+  if {$::clock_tree_built} {
+    report_clock_arrivals $reports/${name}_clocks.txt
+  }
+  report_design_area > $reports/${name}_area.txt
+}
+
+# Extraction of the routed wires. Sign-off sets the cut layers' resistance on the technology before it
+# extracts, and the flow does the same: without it the extracted clock latency came out up to 40 ps under
+# sign-off's at SS.
+proc extract_routed {} {
+  global tech
+  set file [open $::env(TECH_DIR)/parasitics.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer resistance]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
+    }
+  }
+  close $file
+  extract_parasitics -for_timing -ext_model_file $tech(platform)/rcx_patterns.rules
+}
+
 proc save_stage {name} {
   global results
   write_db $results/$name.odb

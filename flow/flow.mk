@@ -1,4 +1,5 @@
-# Layout flow of prach_analyzer: technology set-up, synthesis, floorplan and placement.
+# Layout flow of prach_analyzer: technology set-up, synthesis, floorplan, placement, scan, clock tree,
+# routing, change and finish.
 # SYNTHESIS and LAYOUT come from tools/tools.mk.
 
 BUILD ?= build
@@ -17,12 +18,19 @@ NETLIST := $(SYN_DIR)/prach_analyzer.v
 
 LAYOUT_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) SDC_DIR=constraints NETLIST=$(NETLIST)
 
-.PHONY: tech synth floorplan place check-floorplan test-floorplan-check FORCE
+.PHONY: tech synth floorplan place stitch cts route eco finish layout check-floorplan \
+        test-floorplan-check FORCE
 
 tech: $(TECH_DIR)/technology.tcl
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/3_scan.odb
 place: $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.png
+stitch: $(PNR_DIR)/5_stitch.odb
+cts: $(PNR_DIR)/6_cts.odb
+route: $(PNR_DIR)/8_route.odb
+eco: $(PNR_DIR)/9_eco.odb
+finish: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+layout: finish
 
 # A stamp holds the hashes of a stage's inputs and is replaced only when they change, so that a stage
 # runs again on new content and not on a new time stamp.
@@ -82,6 +90,58 @@ $(PNR_DIR)/4_place.odb: $(BUILD)/stamps/place
 
 $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb flow/picture.tcl
 	$(call logged,env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/4_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,$(PNR_DIR)/logs/4_place_picture.log)
+
+# scan chains, by location on the placed layout
+$(BUILD)/stamps/stitch: $(PNR_DIR)/4_place.odb $(SDC_FILES) flow/stitch.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/5_stitch.odb: $(BUILD)/stamps/stitch
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/stitch.tcl,$(PNR_DIR)/logs/5_stitch.log)
+
+# clock trees and repair at both corners
+$(BUILD)/stamps/cts: $(PNR_DIR)/5_stitch.odb $(SDC_FILES) flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/6_cts.odb: $(BUILD)/stamps/cts
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl,$(PNR_DIR)/logs/6_cts.log)
+
+# global and detailed route
+$(BUILD)/stamps/global_route: $(PNR_DIR)/6_cts.odb $(SDC_FILES) flow/global_route.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/7_global_route.odb: $(BUILD)/stamps/global_route
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl,$(PNR_DIR)/logs/7_global_route.log)
+
+$(BUILD)/stamps/route: $(PNR_DIR)/7_global_route.odb $(SDC_FILES) flow/detailed_route.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/8_route.odb: $(BUILD)/stamps/route
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/detailed_route.tcl,$(PNR_DIR)/logs/8_route.log)
+
+# Change on the routed layout. Sign-off's last slack run counts among its inputs, since its parasitics
+# are read where they describe the current final layout.
+SIGNOFF_DIR ?= $(BUILD)/signoff/slack
+SIGNOFF_LAYOUT := $(wildcard $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/parasitics/SS.spef \
+                             $(SIGNOFF_DIR)/parasitics/FF.spef)
+
+$(BUILD)/stamps/eco: $(PNR_DIR)/8_route.odb $(SDC_FILES) flow/eco.tcl $(LAYOUT_SCRIPTS) $(SIGNOFF_LAYOUT) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/9_eco.odb: $(BUILD)/stamps/eco
+	$(call logged,env $(LAYOUT_ENV) SIGNOFF_DIR=$(SIGNOFF_DIR) $(LAYOUT) flow/eco.tcl,$(PNR_DIR)/logs/9_eco.log)
+
+# fill, final database and DEF, GDS and picture
+$(BUILD)/stamps/finish: $(PNR_DIR)/9_eco.odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/final.odb: $(BUILD)/stamps/finish
+	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl,$(PNR_DIR)/logs/10_finish.log)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py $(TECH_DIR)/technology.tcl
+	$(call logged,$(PYTHON) flow/gds_merge.py --tech $(TECH_DIR)/technology.tcl --def $(PNR_DIR)/final.def --out $@,$(PNR_DIR)/logs/10_final_gds.log)
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	$(call logged,env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,$(PNR_DIR)/logs/10_final_picture.log)
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PNR_DIR)/4_place.odb

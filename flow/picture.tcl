@@ -8,4 +8,5 @@ foreach lef [concat $tech(lef_cells) $tech(lef_macros)] {
 read_def $::env(DEF)
 
 # cells, macros and pins, without the grid's straps
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -10,8 +10,10 @@ set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 global_placement -timing_driven -density $flow(place_density) -random_seed $flow(seed)
 estimate_parasitics -placement
 
-# slew, capacitance and fanout on the placed wires, then legal places for timing and the floorplan check
+# slew, capacitance and fanout on the placed wires and setup to the stage's margin, then legal places for
+# timing and the floorplan check
 repair_design
+repair_timing -setup -setup_margin $flow(setup_margin_place)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,6 +27,32 @@ set flow(m9_pitch) 21.6
 
 # scan
 set flow(scan_chains) 8
+# rows in a strip of the serpentine, near sqrt(3 x band width x core height / flops a band)
+set flow(scan_strip_rows) 12
 
 # placement
 set flow(place_density) 0.60
+
+# clock tree (ps)
+set flow(clock_max_skew) 30
+# at the clock pins, sign-off's limit at the typical corner
+set flow(clock_max_slew) 60
+# tree levels above its nearest leaf at which an SRAM's clock buffer is fed
+set flow(sram_clock_levels) 3
+
+# global route: share of each layer's capacity held back
+set flow(groute_adjustment) 0.25
+
+# Setup margins by stage and the hold margin (ps), each the slack that the stage's repair aims at
+# placement: ideal clocks hide the tree's 41 ps of skew at SS, and near-critical paths lost up to 48 ps
+# from placement to sign-off
+set flow(setup_margin_place) 60
+# clock tree: global-route estimates moved the worst slack by -13 to +18 ps from the tree's
+set flow(setup_margin_cts) 20
+# global route: extraction read 18 ps less to 13 ps more than the global-route estimates
+set flow(setup_margin_groute) 25
+# detailed route: sign-off read 3 to 7 ps more than the flow's own extraction
+set flow(setup_margin_route) 2
+# hold at FF fell up to 7.5 ps from the tree's estimates to global routes, 4 ps more on extraction, and
+# sign-off read up to 0.5 ps less than the flow
+set flow(hold_margin) 5

@@ -1,0 +1,34 @@
+# Global route on M2 to M7, timing repair on its wires, and antenna check
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_corner_libraries
+read_db $results/6_cts.odb
+define_scenes
+set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
+set_global_routing_layer_adjustment $tech(signal_layers) $flow(groute_adjustment)
+estimate_parasitics -placement
+read_mode_constraints 1
+
+set reports $results/reports
+file mkdir $reports
+tee -file $reports/7_global_route_congestion.txt \
+  {global_route -congestion_report_file $reports/7_congestion.rpt -verbose}
+estimate_parasitics -global_routing
+report_stage 7_global_route_first
+
+# repair on the global routes, which are then updated where cells changed
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin $flow(setup_margin_groute) -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ASAP7's LEF has no antenna rules, so the check is expected to find nothing.
+set antennas [check_antennas -report_file $reports/7_antennas.txt]
+puts "global route: $antennas antenna violations"
+
+report_stage 7_global_route
+save_stage 7_global_route
