@@ -12,7 +12,7 @@ include checks/checks.mk
 include tools/equivalence.mk
 include flow/signoff.mk
 
-.PHONY: all ci cases model-test bench signoff check-slvt test-slvt-check
+.PHONY: all ci cases model-test bench signoff check-slvt check-slvt-final test-slvt-check
 
 all: place
 
@@ -42,5 +42,16 @@ ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer
 	$(MAKE) equivalence
 	$(MAKE) early
 
+# whole sign-off of the routed block, then every own check; each runs even if an earlier one failed
+OWN_CHECKS := check-floorplan check-slvt-final check-scan-shift check-clock-tree check-rc-correlation \
+              check-stage-margins test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
+              test-rc-correlation-check test-stage-margins-check test-fit-layer-rc reset-check test-reset-check
+
 signoff: layout
-	$(SIGNOFF) run $(CONFIG)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; done; \
+	exit $$status
+
+check-slvt-final: $(PNR_DIR)/final.def
+	checks/slvt_share $<
