@@ -392,6 +392,24 @@ others for a whole cycle, or cut a gated clock into a runt pulse.
 ASAP7's scan flops have no reset pin, so every flop but the synchronizers uses
 a synchronous reset or none.
 
+Clock tree
+----------
+
+The ``clk_core`` tree is budgeted at 60 ps of skew between registers and at
+most 400 ps of insertion delay, at every corner and in both modes. The skew
+budget is what the placement margin (below) leaves: register-to-register
+paths met 1.0 ns with 54 to 80 ps to spare with ideal clocks, so 60 ps of
+skew still closes after repair. The insertion budget bounds the OCV cost,
+since 5% on 400 ps of unshared tree is 20 ps a side. Port budgets count from
+the mean arrival at the registers, so insertion delay does not eat into them.
+
+The SRAM clock pins are not balanced with the registers. Each SRAM has its
+own buffer, fed from the register tree a few levels above the leaves, so its
+clock arrives 40 to 110 ps before its flops' clock. Its read paths have over
+600 ps of setup slack, and the early clock gives the write pins hold margin
+without long chains of hold buffers. The ``pclk`` tree serves 96 registers
+and has under 5 ps of skew.
+
 Reset lengths
 -------------
 
@@ -412,10 +430,47 @@ There are two modes, ``func`` and ``shift``. In ``func``, ``test_mode`` and
 ``test_mode`` bypasses both reset synchronizers. Scan is full: every flop but
 the synchronizers is a scan flop, in 8 chains stitched by location, 7 on
 ``clk_core`` and 1 on ``pclk``, so no chain crosses a clock. The scan ports
-stand in the RTL with ``scan_out`` tied low until stitching. Clock gates are
+stand in the RTL with ``scan_out`` tied low until stitching. The chains are stitched after placement, in seven bands of
+``clk_core`` flops from west to east (1,595 or 1,596 flops each) and one chain
+of the 88 ``pclk`` flops. The kit's scan flop has only an inverted output, so
+each link inverts, and a chain of odd length returns its input inverted. The
+synchronizer flops stay out of the chains. Clock gates are
 ``clock_gate`` wrappers on the kit's ICG cell, with ``scan_en`` on the test
 enable. There is at least one for each lane's engine, readout and work sets,
 and for the root loader and the configuration registers.
+
+Stage margins
+=============
+
+Each stage of the flow repairs setup to a margin above zero, so that the
+slack that later stages and the sign-off extraction take away is already
+paid for. The margins are set from what each stage lost to the sign-off
+extraction on the paths within 100 ps of failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin
+     - reason
+   * - placement
+     - 60 ps
+     - ideal clocks hide the tree's skew (41 ps at SS); paths lost up to
+       48 ps from placement to sign-off
+   * - clock tree
+     - 20 ps
+     - global-route estimates moved the worst slack by -13 to +18 ps
+   * - global route
+     - 25 ps
+     - extraction read 18 ps less to 13 ps more than the estimates
+   * - detailed route
+     - 2 ps
+     - sign-off read 3 to 7 ps more than the flow's own extraction
+
+Hold is repaired to 5 ps at FF after the tree and after global routing,
+because hold fell by up to 7.5 ps from the tree's estimates to global routes
+and by 4 ps more on extraction. The final run checks each stage's loss
+against its margin.
 
 Floorplan
 =========
