@@ -11,6 +11,7 @@ include tools/checks.mk
 include checks/checks.mk
 include tools/equivalence.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 .PHONY: all ci cases model-test bench signoff check-slvt check-slvt-final test-slvt-check
 
