@@ -89,6 +89,40 @@ from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, each into its own reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+to = ["u_core_reset.sync_q", "u_core_reset.pipe_q", "u_apb_reset.sync_q", "u_apb_reset.pipe_q"]
+modes = ["shift"]
+reason = "test_mode takes each reset pin past its synchronizer, so that the tester drives the reset straight"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_q", "u_apb_bridge.ack_q"]
+reason = "levels of the four-phase APB handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.pipe_q[1]"]
+reason = "the core's synchronized reset, seen by the APB half through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.addr_q", "u_apb_bridge.wdata_q", "u_apb_bridge.strb_q", "u_apb_bridge.write_q"]
+to = ["u_apb_bridge.core_addr_q", "u_apb_bridge.core_wdata_q", "u_apb_bridge.core_strb_q", "u_apb_bridge.core_write_q"]
+reason = "the request is held until the acknowledge returns, and the core takes it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.answer_rdata_q", "u_apb_bridge.answer_error_q"]
+to = ["u_apb_bridge.prdata_q", "u_apb_bridge.error_q"]
+reason = "the answer is held while the acknowledge is high, and the APB half takes it when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_penable"]
+reason = "the interface ignores the byte address bits and the protection type, and every answer comes at least one cycle after the setup phase, so the access starts on apb_psel alone"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
