@@ -48,9 +48,10 @@ OWN_CHECKS := check-floorplan check-slvt-final check-scan-shift check-clock-tree
               check-stage-margins test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
               test-rc-correlation-check test-stage-margins-check test-fit-layer-rc reset-check test-reset-check
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: layout
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; done; \
 	exit $$status
 
