@@ -501,3 +501,18 @@ on M1 and M2, straps on M5 and M6, M5 straps over each SRAM to meet its M4
 pins, and wide M8 and M9 straps whose M9 shapes are the block's supply pins.
 Static IR drop is at most 2.5% per rail, with 3.0 mW per 256x64 and 1.8 mW per
 256x32.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f6e2554. Its synthesized netlist has 51,522
+cells (51,474 without buffers and ties), 11,270 registers and 22 SRAMs, with
+7,277 um2 of logic and 14,396 um2 of SRAM. With the scan flops and taps the
+floorplan holds 21,977 um2. At 52% this asks for a core of 42,263 um2; the
+nearest core of whole row groups in the 2.5:1 outline is 330.48 x 129.60 um
+(42,830 um2, 51.3%), in a die of 334.80 x 133.92 um (44,836 um2). The
+outline is frozen with it. After the tree, repair and hold buffers the routed
+block stands at 55.5%.
+
+A later change to the RTL needs a reason from a report, a review or a
+failing test.

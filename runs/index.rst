@@ -40,3 +40,33 @@ reach the stage that gives the figure.
      - -
      - 23,240 placed
      - `First placement <first_placement.rst>`_
+   * - first layout
+     - 5ae48c8
+     - GDS
+     - +44.1 (flow's extraction)
+     - 0
+     - +5.5 (FF)
+     - 0 after global-route iterations
+     - 0 (router)
+     - 9,180 cells, 23,704 with SRAMs
+     - `First layout <first_layout.rst>`_
+   * - first whole sign-off
+     - 5ae48c8
+     - sign-off
+     - +36.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 9,180 cells, 55.5% utilization
+     - `First whole sign-off <first_signoff.rst>`_
+   * - whole sign-off passed
+     - 8922aa2
+     - sign-off, SIGNOFF PASS
+     - +36.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 9,180 cells, 55.5% utilization
+     - `Whole sign-off passed <signoff_pass.rst>`_

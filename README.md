@@ -5,49 +5,70 @@ subcarriers over AXI4-Stream, multiplies each by the conjugate of a stored
 Zadoff-Chu root, runs a 1,024-point IFFT with block floating point in one of
 three lanes, and sends one 64-bit record per cyclic-shift window (peak delay,
 peak power, window power) to the east. Control is APB4 on its own clock. It is
-built for ASAP7 at 1.0 GHz, about 51,000 cells and 22 SRAMs, laid out flat.
+built for ASAP7 at 1.0 GHz: 51,522 cells and 22 SRAMs, laid out flat.
 
-![placement](doc/placement.png)
+![layout](doc/layout.png)
 
-*Placement of commit 1b7726b (SRAMs in green, north and south; logic in the
-channels and the central channel).*
+*Routed block of commit 8922aa2, 334.80 x 133.92 um: SRAM rows north and
+south, logic in the channels and the central channel, stream pins west and
+record pins east.*
 
 ## Targets and results
 
-Figures from the run named in the last column; SRAM-based timing and power are
-estimates, because the SRAMs' Liberty is typical-only.
+All figures are from `make signoff SIGNOFF_FLAGS=--record` on commit 8922aa2
+(run record [Whole sign-off passed](runs/signoff_pass.rst)). Timing and power
+that rest on the SRAMs are estimates, because their Liberty is typical-only.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_core at SS (setup) | 1.0 GHz | +54.7 ps WNS after placement, ideal clocks | first placement, 1b7726b |
-| cells | about 50,000 | 51,430 (51,356 logic) | trial synthesis, 1b7726b |
-| SRAMs | 16 to 22 | 22 (19 x 256x64, 3 x 256x32) | trial synthesis, 1b7726b |
-| utilization | 52% at RTL freeze | 51.3% floorplan, 54% placed | first placement, 1b7726b |
-| outline | 2.5:1 | die 334.80 x 133.92 um | first placement, 1b7726b |
-| latency | at most 6,600 cycles, one per length | 6,330 by specification | not yet measured by the bench |
-| interval, three lanes | at most 2,200 cycles | 2,107 by specification | not yet measured by the bench |
+| target | limit | measured |
+|---|---|---|
+| clk_core setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +36.0 ps worst slack (shift +49.1 ps) |
+| hold, FF and SS, 10 ps | met | +3.9 ps worst (FF) |
+| cells | about 50,000 | 51,522 synthesized, 60,130 placed |
+| SRAMs | 16 to 22 | 22 (19 x 256x64, 3 x 256x32) |
+| utilization | 52% at RTL freeze | 51.3% at the floorplan, 55.5% routed |
+| outline | 2.5:1 | die 334.80 x 133.92 um |
+| signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 |
+| SLVT share | at most 35% | 3.5% |
+| static IR drop | at most 2.5% | 1.80% (143.5 mW workload) |
+| latency | at most 6,600 cycles, one per length | 6,330, spread 0 |
+| interval, three lanes | at most 2,200 cycles | 2,107 |
+| lane cycles | at most 6,400 | 6,321 |
+| clock skew, clk_core registers | 60 ps (specification) | 45.9 ps, insertion up to 327 ps at SS |
+| RC correlation, 500 worst paths | each within 5%, bias under 2% | 1 path at 5.8%, bias 1.17% (**open**) |
+| stage margins | loss within each margin | detailed route 4.4 ps over 2 ps (**open**) |
+| DRC, LVS, router | clean | 0, clean, 0 |
+| coverage / mutants | 90% / 26 of 30 | 99.8% lines, 99.5% branches / 26 of 30 |
 
 ## State
 
-Closed: specification, interface and review table; reference model and
-cases; full RTL; constraints for both modes; flow through placement.
+The machine's `signoff` command gives **SIGNOFF PASS** on commit 8922aa2, in
+both modes at SS, TT and FF. The project's own checks pass except two, which
+stand in `signoff/pending`: RC correlation (one path 5.8% off, since the flow
+does not yet read the fitted layer RC) and stage margins (the detailed-route
+margin of 2 ps is 2.4 ps short on one reset arc, and placement had no path to
+judge). So the block is signed off by the command but not yet against every
+target of the specification.
 
-Open: the bench is not yet passing in CI; scan stitching, clock tree,
-routing, GDS and a whole sign-off run have not been done; the RTL is not
-frozen; nothing is signed off.
+The RTL is frozen at f6e2554 (specification, *RTL freeze*). The bench passes
+all ten runs; four mutants of the draw survive (tb/README.rst). Not done:
+the project has no ECO yet, and the change stage of the flow found nothing to
+mend on this layout.
 
 ## Use
 
-The test command, which CI runs:
+The test command, which CI runs (about 10 minutes):
 
     make ci
 
-`make place` builds the layout through placement into `build/`, and `make
-signoff` rebuilds everything and runs the sign-off. The project needs the
-machine's `signoff` command (its sign-off), the synthesis, place-and-route
-and simulation tools listed in [tools/README.rst](tools/README.rst), Python 3,
-OpenROAD and the ASAP7 kit as installed under `$FLOW_HOME`.
+`make layout` builds the block from RTL to GDS into `build/` in about four
+minutes, `make handoff` writes its views (GDS, LEF, Liberty and SPEF per
+corner, netlist, constraints), and `make signoff` runs the sign-off and every
+own check. The project needs the machine's `signoff` command (its sign-off),
+the synthesis, place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator, Python 3
+and the ASAP7 kit as installed under `$FLOW_HOME`.
 
 Documents: [specification](doc/specification.rst),
-[interface](doc/interface.rst), [design review](doc/design_review.rst),
+[interface](doc/interface.rst), [integration notes](doc/integration.rst),
+[design review](doc/design_review.rst), [bench](tb/README.rst),
 [runs](runs/index.rst).
