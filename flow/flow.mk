@@ -48,7 +48,7 @@ define logged
 endef
 
 # technology set-up
-$(BUILD)/stamps/tech: flow/technology.py FORCE
+$(BUILD)/stamps/tech: flow/technology.py flow/layer_rc.tsv FORCE
 	$(content_stamp)
 
 $(TECH_FILES) &: $(BUILD)/stamps/tech

@@ -44,15 +44,16 @@ set flow(sram_clock_levels) 3
 set flow(groute_adjustment) 0.25
 
 # Setup margins by stage and the hold margin (ps), each the slack that the stage's repair aims at
-# placement: ideal clocks hide the tree's 41 ps of skew at SS, and near-critical paths lost up to 48 ps
-# from placement to sign-off
-set flow(setup_margin_place) 60
+# placement: ideal clocks hide the tree's skew (46 ps at SS), and paths within 200 ps of failing at
+# placement lost up to 80 ps from placement to sign-off (root coefficient into the correlator's products)
+set flow(setup_margin_place) 90
 # clock tree: global-route estimates moved the worst slack by -13 to +18 ps from the tree's
 set flow(setup_margin_cts) 20
 # global route: extraction read 18 ps less to 13 ps more than the global-route estimates
 set flow(setup_margin_groute) 25
-# detailed route: sign-off read 3 to 7 ps more than the flow's own extraction
-set flow(setup_margin_route) 2
+# detailed route: sign-off read 3 to 7 ps more than the flow's own extraction on register paths, but the
+# reset arcs to the port gates lost 4.4 and 5.5 ps in two runs
+set flow(setup_margin_route) 10
 # hold at FF fell up to 7.5 ps from the tree's estimates to global routes, 4 ps more on extraction, and
 # sign-off read up to 0.5 ps less than the flow
 set flow(hold_margin) 5
