@@ -445,7 +445,8 @@ Stage margins
 Each stage of the flow repairs setup to a margin above zero, so that the
 slack that later stages and the sign-off extraction take away is already
 paid for. The margins are set from what each stage lost to the sign-off
-extraction on the paths within 100 ps of failing.
+extraction on the paths within 100 ps of failing at that stage, or on the
+stage's 20 worst paths where none is that close.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +455,9 @@ extraction on the paths within 100 ps of failing.
      - setup margin
      - reason
    * - placement
-     - 60 ps
-     - ideal clocks hide the tree's skew (41 ps at SS); paths lost up to
-       48 ps from placement to sign-off
+     - 90 ps
+     - ideal clocks hide the tree's skew (35 to 46 ps at SS); paths within
+       200 ps of failing at placement lost up to 80 ps to sign-off
    * - clock tree
      - 20 ps
      - global-route estimates moved the worst slack by -13 to +18 ps
@@ -464,13 +465,27 @@ extraction on the paths within 100 ps of failing.
      - 25 ps
      - extraction read 18 ps less to 13 ps more than the estimates
    * - detailed route
-     - 2 ps
-     - sign-off read 3 to 7 ps more than the flow's own extraction
+     - 10 ps
+     - sign-off read 3 to 7 ps more than the flow's own extraction on
+       register paths, but the reset arcs to the port gates lost 4.4 and
+       5.5 ps in two runs
 
 Hold is repaired to 5 ps at FF after the tree and after global routing,
 because hold fell by up to 7.5 ps from the tree's estimates to global routes
 and by 4 ps more on extraction. The final run checks each stage's loss
 against its margin.
+
+Wire model
+==========
+
+Placement, the clock tree and global routing estimate wires from a table of
+resistance and capacitance per layer (``flow/layer_rc.tsv``), with one
+figure for signal and one for clock wires. The table is fitted by least
+squares to the sign-off extraction of the routed block
+(``make fit-layer-rc``); vias keep the kit's values, which the extraction
+uses too. With the platform's values the global-route delay of one of the
+500 worst setup paths was 5.8% below its extracted delay; with the fitted
+table every path is within 5% and the mean bias is under 1%.
 
 Floorplan
 =========

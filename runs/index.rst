@@ -70,3 +70,13 @@ reach the stage that gives the figure.
      - 0
      - 9,180 cells, 55.5% utilization
      - `Whole sign-off passed <signoff_pass.rst>`_
+   * - fitted layer RC
+     - 2f4aa11
+     - sign-off, SIGNOFF PASS, every own check passed
+     - +37.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 9,199 cells, 55.5% utilization
+     - `Fitted layer RC and margins from the runs <signoff_fitted_rc.rst>`_

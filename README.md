@@ -5,54 +5,52 @@ subcarriers over AXI4-Stream, multiplies each by the conjugate of a stored
 Zadoff-Chu root, runs a 1,024-point IFFT with block floating point in one of
 three lanes, and sends one 64-bit record per cyclic-shift window (peak delay,
 peak power, window power) to the east. Control is APB4 on its own clock. It is
-built for ASAP7 at 1.0 GHz: 51,522 cells and 22 SRAMs, laid out flat.
+built for ASAP7 at 1.0 GHz: 51,440 cells and 22 SRAMs, laid out flat.
 
 ![layout](doc/layout.png)
 
-*Routed block of commit 8922aa2, 334.80 x 133.92 um: SRAM rows north and
+*Routed block of commit 2f4aa11, 334.80 x 133.92 um: SRAM rows north and
 south, logic in the channels and the central channel, stream pins west and
 record pins east.*
 
 ## Targets and results
 
-All figures are from `make signoff SIGNOFF_FLAGS=--record` on commit 8922aa2
-(run record [Whole sign-off passed](runs/signoff_pass.rst)). Timing and power
+All figures are from `make signoff SIGNOFF_FLAGS=--record` on commit 2f4aa11
+(run record [Fitted layer RC and margins from the runs](runs/signoff_fitted_rc.rst)). Timing and power
 that rest on the SRAMs are estimates, because their Liberty is typical-only.
 
 | target | limit | measured |
 |---|---|---|
-| clk_core setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +36.0 ps worst slack (shift +49.1 ps) |
-| hold, FF and SS, 10 ps | met | +3.9 ps worst (FF) |
-| cells | about 50,000 | 51,522 synthesized, 60,130 placed |
+| clk_core setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +37.5 ps worst slack (shift +37.6 ps) |
+| hold, FF and SS, 10 ps | met | +6.1 ps worst (FF) |
+| cells | about 50,000 | 51,440 synthesized, 60,178 placed |
 | SRAMs | 16 to 22 | 22 (19 x 256x64, 3 x 256x32) |
 | utilization | 52% at RTL freeze | 51.3% at the floorplan, 55.5% routed |
 | outline | 2.5:1 | die 334.80 x 133.92 um |
 | signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 |
-| SLVT share | at most 35% | 3.5% |
-| static IR drop | at most 2.5% | 1.80% (143.5 mW workload) |
+| SLVT share | at most 35% | 5.3% |
+| static IR drop | at most 2.5% | 1.81% (143.8 mW workload) |
 | latency | at most 6,600 cycles, one per length | 6,330, spread 0 |
 | interval, three lanes | at most 2,200 cycles | 2,107 |
 | lane cycles | at most 6,400 | 6,321 |
-| clock skew, clk_core registers | 60 ps (specification) | 45.9 ps, insertion up to 327 ps at SS |
-| RC correlation, 500 worst paths | each within 5%, bias under 2% | 1 path at 5.8%, bias 1.17% (**open**) |
-| stage margins | loss within each margin | detailed route 4.4 ps over 2 ps (**open**) |
+| clock skew, clk_core registers | 60 ps (specification) | 34.5 ps, insertion up to 324 ps at SS |
+| RC correlation, 500 worst paths | each within 5%, bias under 2% | worst 4.57%, bias 0.92% |
+| stage margins | loss within each margin | met at every stage (placement 71.9 of 90 ps) |
 | DRC, LVS, router | clean | 0, clean, 0 |
 | coverage / mutants | 90% / 26 of 30 | 99.8% lines, 99.5% branches / 26 of 30 |
 
 ## State
 
-The machine's `signoff` command gives **SIGNOFF PASS** on commit 8922aa2, in
-both modes at SS, TT and FF. The project's own checks pass except two, which
-stand in `signoff/pending`: RC correlation (one path 5.8% off, since the flow
-does not yet read the fitted layer RC) and stage margins (the detailed-route
-margin of 2 ps is 2.4 ps short on one reset arc, and placement had no path to
-judge). So the block is signed off by the command but not yet against every
-target of the specification.
+The machine's `signoff` command gives **SIGNOFF PASS** on commit 2f4aa11, in
+both modes at SS, TT and FF, and every own check of `make signoff` passes
+(floorplan, SLVT share, scan shift, clock tree, RC correlation, stage margins,
+four-state reset check). Nothing stands in `signoff/pending`.
 
 The RTL is frozen at f6e2554 (specification, *RTL freeze*). The bench passes
-all ten runs; four mutants of the draw survive (tb/README.rst). Not done:
-the project has no ECO yet, and the change stage of the flow found nothing to
-mend on this layout.
+all ten runs; four mutants of the draw survive and are listed in
+tb/README.rst as missing tests. No ECO has been asked for; the flow's change
+stage found nothing to mend on this layout. Figures that rest on the SRAMs
+are estimates from their typical-only Liberty.
 
 ## Use
 
