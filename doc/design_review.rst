@@ -151,5 +151,5 @@ Second review
      - serious
      - Every accepted 32-bit root write reads, merges and writes back its
        64-bit word before the APB answer.
-     - ``apb`` run reads back the last coefficient of an odd root; every run
-       loads 839 and 139 coefficients only.
+     - ``apb`` run reads back coefficient 138 of a root loaded with 139
+       coefficients, and the occasions of that root match the model.
