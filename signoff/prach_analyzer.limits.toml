@@ -84,3 +84,10 @@ max = 6600
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline frozen with the RTL (specification, RTL freeze): 52% utilization of the frozen
+# netlist's cell and SRAM area, in a 2.5:1 die whose core height is a whole number of
+# 8-row groups, is a die of 334.80 x 133.92 um.
+[[goal]]
+figure = "die_area_um2"
+max = 44837
