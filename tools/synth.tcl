@@ -7,7 +7,7 @@ set_thread_count 8
 # Slow corner for mapping, LVT before SLVT so that flops come in LVT; the macros' views come last.
 read_liberty {*}$tech(lib_ss)
 read_liberty {*}$tech(lib_macros)
-set_dont_use $tech(dont_use)
+set_dont_use [concat $tech(dont_use) [dict keys $tech(placed_by_step)]]
 read_lef $tech(lef_tech) {*}$tech(lef_cells) {*}$tech(lef_macros)
 flow_source [file join [file dirname $tech_file] parasitics.tcl]
 set_tie_cells -high $tech(tie_high) -low $tech(tie_low)
