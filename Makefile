@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/cell_lists.mk
 include tools/equivalence.mk
 include flow/signoff.mk
 include flow/handoff.mk
@@ -45,8 +46,8 @@ ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer
 
 # whole sign-off of the routed block, then every own check; each runs even if an earlier one failed
 OWN_CHECKS := check-floorplan check-slvt-final check-scan-shift check-clock-tree check-rc-correlation \
-              check-stage-margins test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
-              test-rc-correlation-check test-stage-margins-check test-fit-layer-rc reset-check test-reset-check
+              check-stage-margins check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
+              test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-fit-layer-rc reset-check test-reset-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: layout

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $::env(TECH_DIR)/technology.tcl
+source [file join [file dirname [info script]] extraction.tcl]
 set results $::env(RESULTS_DIR)
 file mkdir $results
 set_thread_count $flow(threads)
@@ -20,7 +21,7 @@ proc read_constraints {mode {tree_built 0}} {
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_DIR)/prach_analyzer.$mode.sdc
   source $::env(TECH_DIR)/parasitics.tcl
-  set_dont_use $tech(dont_use)
+  set_dont_use [concat $tech(dont_use) [dict keys $tech(placed_by_step)]]
 }
 
 # Slow and fast views for the stages from the clock tree on, which time both modes at both corners
@@ -41,7 +42,7 @@ proc define_scenes {} {
     define_scene ${mode}_ff -mode $mode -liberty [concat $tech(lib_ff) $tech(lib_macros)]
   }
   source $::env(TECH_DIR)/parasitics.tcl
-  set_dont_use $tech(dont_use)
+  set_dont_use [concat $tech(dont_use) [dict keys $tech(placed_by_step)]]
 }
 
 # Both modes' constraints, read again after the tree so that port budgets follow it
@@ -110,21 +111,6 @@ proc report_stage {name} {
     report_clock_arrivals $reports/${name}_clocks.txt
   }
   report_design_area > $reports/${name}_area.txt
-}
-
-# Extraction of the routed wires. Sign-off sets the cut layers' resistance on the technology before it
-# extracts, and the flow does the same: without it the extracted clock latency came out up to 40 ps under
-# sign-off's at SS.
-proc extract_routed {} {
-  global tech
-  set file [open $::env(TECH_DIR)/parasitics.tcl]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer resistance]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$resistance * 1000.0}]
-    }
-  }
-  close $file
-  extract_parasitics -for_timing -ext_model_file $tech(platform)/rcx_patterns.rules
 }
 
 proc save_stage {name} {

@@ -6,7 +6,7 @@ read_libraries
 read_db $results/9_eco.odb
 
 # The rows hold LVT and SLVT cells, and each gap is filled in the flavor of its neighbors.
-filler_placement [concat $tech(fill_cells) [string map {_ASAP7_75t_L _ASAP7_75t_SL} $tech(fill_cells)]]
+filler_placement $tech(fill_cells)
 global_connect
 check_placement -verbose
 

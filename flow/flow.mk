@@ -13,7 +13,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := constraints/prach_analyzer.func.sdc constraints/prach_analyzer.shift.sdc \
              constraints/prach_analyzer.interface.sdc
 TECH_FILES := $(TECH_DIR)/technology.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/parasitics.tcl
-LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl
 NETLIST := $(SYN_DIR)/prach_analyzer.v
 
 LAYOUT_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) SDC_DIR=constraints NETLIST=$(NETLIST)

@@ -3,7 +3,8 @@
 
 The outputs go to one folder (build/tech): technology.tcl with files, sites, layers
 and cell lists, tracks.tcl and parasitics.tcl. Each one is read by the layout
-stages and by synthesis, and none of them is committed.
+stages and by synthesis, and none of them is committed. Generation stops where a list or layer range
+would reach beyond the platform's.
 """
 
 import argparse
@@ -43,9 +44,14 @@ TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
 TIE_LOW = ("TIELOx1_ASAP7_75t_L", "L")
 TAP_CELL = "TAPCELL_ASAP7_75t_L"
 FILL_ROOTS = ["FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
+SITE = "asap7sc7p5t"
+PIN_LAYERS = ("M4", "M5")
 
 # Scan flops for each plain flop; the drive strength follows the plain flop.
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
+
+# The RTL's clock_gate wrapper instantiates this gate by name.
+CLOCK_GATE = "ICGx1_ASAP7_75t_L"
 
 
 def liberty_cells(path):
@@ -55,13 +61,142 @@ def liberty_cells(path):
     return re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text, re.M)
 
 
-def config_dont_use(config):
-    patterns = []
-    for line in config.read_text().splitlines():
-        match = re.match(r"\s*export\s+DONT_USE_CELLS\s*\+?=\s*(.*)", line)
+def make_assignments(path):
+    """Assignments of a make file outside its conditionals, in order, as (name, operator, text)."""
+    assignments = []
+    depth = 0
+    for line in path.read_text().replace("\\\n", " ").splitlines():
+        line = line.strip()
+        if re.match(r"(ifeq|ifneq|ifdef|ifndef)\b", line):
+            depth += 1
+        elif line == "endif":
+            depth -= 1
+        elif depth == 0 and not line.startswith("#"):
+            match = re.match(r"(?:export\s+)?(\w+)\s*(\?=|\+=|:=|=)\s*(.*)", line)
+            if match:
+                assignments.append(match.groups())
+    return assignments
+
+
+class PlatformConfig:
+    """Variables of the platform's config.mk, expanded for a given primary Vt tag."""
+
+    def __init__(self, path, vt_tag):
+        self.path = path
+        self.assignments = make_assignments(path)
+        self.fixed = {"PRIMARY_VT_TAG": vt_tag}
+
+    def raw(self, name):
+        text = None
+        for variable, operator, value in self.assignments:
+            if variable != name:
+                continue
+            if operator == "+=":
+                text = value if text is None else f"{text} {value}"
+            elif operator != "?=" or text is None:
+                text = value
+        return text
+
+    def get(self, name):
+        if name in self.fixed:
+            return self.fixed[name]
+        text = self.raw(name)
+        if text is None:
+            sys.exit(f"technology: the platform's {self.path.name} sets no {name}")
+        while True:
+            match = re.search(r"\$\(([^$()]*)\)", text)
+            if not match:
+                return " ".join(text.split())
+            text = text[:match.start()] + self.call(match.group(1)) + text[match.end():]
+
+    def call(self, inner):
+        if re.fullmatch(r"\w+", inner):
+            return self.get(inner)
+        match = re.fullmatch(r"addsuffix\s+([^,]*),(.*)", inner)
         if match:
-            patterns += match.group(1).split()
-    return patterns
+            return " ".join(word + match.group(1).strip() for word in match.group(2).split())
+        sys.exit(f"technology: can't read $({inner}) in the platform's {self.path.name}")
+
+    def words(self, name):
+        return self.get(name).split()
+
+
+def layer_number(name):
+    return int(re.fullmatch(r"M(\d+)", name).group(1))
+
+
+def within(low, high, floor, ceiling):
+    return layer_number(floor) <= layer_number(low) <= layer_number(high) <= layer_number(ceiling)
+
+
+def narrowing_faults(config, cells, lef_cells, setup, platform_rc_layers, platform_track_layers):
+    """Every way in which the set-up's lists and layers reach beyond what the platform allows."""
+    faults = []
+    kept = set(setup["dont_use"]) | set(setup["placed_by_step"])
+
+    # Don't-use narrows where every Liberty cell that the platform's patterns match stays kept from synthesis
+    # and repair, on the don't-use list or on the list of cells that only named flow steps place.
+    patterns = config.words("DONT_USE_CELLS")
+    for cell in cells:
+        if any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns) and cell not in kept:
+            faults.append(f"{cell} is barred by the platform ({' '.join(patterns)}) but not by the set-up")
+    for cell in setup["placed_by_step"]:
+        if cell not in cells:
+            faults.append(f"{cell}, placed by the {setup['placed_by_step'][cell]} step, is not in the libraries")
+
+    # Clock, hold and tie cells must exist in the libraries and stay clear of the kept cells. The platform
+    # names no clock tree cells; where it names one hold buffer or tie cell, the set-up may use only that one.
+    roles = [("clock buffer", setup["clock_buffers"], None),
+             ("clock root buffer", [setup["clock_root_buffer"]], None),
+             ("clock inverter", setup["clock_inverters"], None),
+             ("hold buffer", setup["hold_buffers"], config.words("HOLD_BUF_CELL")),
+             ("tie-high cell", [" ".join(setup["tie_high"])], [config.get("TIEHI_CELL_AND_PORT")]),
+             ("tie-low cell", [" ".join(setup["tie_low"])], [config.get("TIELO_CELL_AND_PORT")])]
+    for role, names, allowed in roles:
+        for name in names:
+            cell = name.split()[0]
+            if cell not in cells:
+                faults.append(f"{role} {cell} is not in the libraries")
+            elif cell in kept:
+                faults.append(f"{role} {cell} is barred")
+            if allowed is not None and name not in allowed:
+                faults.append(f"{role} {name} is not the platform's ({', '.join(allowed)})")
+
+    # Fill cells narrow where each is among the platform's for a loaded Vt and in a loaded LEF. The platform
+    # adds the fill cells of each further Vt in a loop, which one expansion a Vt reproduces.
+    platform_fill = {cell for tag in setup["vt_tags"]
+                     for cell in PlatformConfig(config.path, tag).words("FILL_CELLS")}
+    for cell in setup["fill_cells"]:
+        if cell not in platform_fill:
+            faults.append(f"fill cell {cell} is not among the platform's FILL_CELLS")
+        if cell not in lef_cells:
+            faults.append(f"fill cell {cell} is not in the cell LEFs")
+    if setup["tap_cell"] != config.get("TAP_CELL_NAME") or setup["tap_cell"] not in lef_cells:
+        faults.append(f"tap cell {setup['tap_cell']} is not the platform's {config.get('TAP_CELL_NAME')}")
+    if setup["site"] != config.get("PLACE_SITE"):
+        faults.append(f"site {setup['site']} is not the platform's {config.get('PLACE_SITE')}")
+
+    # Layers narrow where the routing ranges lie inside the platform's and RC and tracks are set only on
+    # layers that the platform sets them on.
+    top = config.get("MAX_ROUTING_LAYER")
+    for kind, (low, high), floor in (("signal", setup["signal_layers"], config.get("MIN_ROUTING_LAYER")),
+                                     ("clock", setup["clock_layers"], config.get("MIN_CLK_ROUTING_LAYER"))):
+        if not within(low, high, floor, top):
+            faults.append(f"{kind} layers {low}-{high} reach beyond the platform's {floor}-{top}")
+    for layer in setup["pin_layers"]:
+        if not within(layer, layer, *setup["signal_layers"]):
+            faults.append(f"pin layer {layer} is outside the signal layers")
+    for layer in setup["rc_layers"]:
+        if layer not in platform_rc_layers:
+            faults.append(f"parasitics set {layer}, which the platform's setRC.tcl does not")
+    for layer in setup["track_layers"]:
+        if layer not in platform_track_layers:
+            faults.append(f"tracks on {layer}, which the platform's make_tracks.tcl has not")
+    return faults
+
+
+def rc_layer(line):
+    return re.search(r"-(?:layer|via)\s+(\S+)", line).group(1)
 
 
 def set_rc_lines(path):
@@ -69,7 +204,7 @@ def set_rc_lines(path):
     for line in path.read_text().splitlines():
         line = line.strip()
         if line.startswith("set_layer_rc"):
-            layer = re.search(r"-(?:layer|via)\s+(\S+)", line).group(1)
+            layer = rc_layer(line)
             if layer in ROUTED_LAYERS or re.fullmatch(r"V[1-6]", layer):
                 lines.append(line)
         elif line.startswith("set_wire_rc -signal"):
@@ -155,19 +290,11 @@ def main():
 
     # cells and bars
     cells = sorted({cell for path in libs["SS"] for cell in liberty_cells(path)})
-    patterns = config_dont_use(platform / "config.mk")
-    if not patterns:
-        sys.exit("technology: no DONT_USE_CELLS in the platform's config.mk")
+    config = PlatformConfig(platform / "config.mk", list(VTS.values())[0])
+    patterns = config.words("DONT_USE_CELLS")
     own = [pattern.replace("_*", "_ASAP7_75t_*") if pattern.endswith("_*") else pattern + "_ASAP7_75t_*"
            for pattern in OWN_DONT_USE]
     barred = sorted(cell for cell in cells if any(fnmatch.fnmatchcase(cell, p) for p in patterns + own))
-
-    # clock cells must stay free of the bars
-    for cell in CLOCK_BUFFERS + CLOCK_INVERTERS + HOLD_BUFFERS + [CLOCK_ROOT_BUFFER, TIE_HIGH[0], TIE_LOW[0]]:
-        if cell not in cells:
-            sys.exit(f"technology: {cell} is not in the libraries")
-        if cell in barred:
-            sys.exit(f"technology: {cell} is barred")
 
     # scan twins of every plain flop that synthesis may use
     twins = {}
@@ -179,11 +306,42 @@ def main():
                 sys.exit(f"technology: {cell} has no scan twin {twin}")
             twins[cell] = twin
 
-    fillers = [f"{root}_ASAP7_75t_L" for root in FILL_ROOTS]
-    lef_cells = (lef_dir / "asap7sc7p5t_28_L_1x_220121a.lef").read_text()
-    for cell in fillers + [TAP_CELL]:
-        if f"MACRO {cell}\n" not in lef_cells:
-            sys.exit(f"technology: {cell} is not in the LVT LEF")
+    # Scan flops and the clock gate are barred from synthesis and repair like the rest, but the scan stage
+    # and the RTL place them, so they go in a list of their own, each with the step that may place it.
+    placed_by_step = {twin: "scan" for twin in twins.values()}
+    placed_by_step[CLOCK_GATE] = "clock_gate"
+    dont_use = [cell for cell in barred if cell not in placed_by_step]
+
+    fillers = [f"{root}_ASAP7_75t_{tag}" for tag in VTS.values() for root in FILL_ROOTS]
+    lef_cells = {name for path in cell_lefs for name in re.findall(r"^MACRO\s+(\S+)", path.read_text(), re.M)}
+
+    tracks = track_lines(platform / "openRoad" / "make_tracks.tcl")
+    if not tracks:
+        sys.exit("technology: no tracks in the platform")
+
+    # the table fitted against the sign-off extraction, over the platform's values
+    platform_rc = set_rc_lines(platform / "setRC.tcl")
+    if not any(line.startswith("set_wire_rc") for line in platform_rc):
+        sys.exit("technology: no signal wire values in the platform's setRC.tcl")
+    rc = fitted_rc_lines(args.layer_rc, platform_rc)
+
+    # the set-up only narrows the platform's lists and layers
+    setup = {
+        "dont_use": dont_use, "placed_by_step": placed_by_step, "clock_buffers": CLOCK_BUFFERS,
+        "clock_root_buffer": CLOCK_ROOT_BUFFER, "clock_inverters": CLOCK_INVERTERS, "hold_buffers": HOLD_BUFFERS,
+        "tie_high": TIE_HIGH, "tie_low": TIE_LOW, "fill_cells": fillers, "tap_cell": TAP_CELL, "site": SITE,
+        "vt_tags": list(VTS.values()), "signal_layers": SIGNAL_LAYERS, "clock_layers": CLOCK_LAYERS,
+        "pin_layers": PIN_LAYERS, "rc_layers": {rc_layer(line) for line in rc if line.startswith("set_layer_rc")},
+        "track_layers": {line.split()[1] for line in tracks},
+    }
+    platform_rc_layers = {rc_layer(line) for line in (platform / "setRC.tcl").read_text().splitlines()
+                          if line.startswith("set_layer_rc")}
+    platform_track_layers = {line.split()[1] for line in
+                             (platform / "openRoad" / "make_tracks.tcl").read_text().splitlines()
+                             if line.strip().startswith("make_tracks")}
+    faults = narrowing_faults(config, cells, lef_cells, setup, platform_rc_layers, platform_track_layers)
+    if faults:
+        sys.exit("technology: the set-up widens the platform's:\n  " + "\n  ".join(faults))
 
     # technology.tcl
     lines = [
@@ -198,14 +356,17 @@ def main():
     lines += [
         f"set tech(lib_macros) {tcl_list(map(str, macro_libs))}",
         f"set tech(macros) {tcl_list(MACROS)}",
-        "set tech(site) asap7sc7p5t",
+        f"set tech(site) {SITE}",
         "set tech(row_height) 0.270",
         "set tech(site_width) 0.054",
         f"set tech(signal_layers) {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}",
         f"set tech(clock_layers) {CLOCK_LAYERS[0]}-{CLOCK_LAYERS[1]}",
-        "set tech(pin_layer_horizontal) M4",
-        "set tech(pin_layer_vertical) M5",
-        f"set tech(dont_use) {tcl_list(barred)}",
+        f"set tech(pin_layer_horizontal) {PIN_LAYERS[0]}",
+        f"set tech(pin_layer_vertical) {PIN_LAYERS[1]}",
+        "# never in a netlist",
+        f"set tech(dont_use) {tcl_list(dont_use)}",
+        "# kept from synthesis and repair, placed only by the step named",
+        f"set tech(placed_by_step) {tcl_list(f'{cell} {step}' for cell, step in sorted(placed_by_step.items()))}",
         f"set tech(clock_buffers) {tcl_list(CLOCK_BUFFERS)}",
         f"set tech(clock_root_buffer) {CLOCK_ROOT_BUFFER}",
         f"set tech(clock_inverters) {tcl_list(CLOCK_INVERTERS)}",
@@ -219,23 +380,14 @@ def main():
     ]
     (out / "technology.tcl").write_text("\n".join(lines) + "\n")
 
-    # tracks.tcl
-    tracks = track_lines(platform / "openRoad" / "make_tracks.tcl")
-    if not tracks:
-        sys.exit("technology: no tracks in the platform")
     (out / "tracks.tcl").write_text(
         "# Generated by flow/technology.py from the installed ASAP7 platform; do not edit\n"
         + "\n".join(tracks) + "\n")
-
-    # parasitics.tcl: the table fitted against the sign-off extraction, over the platform's values
-    rc = set_rc_lines(platform / "setRC.tcl")
-    if not any(line.startswith("set_wire_rc") for line in rc):
-        sys.exit("technology: no signal wire values in the platform's setRC.tcl")
-    rc = fitted_rc_lines(args.layer_rc, rc)
     (out / "parasitics.tcl").write_text(
         f"# Generated by flow/technology.py from the installed ASAP7 platform and {args.layer_rc}; do not edit\n"
         + "\n".join(rc) + "\n")
-    print(f"technology: {len(cells)} cells, {len(barred)} barred, {len(twins)} scan twins, written to {out}")
+    print(f"technology: {len(cells)} cells, {len(dont_use)} barred, {len(placed_by_step)} placed by flow steps, "
+          f"{len(twins)} scan twins, written to {out}")
 
 
 if __name__ == "__main__":
