@@ -10,7 +10,9 @@ Views
 =====
 
 ``make handoff`` builds the views from the routed block into
-``build/handoff``:
+``build/handoff`` and then reads them back. It builds no layout: it needs the
+routed database and a sign-off run of that same layout, whose parasitics it
+hands on.
 
 .. list-table::
    :header-rows: 1
@@ -21,21 +23,76 @@ Views
      - ``prach_analyzer.gds``
    * - abstract
      - ``prach_analyzer.lef``
-   * - timing, one file a corner
-     - ``prach_analyzer_SS.lib``, ``prach_analyzer_TT.lib``,
-       ``prach_analyzer_FF.lib``
-   * - netlist
+   * - netlist, without taps, fill and decaps
      - ``prach_analyzer.v``
    * - parasitics, one file a corner
-     - ``prach_analyzer_SS.spef`` and the others
-   * - constraints
+     - ``prach_analyzer_SS.spef``, ``prach_analyzer_TT.spef``,
+       ``prach_analyzer_FF.spef``
+   * - constraints, one file a mode
      - ``prach_analyzer.func.sdc``, ``prach_analyzer.shift.sdc``
+   * - timing, one file a mode and corner
+     - ``prach_analyzer_func_SS.lib`` to ``prach_analyzer_shift_FF.lib``
 
-Each timing view is written in a session with only its own corner loaded,
-from the constraints without the outside driving cells, so that the fast view
-does not take the slow corner's clock-to-output. Every figure that depends on
-the SRAMs is an estimate, because the kit gives their Liberty at the typical
-corner only. The block's own timing applies a 10% derate to them.
+The folder ``work`` beside them holds the logs and the read-back.
+
+The parasitics are sign-off's own extraction. The layout tool's extraction
+has no coupling capacitance, and on this block it gives about 8% more net
+capacitance and 2% less resistance than sign-off's, which moved the worst
+setup slack at SS by 5.6 ps. The kit has one set of extraction rules, so
+the three files are equal.
+
+The constraints need nothing from the project. Our own constraints count the
+port budgets from the clock tree's mean arrival, through sign-off's helper.
+The hand-off files hold the result as plain statements, written from the
+routed layout with all three corners loaded: each clock's budgets name one
+register clock pin by ``-reference_pin``, the pin nearest the mean arrival
+at every corner. Sign-off times one corner at a time and picks the nearest
+pin for that corner, so slack on port paths can differ from sign-off's by
+up to about 1 ps. The pin changes with every layout. The files keep the
+driving cells and loads that sign-off times with, and are in ps and fF.
+
+There is one timing view for each mode and corner, because the modes differ
+in their clock periods, in the case analysis on ``test_mode`` and
+``scan_en``, and in the false paths on the scan ports, which no single view
+can express. For scan, use the ``shift`` views, which time the block's
+eight chains at 100 MHz. Each view is written in a session with only its own
+corner loaded, so that the fast view does not take the slow corner's
+clock-to-output, and from the hand-off constraints without their driving
+cells, which would otherwise be counted into every arc. The layout tool
+leaves path exceptions with ``-to`` out of the views, so the ``func`` views
+also time paths to ``scan_out``, which the block leaves untimed in that
+mode. Every figure that depends on the SRAMs is an estimate, because the kit
+gives their Liberty at the typical corner only. The block's own timing
+applies a 10% derate to them.
+
+The abstract has the signal pins on the edges that the floorplan gives them:
+the stream on the west edge and the records on the east edge, both on M4,
+and all other ports on the north edge on M5. ``VDD`` and ``VSS`` are the
+M9 straps. Every layer that the block uses, M1 to M9, is blocked over the
+whole block, so a top router finds no track across it.
+
+Read-back
+---------
+
+``make check-handoff`` reads the views back as a top-level timer would, in a
+fresh session for each mode and corner: the hand-off netlist, the SPEF of
+the corner, the kit's Liberty of the corner with the SRAMs' Liberty, and the
+hand-off constraints, with recovery, removal and clock-gating checks on. The
+worst setup and hold slack of each session must be within 1 ps of sign-off's
+for that mode and corner, and a missing figure fails. The same target also
+checks the abstract against the GDS and the netlist:
+
+- every netlist port is a pin of the abstract, with the same direction, and
+  every signal pin is a port;
+- each pin shape is drawn in the GDS's pin layer at the same place, with the
+  pin's label on it;
+- the abstract's size equals the GDS die area and the die of 334.80 x
+  133.92 um;
+- the pins stand on the edges and layers above, and the supply pins on M9;
+- the obstructions on M1 to M7 leave no part of the block free.
+
+``make test-handoff-check`` shows that both checks fail on a bad view: a
+record budget 10 ps larger, a pin moved by 1 um and a pin renamed.
 
 Placement at the top
 ====================

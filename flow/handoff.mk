@@ -1,22 +1,70 @@
-# Hand-off views of the routed block; LAYOUT comes from tools/tools.mk, the folders from flow/flow.mk
+# Hand-off views of the routed block and their read-back. LAYOUT comes from tools/tools.mk, the folders and
+# OPENROAD from flow/flow.mk.
 
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SDC_DIR := $(HANDOFF_DIR)/sdc
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff/prach_analyzer
+HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_TIMER ?= sta -no_splash -threads 1 -exit
 
-.PHONY: handoff
+.PHONY: handoff handoff-views check-handoff check-handoff-timing check-handoff-views test-handoff-check
 
-handoff: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF_SDC_DIR)
-	cp constraints/prach_analyzer.func.sdc constraints/prach_analyzer.shift.sdc $(HANDOFF_SDC_DIR)/
-	grep -v '^set_driving_cell' constraints/prach_analyzer.interface.sdc > $(HANDOFF_SDC_DIR)/prach_analyzer.interface.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  env $(LAYOUT_ENV) CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
-	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+handoff: handoff-views
+	$(MAKE) --no-print-directory check-handoff
+
+# Views from the routed database, which is not built here. The parasitics are sign-off's own, so the run
+# also needs a sign-off run of this very layout. The constraints are resolved in OpenROAD, the timer that
+# sign-off resolves them in: the layout tool's own measure of the mean arrival chose another reference pin,
+# 1.0 ps off sign-off's setup slack at FF.
+handoff-views:
+	@for file in final.odb final.def final.gds; do \
+	  test -f $(PNR_DIR)/$$file || { echo "handoff: no $(PNR_DIR)/$$file, run make layout and make signoff first"; exit 1; }; \
 	done
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) checks/handoff_parasitics --def $(PNR_DIR)/final.def --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
+	  --out $(HANDOFF_DIR)
+	jobs=; for mode in $(HANDOFF_MODES); do \
+	  env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) SDC_DIR=constraints MODE=$$mode \
+	    OUT=$(HANDOFF_DIR)/prach_analyzer.$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in $(HANDOFF_MODES); do \
+	  test -s $(HANDOFF_DIR)/prach_analyzer.$$mode.sdc || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; status=1; }; \
+	done; exit $$status
+	for mode in $(HANDOFF_MODES); do \
+	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/prach_analyzer.$$mode.sdc > $(HANDOFF_WORK)/prach_analyzer.$$mode.view.sdc; \
+	done
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  views=timing; [ $$corner$$mode = SSfunc ] && views=all; \
+	  env $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode VIEWS=$$views HANDOFF_DIR=$(HANDOFF_DIR) \
+	    VIEW_SDC=$(HANDOFF_WORK)/prach_analyzer.$$mode.view.sdc $(LAYOUT) flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/prach_analyzer.gds
-	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/prach_analyzer.v
-	cp constraints/prach_analyzer.func.sdc constraints/prach_analyzer.shift.sdc \
-	  constraints/prach_analyzer.interface.sdc $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
+
+# read-back of the views; both checks run even if the first fails
+check-handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory check-handoff-timing || status=1; \
+	$(MAKE) --no-print-directory check-handoff-views || status=1; \
+	exit $$status
+
+check-handoff-timing:
+	$(PYTHON) checks/handoff_timing --handoff-dir $(HANDOFF_DIR) --signoff-timing $(HANDOFF_SIGNOFF_DIR)/timing \
+	  --tech-dir $(TECH_DIR) --timer "$(HANDOFF_TIMER)" --work $(HANDOFF_WORK)/timing
+
+check-handoff-views:
+	$(PYTHON) checks/handoff_views --lef $(HANDOFF_DIR)/prach_analyzer.lef --gds $(HANDOFF_DIR)/prach_analyzer.gds \
+	  --netlist $(HANDOFF_DIR)/prach_analyzer.v --tech-dir $(TECH_DIR)
+
+# both checks must refuse a bad view: a port budget changed, a pin moved or renamed
+test-handoff-check:
+	@status=0; \
+	TIMER="$(HANDOFF_TIMER)" sh tests/handoff_timing_budget.sh $(HANDOFF_DIR) $(HANDOFF_SIGNOFF_DIR)/timing $(TECH_DIR) || status=1; \
+	sh tests/handoff_views_moved_pin.sh $(HANDOFF_DIR) $(TECH_DIR) || status=1; \
+	exit $$status
