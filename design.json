@@ -65,7 +65,8 @@
       "+test=resets +seed=2",
       "+test=drops +seed=1",
       "+test=drops +seed=2",
-      "+test=review"
+      "+test=review",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1024,11 +1024,31 @@ module prach_analyzer_tb;
       check_status(0);
     endtask
 
+    task automatic check_banks();
+      for (int b = 0; b < 2; b++) begin
+        apb_expect(srs_register(b), srs_model[b], '1);
+        for (int f = 0; f < 3; f++) apb_expect(threshold_register(b, f), {16'h0, threshold_model[b][f]}, '1);
+      end
+    endtask
+
     // Profile of a lane's last pass
-    task automatic check_profile(input int lane, input int words);
-      logic [31:0] info;
+    task automatic check_profile_word(input int lane, input int j);
       logic [31:0] data;
       int n;
+      if (!lane_profile_valid[lane]) begin
+        fail($sformatf("lane %0d has no profile to read", lane));
+        return;
+      end
+      n = lane_profile_number[lane];
+      need_profile(n);
+      apb_read(REG_PROFILE + 16'(2048 * lane + 4 * j), data, 1'b0);
+      if (data !== {profile_words[n][2 * j + 1], profile_words[n][2 * j]})
+        fail($sformatf("PROFILE[%0d][%0d] %08h, expected %04h%04h from occasion %0d", lane, j, data,
+                       profile_words[n][2 * j + 1], profile_words[n][2 * j], n));
+    endtask
+
+    task automatic check_profile(input int lane, input int words);
+      logic [31:0] info;
       int j;
       apb_read(REG_PROFILE_INFO + 16'(4 * lane), info, 1'b0);
       if (info[8] !== lane_profile_valid[lane] || info[9] !== 1'b0
@@ -1036,15 +1056,10 @@ module prach_analyzer_tb;
         fail($sformatf("PROFILE_INFO[%0d] %08h, expected valid %0d sequence %0d, not writing", lane, info,
                        lane_profile_valid[lane], lane_profile_seq[lane]));
       if (!lane_profile_valid[lane]) return;
-      n = lane_profile_number[lane];
-      need_profile(n);
       for (int count = 0; count < words; count++) begin
         j = (words >= 512) ? count : rand_below(512);
         if (words < 512 && count < 2) j = (count == 0) ? 0 : 511;
-        apb_read(REG_PROFILE + 16'(2048 * lane + 4 * j), data, 1'b0);
-        if (data !== {profile_words[n][2 * j + 1], profile_words[n][2 * j]})
-          fail($sformatf("PROFILE[%0d][%0d] %08h, expected %04h%04h from occasion %0d", lane, j, data,
-                         profile_words[n][2 * j + 1], profile_words[n][2 * j], n));
+        check_profile_word(lane, j);
       end
     endtask
 
@@ -1420,6 +1435,12 @@ module prach_analyzer_tb;
       apb_expect(srs_register(0), 341, '1);
       write_threshold(0, 0, saved_threshold);
       write_srs(0, 1024);
+
+      // CTRL and window writes leave both banks alone
+      write_ctrl(ctrl_model);
+      check_banks();
+      apb_write(REG_WIN, table_words[w][1], 1'b0);
+      check_banks();
 
       // One window of 1,024 after the flight
       w = -1;
@@ -1888,6 +1909,70 @@ module prach_analyzer_tb;
       for (int l = 0; l < NUM_LANES; l++) check_profile(l, 8);
     endtask
 
+    task automatic run_edges();
+      logic [31:0] last;
+      logic [15:0] peak;
+      int n;
+      int root;
+      int w;
+      int row;
+      start_up(1'b0);
+      load_twiddles();
+
+      // Table whose pass starts on the last delay of a profile row
+      w = -1;
+      for (int v = 0; v < TABLES; v++) begin
+        if (!table_present[v] || table_words[v][0] == 0 || table_words[v][0] > 64) continue;
+        last = table_words[v][table_words[v][0]];
+        if ((last[9:0] + last[26:16]) % 4 == 3) begin
+          w = v;
+          row = ((last[9:0] + last[26:16]) % 1024) / 4;
+        end
+      end
+      if (w < 0) begin
+        fail("no case table whose pass starts on the last delay of a profile row");
+        return;
+      end
+
+      // An even peak, so that each threshold bit decides the flag of its record under one of the two thresholds
+      n = find_occasion(1, -1, 139, 0);
+      root = catalogue_root(n);
+      need_expected(n, w);
+      peak = 16'h0000;
+      for (int i = expected_count[n][w] - 1; i >= 0; i--)
+        if (expected_words[n][w][i][24] == 1'b0 && expected_words[n][w][i][39:24] != 16'h0000)
+          peak = expected_words[n][w][i][39:24];
+      if (peak == 16'h0000) begin
+        fail($sformatf("occasion %0d has no record with an even peak under table %0d", n, w));
+        return;
+      end
+
+      // Threshold at the peak on bank 1, one lane after another
+      load_root(1, root, 139);
+      write_threshold(1, 1, peak);
+      load_table(w);
+      request_swap(1);
+      set_stream(1'b1);
+      for (int l = 0; l < NUM_LANES; l++) push_occasion(n, 0, GOOD, 0);
+      wait_first_beats(1);
+
+      // One above the peak on bank 0
+      load_root(0, root, 139);
+      write_threshold(0, 1, peak + 16'd1);
+      wait_first_beats(NUM_LANES);
+      request_swap(0);
+      for (int l = 0; l < NUM_LANES; l++) push_occasion(n, rand_below(20), GOOD, 0);
+      wait_quiet();
+      check_status(0);
+
+      // Every lane's profile, the row split by the pass start included
+      for (int l = 0; l < NUM_LANES; l++) begin
+        check_profile(l, 8);
+        check_profile_word(l, 2 * row);
+        check_profile_word(l, 2 * row + 1);
+      end
+    endtask
+
   endclass
 
   // Watchdog
@@ -1917,6 +2002,7 @@ module prach_analyzer_tb;
       "resets":   sequencer.run_resets();
       "drops":    sequencer.run_drops();
       "review":   sequencer.run_review();
+      "edges":    sequencer.run_edges();
       default:    fail({"unknown test ", test_name});
     endcase
 
