@@ -31,6 +31,22 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
 
+# planned clock arrivals, before the tree is built (SS)
+if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
+  set_clock_latency 280 [get_clocks clk_core]
+  set_clock_latency 75 [get_clocks pclk]
+  # Each SRAM is clocked about 75 ps ahead of its flops.
+  set_clock_latency 205 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  # The maximum delays from the resets ignore clock latency, but the port budgets count from the built tree's
+  # mean arrival, so the reset paths to the port gates lose every ps of insertion delay. Ahead of the tree
+  # the core reset arrives at the insertion budget, so that placement leaves room for any tree within it.
+  set_input_delay -clock clk_core 400 [get_ports core_rst_n]
+  set_input_delay -clock pclk 75 [get_ports presetn]
+  # Hold repair after the tree pads the stream inputs, whose minimum delay is 0 against the mean arrival, by
+  # 100 to 220 ps at SS. Placement counts 150 ps of it as input delay.
+  set_input_delay -clock clk_core -max 550 $stream_in
+}
+
 # scan ports: chains 0 to 6 on clk_core, chain 7 on pclk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

@@ -49,6 +49,12 @@ proc define_scenes {} {
 proc read_mode_constraints {{tree_built 1}} {
   set ::clock_tree_built $tree_built
   foreach mode {func shift} {
+    if {$tree_built} {
+      # A new read adds to the constraints, so the planned arrivals of the ideal clocks are taken off first.
+      set_mode $mode
+      unset_clock_latency [all_clocks]
+      unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+    }
     read_sdc -mode $mode $::env(SDC_DIR)/prach_analyzer.$mode.sdc
     if {$tree_built} {
       set_mode $mode
@@ -56,6 +62,28 @@ proc read_mode_constraints {{tree_built 1}} {
     }
   }
   set_mode func
+}
+
+# Hold repair with the hold list's buffers alone; the buffers that it places keep their cell from then on.
+proc repair_hold {margin args} {
+  global tech
+  set others [lmap cell [get_lib_cells */BUF*] {
+    if {[get_name $cell] in $tech(hold_buffers)} continue
+    set cell
+  }]
+  # Setup repair pads hold too, with any buffer; those buffers take the hold list's cell first.
+  set hold_master [[ord::get_db] findMaster [lindex $tech(hold_buffers) 0]]
+  foreach inst [get_cells -quiet hold*] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[[$db_inst getMaster] getName] ni $tech(hold_buffers)} {
+      $db_inst swapMaster $hold_master
+    }
+  }
+  set_dont_use $others
+  repair_timing -hold -hold_margin $margin {*}$args
+  unset_dont_use $others
+  set_dont_use [concat $tech(dont_use) [dict keys $tech(placed_by_step)]]
+  set_dont_touch [get_cells -quiet hold*]
 }
 
 # Latency of the registers' clock pins by clock and scene, clock gates and SRAMs left out, from the

@@ -104,7 +104,10 @@ report_stage 6_cts_built
 
 # setup and hold at both corners and modes
 repair_design
-repair_timing -setup_margin $flow(setup_margin_cts) -hold_margin $flow(hold_margin)
+# After the tree only failing paths change, so that slack counted at an earlier stage is not given
+# away for area.
+repair_timing -setup -few_cells -setup_margin $flow(setup_margin_cts)
+repair_hold $flow(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

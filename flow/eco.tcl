@@ -55,7 +55,10 @@ report_stage 9_eco_before
 
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $flow(setup_margin_route) -hold_margin $flow(hold_margin) -hold_missed_only
+# After the tree only failing paths change, so that slack counted at an earlier stage is not given
+# away for area.
+repair_timing -setup -few_cells -setup_margin $flow(setup_margin_route)
+repair_hold $flow(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

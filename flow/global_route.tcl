@@ -20,7 +20,10 @@ report_stage 7_global_route_first
 # repair on the global routes, which are then updated where cells changed
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $flow(setup_margin_groute) -hold_margin $flow(hold_margin)
+# After the tree only failing paths change, so that slack counted at an earlier stage is not given
+# away for area.
+repair_timing -setup -few_cells -setup_margin $flow(setup_margin_groute)
+repair_hold $flow(hold_margin) -hold_missed_only
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -43,17 +43,20 @@ set flow(sram_clock_levels) 3
 # global route: share of each layer's capacity held back
 set flow(groute_adjustment) 0.25
 
-# Setup margins by stage and the hold margin (ps), each the slack that the stage's repair aims at
-# placement: ideal clocks hide the tree's skew (46 ps at SS), and paths within 200 ps of failing at
-# placement lost up to 80 ps from placement to sign-off (root coefficient into the correlator's products)
+# Setup margins by stage and the hold margin (ps), each the slack that the stage's repair aims at. Each setup
+# margin covers what the 500 worst setup paths of the final layout lose from that stage to sign-off.
+# placement: ideal clocks hide the tree's skew (32 to 47 ps at SS), and repair after the tree pads hold on
+# a few register paths (two buffers, 42 ps at SS); register paths lost up to 89 ps, while one APB address
+# path into the register read mux, padded at global route, lost 106 ps and stays over the margin
 set flow(setup_margin_place) 90
-# clock tree: global-route estimates moved the worst slack by -13 to +18 ps from the tree's
-set flow(setup_margin_cts) 20
-# global route: extraction read 18 ps less to 13 ps more than the global-route estimates
+# clock tree: two hold buffers that global-route repair adds where hold changes with the routed clock wires
+# (42 ps at SS), and the wire estimate (placement estimates against global routes, within 15 ps)
+set flow(setup_margin_cts) 60
+# global route: extraction read 15 ps less to 13 ps more than the global-route estimates
 set flow(setup_margin_groute) 25
 # detailed route: sign-off read 3 to 7 ps more than the flow's own extraction on register paths, but the
 # reset arcs to the port gates lost 4.4 and 5.5 ps in two runs
 set flow(setup_margin_route) 10
 # hold at FF fell up to 7.5 ps from the tree's estimates to global routes, 4 ps more on extraction, and
-# sign-off read up to 0.5 ps less than the flow
+# sign-off read up to 0.5 ps less than the flow; every stage repairs only the ends under this margin
 set flow(hold_margin) 5
