@@ -8,7 +8,8 @@ PARASITICS_DIR = $(CHECKS_DIR)/parasitics/$(ROUTED_STAGE)
 CHECK_TOOLS = --layout "$(LAYOUT)" --tech-dir $(TECH_DIR) --sdc-dir constraints
 
 .PHONY: parasitics check-clock-tree test-clock-tree-check check-rc-correlation test-rc-correlation-check \
-        check-stage-margins test-stage-margins-check fit-layer-rc test-fit-layer-rc
+        check-stage-margins test-stage-margins-check fit-layer-rc test-fit-layer-rc worst-paths \
+        path-reports
 
 # sign-off's SPEF where its last run read this layout, else the kit's extraction
 parasitics: $(ROUTED_DB)
@@ -23,23 +24,34 @@ check-clock-tree: parasitics
 test-clock-tree-check: parasitics
 	LAYOUT="$(LAYOUT)" sh tests/clock_tree_slow_leaf.sh $(ROUTED_DB) $(PARASITICS_DIR)
 
-# global-route estimate of the worst setup paths against extraction
-check-rc-correlation: parasitics $(PNR_DIR)/7_global_route.odb
-	$(PYTHON) checks/rc_correlation --estimated-database $(PNR_DIR)/7_global_route.odb \
-	  --routed-database $(ROUTED_DB) --spef $(PARASITICS_DIR)/SS.spef $(CHECK_TOOLS) \
-	  --work $(CHECKS_DIR)/rc_correlation
+# The routed layout's worst setup paths on sign-off's parasitics (func, SS): the set on which the wire
+# model and the stage margins are judged
+WORST_PATHS = $(CHECKS_DIR)/worst_paths/func_ss.tsv
 
-test-rc-correlation-check: parasitics $(PNR_DIR)/7_global_route.odb
-	LAYOUT="$(LAYOUT)" sh tests/rc_correlation_wrong_capacitance.sh $(PNR_DIR)/7_global_route.odb \
-	  $(ROUTED_DB) $(PARASITICS_DIR)/SS.spef $(TECH_DIR)
+worst-paths: $(WORST_PATHS)
 
-# slack lost from each stage's report to sign-off's parasitics, against the stage margins
-check-stage-margins: parasitics
-	$(PYTHON) checks/stage_margins --settings flow/settings.tcl --reports $(PNR_DIR)/reports \
-	  --database $(ROUTED_DB) --spef-dir $(PARASITICS_DIR) $(CHECK_TOOLS) --work $(CHECKS_DIR)/stage_margins
+$(WORST_PATHS): parasitics
+	@mkdir -p $(@D)
+	env TECH_DIR=$(TECH_DIR) SDC_DIR=constraints MODE=func CORNER=SS MODEL=spef DATABASE=$(ROUTED_DB) \
+	  PARASITICS=$(PARASITICS_DIR)/SS.spef COUNT=500 OUT=$@ $(LAYOUT) checks/path_delays.tcl > $(@D)/func_ss.log 2>&1 \
+	  || { tail -20 $(@D)/func_ss.log; rm -f $@; false; }
 
-test-stage-margins-check: parasitics
-	LAYOUT="$(LAYOUT)" sh tests/stage_margins_claimed_slack.sh $(PNR_DIR)/reports $(ROUTED_DB) $(PARASITICS_DIR)
+# global-route estimate of those paths against extraction
+check-rc-correlation: $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb
+	$(PYTHON) checks/rc_correlation --worst $(WORST_PATHS) --estimated-database $(PNR_DIR)/7_global_route.odb \
+	  $(CHECK_TOOLS) --work $(CHECKS_DIR)/rc_correlation
+
+test-rc-correlation-check: $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb
+	LAYOUT="$(LAYOUT)" sh tests/rc_correlation_wrong_capacitance.sh $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb \
+	  $(TECH_DIR)
+
+# slack lost on those paths from each stage, on its own database and model, to sign-off
+check-stage-margins: $(WORST_PATHS)
+	$(PYTHON) checks/stage_margins --settings flow/settings.tcl --worst $(WORST_PATHS) --stage-dir $(PNR_DIR) \
+	  $(CHECK_TOOLS) --work $(CHECKS_DIR)/stage_margins
+
+test-stage-margins-check: $(WORST_PATHS)
+	LAYOUT="$(LAYOUT)" sh tests/stage_margins_unplanned_reset.sh $(WORST_PATHS) $(PNR_DIR)
 
 # layer resistance and capacitance fitted to the extraction, for the technology set-up
 fit-layer-rc: parasitics
@@ -48,3 +60,21 @@ fit-layer-rc: parasitics
 
 test-fit-layer-rc:
 	sh tests/fit_layer_rc_known_values.sh
+
+# the five worst setup paths at SS and hold paths at FF in each mode, and the hold buffers by kind of path
+PATH_REPORTS = $(foreach mode,func shift,$(CHECKS_DIR)/paths/$(mode)_ss_setup.txt $(CHECKS_DIR)/paths/$(mode)_ff_hold.txt)
+
+path-reports: parasitics
+	@mkdir -p $(CHECKS_DIR)/paths
+	@for mode in func shift; do \
+	  for check in SS:max:setup FF:min:hold; do \
+	    corner=$${check%%:*}; rest=$${check#*:}; delay=$${rest%%:*}; name=$${rest#*:}; \
+	    out=$(CHECKS_DIR)/paths/$${mode}_$$(echo $$corner | tr A-Z a-z)_$$name.txt; \
+	    env TECH_DIR=$(TECH_DIR) SDC_DIR=constraints MODE=$$mode CORNER=$$corner DELAY=$$delay \
+	      DATABASE=$(ROUTED_DB) PARASITICS=$(PARASITICS_DIR)/$$corner.spef OUT=$$out \
+	      $(LAYOUT) checks/report_paths.tcl > $$out.log 2>&1 || { tail -20 $$out.log; exit 1; }; \
+	    grep -q "slack" $$out || { echo "no path in $$out"; exit 1; }; \
+	    echo "wrote $$out"; \
+	  done; \
+	done
+	$(PYTHON) checks/hold_buffers --netlist $(PNR_DIR)/final.v --out $(CHECKS_DIR)/paths/hold_buffers.txt

@@ -1,7 +1,8 @@
-# Setup paths of a layout at one corner and mode, on estimated or extracted parasitics. A line a path:
+# Setup paths of a layout at one corner and mode, with a stage's wire and clock model. A line a path:
 # startpoint endpoint slack origin_arrival data_arrival instances
 
 source $::env(TECH_DIR)/technology.tcl
+source [file join [file dirname [info script]] .. flow extraction.tcl]
 set_thread_count 1
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -10,14 +11,33 @@ foreach file [concat $tech(lib_[string tolower $corner]) $tech(lib_macros)] {
   read_liberty $file
 }
 read_db $::env(DATABASE)
-set ::clock_tree_built 1
+
+# Each stage's own wire and clock model: ideal clocks up to placement, the tree's arrivals after it;
+# placement estimates up to the tree, global routes, the flow's extraction on routed wires, or a SPEF.
+set model $::env(MODEL)
+if {$model ni {placement clock_tree global_route extracted spef}} {
+  error "path delays: unknown model $model"
+}
+set ::clock_tree_built [expr {$model ne "placement"}]
 read_sdc $::env(SDC_DIR)/prach_analyzer.$mode.sdc
-set_propagated_clock [all_clocks]
-if {$::env(PARASITICS) eq "global_route"} {
-  source $::env(TECH_DIR)/parasitics.tcl
-  estimate_parasitics -global_routing
-} else {
-  read_spef $::env(PARASITICS)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+switch $model {
+  placement - clock_tree {
+    source $::env(TECH_DIR)/parasitics.tcl
+    estimate_parasitics -placement
+  }
+  global_route {
+    source $::env(TECH_DIR)/parasitics.tcl
+    estimate_parasitics -global_routing
+  }
+  extracted {
+    extract_routed
+  }
+  spef {
+    read_spef $::env(PARASITICS)
+  }
 }
 
 # The delay counts from the launching clock pin, or from the port for paths from an input, so that the

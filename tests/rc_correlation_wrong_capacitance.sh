@@ -1,11 +1,10 @@
 #!/bin/sh
 # The RC correlation check must fail when the flow's layer capacitance is half as large again as fitted.
-# Usage: LAYOUT="..." tests/rc_correlation_wrong_capacitance.sh GLOBAL_ROUTE_DB ROUTED_DB SPEF TECH_DIR
+# Usage: LAYOUT="..." tests/rc_correlation_wrong_capacitance.sh WORST_PATHS GLOBAL_ROUTE_DB TECH_DIR
 set -u
-estimated=$1
-routed=$2
-spef=$3
-tech=$4
+worst=$1
+estimated=$2
+tech=$3
 if [ ! -f "$tech/technology.tcl" ] || [ ! -f "$tech/parasitics.tcl" ]; then
     echo "FAIL: no technology set-up in $tech"
     exit 1
@@ -32,7 +31,7 @@ if scaled == 0:
 open(out, "w").writelines(lines)
 PY
 
-python3 checks/rc_correlation --estimated-database "$estimated" --routed-database "$routed" --spef "$spef" \
+python3 checks/rc_correlation --worst "$worst" --estimated-database "$estimated" \
     --layout "$LAYOUT" --tech-dir "$work" --work "$work/run" > "$work/bad.log" 2>&1
 status=$?
 if [ $status -ne 1 ] || ! grep -q "FAIL mean bias" "$work/bad.log"; then
