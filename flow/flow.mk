@@ -18,7 +18,7 @@ NETLIST := $(SYN_DIR)/prach_analyzer.v
 
 LAYOUT_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) SDC_DIR=constraints NETLIST=$(NETLIST)
 
-.PHONY: tech synth floorplan place stitch cts route eco finish layout check-floorplan \
+.PHONY: tech synth floorplan place stitch cts route eco finish layout pictures check-floorplan \
         test-floorplan-check FORCE
 
 tech: $(TECH_DIR)/technology.tcl
@@ -142,6 +142,15 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds_merge.py $(TECH_DIR)/technol
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
 	$(call logged,env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,$(PNR_DIR)/logs/10_final_picture.log)
+
+# large pictures for the run records: the final layout and the placement density
+pictures: $(PNR_DIR)/final_large.png $(PNR_DIR)/4_place_density.png
+
+$(PNR_DIR)/final_large.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	$(call logged,env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/final.def IMAGE=$@ IMAGE_WIDTH=2400 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,$(PNR_DIR)/logs/10_final_large_picture.log)
+
+$(PNR_DIR)/4_place_density.png: $(PNR_DIR)/4_place.odb flow/picture.tcl
+	$(call logged,env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/4_place.def IMAGE=$@ IMAGE_WIDTH=2400 HEAT_MAP=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl,$(PNR_DIR)/logs/4_place_density.log)
 
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PNR_DIR)/4_place.odb
