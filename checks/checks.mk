@@ -77,4 +77,6 @@ path-reports: parasitics
 	    echo "wrote $$out"; \
 	  done; \
 	done
+	$(PYTHON) checks/path_summary $(PATH_REPORTS) > $(CHECKS_DIR)/paths/summary.txt
+	@cat $(CHECKS_DIR)/paths/summary.txt
 	$(PYTHON) checks/hold_buffers --netlist $(PNR_DIR)/final.v --out $(CHECKS_DIR)/paths/hold_buffers.txt

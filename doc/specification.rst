@@ -444,9 +444,32 @@ Stage margins
 
 Each stage of the flow repairs setup to a margin above zero, so that the
 slack that later stages and the sign-off extraction take away is already
-paid for. The margins are set from what each stage lost to the sign-off
-extraction on the paths within 100 ps of failing at that stage, or on the
-stage's 20 worst paths where none is that close.
+paid for. A margin is judged on the 500 worst setup paths of the final
+layout on sign-off's parasitics (func, SS), the set that the wire model is
+judged on too: each path's start and end are timed again on the stage's
+saved database with the stage's own wire and clock model, and the slack at
+the stage less the slack at sign-off must stay within the stage's margin.
+
+Three things make the stages see more of what is to come:
+
+* Before the tree is built, the clocks are ideal at the tree's planned
+  insertion (280 ps for ``clk_core`` and 75 ps for ``pclk`` at SS), and each
+  SRAM clock pin 75 ps earlier than its flops, as planned under Clock tree.
+  The core reset arrives at the 400 ps insertion budget, because its maximum
+  delay to the port gates ignores clock latency while its input delay counts
+  from the tree's mean arrival, so every ps of insertion comes off that path.
+  The stream inputs arrive 150 ps later than their budget, the hold padding
+  that repair after the tree gives them (their minimum delay is 0 against
+  the mean arrival, and their capture flops are clocked later than that at
+  FF).
+* After the tree, setup repair changes failing paths only. Before, the
+  clock-tree and global-route stages sized every cell again for area and
+  gave away slack that the earlier stage had counted: a butterfly path went
+  from 190 ps at the tree to 66 ps after global route with no change of
+  wires.
+* Hold repair pads only the ends under its margin, and only with the hold
+  list's buffer. Before, it kept slack in hand at every end that met,
+  1,975 buffers at global route for 26 failing ends.
 
 .. list-table::
    :header-rows: 1
@@ -456,24 +479,29 @@ stage's 20 worst paths where none is that close.
      - reason
    * - placement
      - 90 ps
-     - ideal clocks hide the tree's skew (35 to 46 ps at SS); paths within
-       200 ps of failing at placement lost up to 80 ps to sign-off
+     - ideal clocks hide the tree's skew (32 to 47 ps at SS), and repair
+       after the tree pads hold on a few register paths (two buffers, 42 ps
+       at SS); the worst of the 500 paths lost 88.6 ps
    * - clock tree
-     - 20 ps
-     - global-route estimates moved the worst slack by -13 to +18 ps
+     - 60 ps
+     - global-route repair adds up to two hold buffers (42 ps at SS) where
+       hold changes with the routed clock wires, and placement estimates
+       differ from global routes by up to 15 ps
    * - global route
      - 25 ps
-     - extraction read 18 ps less to 13 ps more than the estimates
+     - extraction read 15 ps less to 13 ps more than the estimates
    * - detailed route
      - 10 ps
      - sign-off read 3 to 7 ps more than the flow's own extraction on
-       register paths, but the reset arcs to the port gates lost 4.4 and
-       5.5 ps in two runs
+       register paths, and the reset arcs to the port gates lost up to 5.5 ps
 
-Hold is repaired to 5 ps at FF after the tree and after global routing,
-because hold fell by up to 7.5 ps from the tree's estimates to global routes
-and by 4 ps more on extraction. The final run checks each stage's loss
-against its margin.
+Hold is repaired to 5 ps at FF after the tree, after global routing and in
+the routed change, because hold fell by up to 7.5 ps from the tree's
+estimates to global routes and by 4 ps more on extraction. The placement
+margin has the least room: the APB address registers into the register read
+mux lose 70 to 89 ps from placement, because global-route repair pads their
+endpoints for hold, and the flow's own extraction read up to 106 ps on one
+of them. The run records give the figures of each run.
 
 Wire model
 ==========

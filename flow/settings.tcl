@@ -46,8 +46,8 @@ set flow(groute_adjustment) 0.25
 # Setup margins by stage and the hold margin (ps), each the slack that the stage's repair aims at. Each setup
 # margin covers what the 500 worst setup paths of the final layout lose from that stage to sign-off.
 # placement: ideal clocks hide the tree's skew (32 to 47 ps at SS), and repair after the tree pads hold on
-# a few register paths (two buffers, 42 ps at SS); register paths lost up to 89 ps, while one APB address
-# path into the register read mux, padded at global route, lost 106 ps and stays over the margin
+# a few register paths (two buffers, 42 ps at SS); the worst of the 500 paths, an APB address register into
+# the register read mux that global-route repair padded for hold, lost 88.6 ps
 set flow(setup_margin_place) 90
 # clock tree: two hold buffers that global-route repair adds where hold changes with the routed clock wires
 # (42 ps at SS), and the wire estimate (placement estimates against global routes, within 15 ps)

@@ -80,3 +80,13 @@ reach the stage that gives the figure.
      - 0
      - 9,199 cells, 55.5% utilization
      - `Fitted layer RC and margins from the runs <signoff_fitted_rc.rst>`_
+   * - stage margins on the 500 worst paths
+     - a77862b
+     - sign-off, SIGNOFF PASS, every own check passed
+     - +29.3
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 9,035 um2 of cells, 55.1% utilization
+     - `Stage margins on the 500 worst paths <closure_500_paths.rst>`_
