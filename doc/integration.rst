@@ -94,42 +94,202 @@ checks the abstract against the GDS and the netlist:
 ``make test-handoff-check`` shows that both checks fail on a bad view: a
 record budget 10 ps larger, a pin moved by 1 um and a pin renamed.
 
-Placement at the top
-====================
+Figures in the sections below come from the release run named in the
+README, unless a section names another source. Every figure that rests on
+the SRAMs' timing or power is an estimate, because their Liberty is
+typical-only.
 
-The stream pins are on the west edge and the record pins on the east edge,
-both within the height of the central channel, so the front-end FFT and the
-results processor should sit on those sides. APB, scan, clocks, resets and
-``test_mode`` are on the north edge. The block uses M1 to M7 for signals;
-M8 and M9 carry its power grid, and its M9 straps are the supply pins
-``VDD`` and ``VSS``. Top-level routing may cross the block on M8 and M9 only
-where it leaves the straps alone.
+Outline and pins
+================
 
-Clocks and resets
-=================
+The block is a rectangle of 334.80 x 133.92 um (core 330.48 x 129.60 um,
+2.16 um from each die edge), 2.5:1, with west and east as the short edges.
+Its pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - direction
+   * - west, within the central channel
+     - M4
+     - ``s_axis_tdata[31:0]``, ``s_axis_tuser[7:0]``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - input
+   * - west
+     - M4
+     - ``s_axis_tready``
+     - output
+   * - east, within the central channel
+     - M4
+     - ``rec_data[63:0]``, ``rec_valid``
+     - output
+   * - north, the middle half of the edge
+     - M5
+     - ``clk_core``, ``pclk``, ``core_rst_n``, ``presetn``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr[15:0]``,
+       ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``,
+       ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - input
+   * - north
+     - M5
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``,
+       ``scan_out[7:0]``
+     - output
+   * - whole block
+     - M9
+     - ``VDD``, ``VSS`` (the M9 straps, 21.6 um pitch)
+     - supply
+
+The front-end FFT should sit west of the block and the results processor
+east of it. The block uses M1 to M7 for signals and M8 and M9 for its grid,
+and the abstract blocks every layer over the whole block, so top-level
+wires go around it.
+
+Clocks
+======
 
 ``clk_core`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous and need no
-phase relation. Both resets are asynchronous at the pins and must stay low for
-at least 80 ns. They may be released in any order. In scan, ``test_mode`` is
-held at 1 for the whole test, both clocks run at 100 MHz, and the resets are
-driven straight by the tester.
+phase relation. In shift both run at 100 MHz. The insertion delay below is
+the mean arrival at the registers' clock pins with the late derate, from the
+clock tree check of the release run:
 
-Port timing
-===========
+.. list-table::
+   :header-rows: 1
 
-Outside delays are counted from the mean clock arrival at the block's
-registers, as in the constraints: 400 ps on the stream, both ways, 450 ps on
-the records and 4.5 ns on APB. The top must deliver the clocks with the same
-insertion at the block's pins as it assumes for its own registers, or add the
-difference to these budgets.
+   * - clock
+     - corner
+     - insertion, mean (min to max)
+     - register skew
+   * - ``clk_core``
+     - SS
+     - 296.1 ps (276.0 to 313.0)
+     - 37.0 ps
+   * - ``clk_core``
+     - TT
+     - 216.9 ps (200.7 to 232.8)
+     - 32.1 ps
+   * - ``clk_core``
+     - FF
+     - 174.2 ps (159.1 to 189.5)
+     - 30.5 ps
+   * - ``pclk``
+     - SS
+     - 69.4 ps
+     - 3.4 ps
+   * - ``pclk``
+     - TT
+     - 51.2 ps
+     - 2.7 ps
+   * - ``pclk``
+     - FF
+     - 40.9 ps
+     - 2.4 ps
+
+The input capacitance of the clock pins, from the hand-off Liberty, is
+2.54, 2.72 and 3.00 fF for ``clk_core`` and 3.74, 3.92 and 4.19 fF for
+``pclk`` at SS, TT and FF. The SRAMs are clocked 31 to 171 ps before their
+flops at SS, from buffers of their own off the register tree.
+
+Resets
+======
+
+Both resets are asynchronous at the pins, active low, and must stay low for
+at least 80 ns (8 ``pclk`` periods) with both clocks running. They may be
+asserted and released in any order: ``core_rst_n`` alone resets the core and
+leaves the APB half running, and ``presetn`` alone resets the APB half while
+the core finishes any access already handed to it. An APB access within
+four ``pclk`` cycles after ``core_rst_n`` rises may end with PSLVERR.
+
+Scan
+====
+
+In test, ``test_mode`` is held at 1 for the whole test, which takes both
+resets past their synchronizers so that the tester drives them straight.
+``scan_en`` at 1 shifts, at 0 captures; both clocks run at 100 MHz. The
+chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 5
+     - ``clk_core``
+     - 1,595
+     - inverted
+   * - 2, 4, 6
+     - ``clk_core``
+     - 1,596
+     - true
+   * - 7
+     - ``pclk``
+     - 88
+     - true
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Every link inverts,
+because the kit's scan flop has only an inverted output, so a chain of odd
+length returns its input inverted. The synchronizer flops are in no chain.
+In function, ``test_mode`` and ``scan_en`` must be 0, and ``scan_out`` shows
+each chain's last flop.
+
+Port budgets
+============
+
+The outside delays count from the block's own mean clock arrival at its
+registers: 400 ps on the stream, both ways, 450 ps on the records and
+4.5 ns on APB, with a minimum delay of 0 on every port. The hand-off
+constraints write this reference as ``-reference_pin`` on one register clock
+pin near the mean. The top must deliver each clock with the same insertion
+at the block's pins as it assumes for its own registers, or add the
+difference to these budgets. The resets are timed by a maximum delay of one
+clock period from the pin, counted from the same reference.
 
 Power
 =====
 
-The block is one supply domain at the kit's nominal voltage. Static IR drop
-inside the block is held to 2.5% of the supply with 3.0 mW per 256x64 SRAM
-and 1.8 mW per 256x32 SRAM, fed from the M9 straps. A top-level grid adds its
-own drop to this.
+The block is one supply domain at the kit's nominal voltage, fed over the
+M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
+143.5 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - standard cells (registers, logic, clock tree)
+     - 18.7 mW
+   * - SRAMs, from their Liberty
+     - 62.4 mW
+   * - SRAMs, the specification's analysis figures (3.0 mW each 256x64,
+       1.8 mW each 256x32), added on top
+     - 62.4 mW
+
+The SRAMs are counted twice, by two estimates that agree, so the total and
+the IR drop are pessimistic. The static IR drop inside the block is 1.81%
+(12.7 mV) against the 2.5% limit; a top-level grid adds its own drop.
+
+Hold buffers
+============
+
+The final netlist holds 3,565 hold buffers, all BUFx2: 2,041 on scan links,
+1,396 on register paths in function, 125 at SRAM input pins and 3 on
+``scan_en``. None is on a crossing.
+
+Open items
+==========
+
+* Six mutants of the sign-off's draw survive the testbench, listed in
+  tb/README.rst with the test tried.
+* The worst hold slack at FF is 2.9 ps, on scan links; the flow repairs hold
+  to 5 ps on its own extraction.
+* The SRAM clock buffers' inputs see up to 145 ps of slew at SS; no
+  clock-path slew limit is set.
+* The SRAM figures (timing, 124.8 mW, IR drop) rest on typical-only views.
 
 Software
 ========
