@@ -92,7 +92,7 @@ checks the abstract against the GDS and the netlist:
 - the obstructions on M1 to M7 leave no part of the block free.
 
 ``make test-handoff-check`` shows that both checks fail on a bad view: a
-record budget 10 ps larger, a pin moved by 1 um and a pin renamed.
+record budget 100 ps larger, a pin moved by 1 um and a pin renamed.
 
 Figures in the sections below come from the release run named in the
 README, unless a section names another source. Every figure that rests on

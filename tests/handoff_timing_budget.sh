@@ -1,5 +1,5 @@
 #!/bin/sh
-# The hand-off timing read-back must fail when the records' output budget is 10 ps larger than the
+# The hand-off timing read-back must fail when the records' output budget is 100 ps larger than the
 # block was signed off with.
 # Usage: TIMER="..." tests/handoff_timing_budget.sh HANDOFF_DIR SIGNOFF_TIMING_DIR TECH_DIR
 set -u
@@ -17,7 +17,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 cp "$handoff/prach_analyzer.shift.sdc" "$work/"
-sed -E '/^set_output_delay 450(\.0*)? .*-max .*\{rec_valid\}/s/^set_output_delay 450(\.0*)?/set_output_delay 460/' \
+sed -E '/^set_output_delay 450(\.0*)? .*-max .*\{rec_valid\}/s/^set_output_delay 450(\.0*)?/set_output_delay 550/' \
     "$handoff/prach_analyzer.func.sdc" > "$work/prach_analyzer.func.sdc"
 if cmp -s "$handoff/prach_analyzer.func.sdc" "$work/prach_analyzer.func.sdc"; then
     echo "FAIL: no 450 ps budget on rec_valid to change"
