@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Release 1.0 of ``prach_analyzer`` is the commit that adds these notes. It is the
+Release 1.0 of ``prach_analyzer`` is commit ce7ffa9. It is the
 analyzer of the specification at full size: three lanes, 51,440 cells and 22
 SRAMs on ASAP7 at 1.0 GHz, laid out flat in a die of 334.80 x 133.92 um.
 
@@ -17,7 +17,7 @@ What it is
    * - RTL
      - frozen at f6e2554, unchanged since
    * - layout (flow, constraints, technology set-up, sign-off configuration)
-     - the release commit
+     - ce7ffa9
    * - modes signed off
      - ``func`` (``clk_core`` 1.0 GHz, ``pclk`` 100 MHz) and ``shift`` (both
        clocks at 100 MHz)

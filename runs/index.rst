@@ -90,3 +90,13 @@ reach the stage that gives the figure.
      - 0
      - 9,035 um2 of cells, 55.1% utilization
      - `Stage margins on the 500 worst paths <closure_500_paths.rst>`_
+   * - release 1.0
+     - ce7ffa9
+     - sign-off, SIGNOFF PASS and --release, every own check passed, hand-off read back
+     - +29.3
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 9,035 um2 of cells, 55.1% utilization
+     - `Release 1.0 <release_1_0.rst>`_

@@ -16,13 +16,13 @@ pins east. A 2,400 px picture and a placement density map are in
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds doc/release.rst: RTL frozen at f6e2554, flow, constraints
+Release 1.0 is commit ce7ffa9: RTL frozen at f6e2554, flow, constraints
 and sign-off configuration as in that commit. [Release notes](doc/release.rst)
 list what it holds, where each deliverable is built and its known limits.
 
 ## Targets and results
 
-All figures are from the release run: a clean checkout of the release commit,
+All figures are from the release run: a clean checkout of ce7ffa9,
 `make layout`, `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and
 `signoff run signoff/prach_analyzer.toml --release` (run record
 [Release 1.0](runs/release_1_0.rst)). Timing and power that rest on the SRAMs
