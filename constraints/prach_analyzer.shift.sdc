@@ -5,6 +5,7 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 100 -clock_path [all_clocks]
 
 # Test mode takes both resets past their synchronizers, so that the tester drives them straight.
 set_case_analysis 1 [get_ports test_mode]
