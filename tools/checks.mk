@@ -27,6 +27,8 @@ test-reset-check:
 SCAN_STAGE ?= final
 SCAN_DIR = $(BUILD)/checks/scan_shift
 SCAN_NETLIST = $(SCAN_DIR)/$(SCAN_STAGE).v
+# chains as stitched, or as ordered again on the clock tree for the stages after it
+SCAN_CHAINS = $(if $(filter 4_% 5_%,$(SCAN_STAGE)),$(PNR_DIR)/scan_chains.txt,$(PNR_DIR)/6_cts_scan_chains.txt)
 SCAN_SIMULATOR = $(SIMULATOR) --top scan_shift_tb -nospecify
 SCAN_NETLIST_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) STAGE=$(SCAN_STAGE) NETLIST_OUT=$(SCAN_NETLIST)
 
@@ -36,10 +38,10 @@ $(SCAN_NETLIST): $(PNR_DIR)/$(SCAN_STAGE).odb flow/write_netlist.tcl
 	$(call logged,env $(SCAN_NETLIST_ENV) $(LAYOUT) flow/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
 
 check-scan-shift: $(SCAN_NETLIST)
-	$(PYTHON) checks/scan_shift --netlist $< --chains $(PNR_DIR)/scan_chains.txt \
+	$(PYTHON) checks/scan_shift --netlist $< --chains $(SCAN_CHAINS) \
 	  --simulator "$(SCAN_SIMULATOR)" --models $(CELL_MODELS) --work $(SCAN_DIR)/run
 
 # the same check must fail with one link of a chain cut
 test-scan-shift-check: $(SCAN_NETLIST)
-	SIMULATOR="$(SCAN_SIMULATOR)" sh tests/scan_shift_cut_link.sh $< $(PNR_DIR)/scan_chains.txt \
+	SIMULATOR="$(SCAN_SIMULATOR)" sh tests/scan_shift_cut_link.sh $< $(SCAN_CHAINS) \
 	  $(CELL_MODELS)
