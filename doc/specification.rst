@@ -403,12 +403,23 @@ skew still closes after repair. The insertion budget bounds the OCV cost,
 since 5% on 400 ps of unshared tree is 20 ps a side. Port budgets count from
 the mean arrival at the registers, so insertion delay does not eat into them.
 
-The SRAM clock pins are not balanced with the registers. Each SRAM has its
-own buffer, fed from the register tree a few levels above the leaves, so its
-clock arrives 40 to 110 ps before its flops' clock. Its read paths have over
-600 ps of setup slack, and the early clock gives the write pins hold margin
-without long chains of hold buffers. The ``pclk`` tree serves 96 registers
-and has under 5 ps of skew.
+The SRAM clock pins are not balanced with the registers. Each SRAM clock
+arrives 40 to 110 ps before the mean arrival at the ``clk_core`` registers at
+SS. The read paths have over 600 ps of setup slack, and the early clock gives
+the write pins, which need 50 ps of hold, their margin without long chains of
+hold buffers. Too early a clock costs hold on the other side, where the read
+data reaches capture flops that are clocked later, so the flow aims at 75 ps
+and accepts 55 to 95 ps. Each SRAM gets a short chain of BUFx12f clock buffers
+from the ungated register tree, taken from the net above its nearest leaf
+whose arrival fits, with no wire of the chain longer than 60 um. We then time
+the built chains at SS, add a padding buffer for about every 15 ps that an SRAM
+is early, and move a late one up the tree, until every SRAM lies within the
+range. The ``pclk`` tree serves 96 registers and has under 5 ps of skew.
+
+Clock transition is limited to 100 ps at every clock pin and clock buffer
+input, at SS and in both modes. The constraints set it with
+``set_max_transition -clock_path``, so that the sign-off's electrical check
+judges the SRAM chains along with the register tree.
 
 Reset lengths
 -------------
@@ -428,13 +439,24 @@ There are two modes, ``func`` and ``shift``. In ``func``, ``test_mode`` and
 ``scan_en`` are 0 by case analysis. In ``shift``, ``test_mode`` is 1 and
 ``scan_en`` is free, so the shift paths are timed and repaired at 100 MHz.
 ``test_mode`` bypasses both reset synchronizers. Scan is full: every flop but
-the synchronizers is a scan flop, in 8 chains stitched by location, 7 on
+the synchronizers is a scan flop, in 8 chains, 7 on
 ``clk_core`` and 1 on ``pclk``, so no chain crosses a clock. The scan ports
-stand in the RTL with ``scan_out`` tied low until stitching. The chains are stitched after placement, in seven bands of
-``clk_core`` flops from west to east (1,595 or 1,596 flops each) and one chain
-of the 88 ``pclk`` flops. The kit's scan flop has only an inverted output, so
-each link inverts, and a chain of odd length returns its input inverted. The
-synchronizer flops stay out of the chains. Clock gates are
+stand in the RTL with ``scan_out`` tied low until stitching. The chains are
+stitched after placement, in seven bands of ``clk_core`` flops from west to
+east (1,595 or 1,596 flops each) and one chain of the 88 ``pclk`` flops. The
+kit's scan flop has only an inverted output, so each link inverts, and a chain
+of odd length returns its input inverted. The synchronizer flops stay out of
+the chains.
+
+Once the clock tree is built, the chains are ordered again by clock leaf. A
+link between two flops on one leaf net needs no hold buffer at FF, while one
+into a leaf that is clocked later than the launching leaf does. Each chain
+keeps its ports and its count, and takes its flops leaf by leaf from west to
+east. Within a chain the flops of a leaf are linked nearest first, and the
+chain goes on to the nearest leaf that is clocked no more than 2 ps later at
+FF. It climbs to a later leaf only where none is left. A link to the next leaf
+that is longer than 15 um loads the launching flop's output, so such a leaf
+ends on a flop with at least 150 ps of setup slack. Clock gates are
 ``clock_gate`` wrappers on the kit's ICG cell, with ``scan_en`` on the test
 enable. There is at least one for each lane's engine, readout and work sets,
 and for the root loader and the configuration registers.

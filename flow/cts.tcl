@@ -11,9 +11,9 @@ set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 set block [ord::get_db_block]
 
 # The tree builder would give the SRAMs a tree of their own. Their clock pins are taken off for the build,
-# and each is then driven by a buffer of its own from the ungated register tree, a few levels above the
-# leaf nearest to it. The SRAMs are then clocked ahead of their flops: their inputs need 50 ps of hold and
-# have over 600 ps of setup slack, while reads take 218 ps, so hold there needs few buffers.
+# and each then gets a short chain of buffers from the ungated register tree, from the net above its nearest
+# leaf whose arrival lets the SRAM clock come the planned lead ahead of the registers. Their inputs need
+# 50 ps of hold and have over 600 ps of setup slack, so hold there needs few buffers.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
   -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
+
+# Port budgets count from the built tree's mean arrival from here on.
+estimate_parasitics -placement
+read_mode_constraints 1
 
 # leaf nets of a clock's ungated tree, each with the nets above it from the root down
 proc ungated_leaves {net} {
@@ -40,7 +44,7 @@ proc ungated_leaves {net} {
         set driver $iterm
       } elseif {[string match BUF* [$master getName]]} {
         lappend nets [list [[[$iterm getInst] findITerm Y] getNet] [concat $above [list $net]]]
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
         incr sinks
       }
     }
@@ -57,8 +61,66 @@ proc iterm_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+# clock arrival at a pin in the slow function scene, midway between early and late (ps)
+proc slow_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  with_output_to_variable text [list report_arrival -scene func_ss -digits 3 [get_pins $name]]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "cts: no rising clock arrival at $name"
+  }
+  expr {($early + $late) / 2}
+}
+
+# A chain of clock buffers from the tap's driver to the SRAM pin: pads buffers beside the driver for delay,
+# then one buffer for each span of the wire
+proc build_sram_clock {index pin tap pads} {
+  global block flow
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [iterm_center [net_driver $tap]] from_x from_y
+  lassign [iterm_center $pin] to_x to_y
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $flow(sram_clock_span))))}]
+  set master [[ord::get_db] findMaster $flow(sram_clock_buffer)]
+  set net $tap
+  set insts {}
+  for {set step 0} {$step < $pads + $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_${index}_$step]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block sram_clock_${index}_$step]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set along [expr {max(0, $step - $pads)}]
+    $buffer setLocation [expr {$from_x + ($to_x - $from_x) * $along / $count}] \
+      [expr {$from_y + ($to_y - $from_y) * $along / $count}]
+    $buffer setPlacementStatus PLACED
+    lappend insts $buffer
+  }
+  $pin connect $net
+  return $insts
+}
+
+proc remove_sram_clock {pin insts} {
+  $pin disconnect
+  foreach inst $insts {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# Candidate taps of each SRAM: the nets above its nearest leaf and the leaf itself, the port's net left out
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [lindex $tech(clock_buffers) 0]
+set lead_arrival [expr {[mean_clock_arrival clk_core func_ss] - $flow(sram_clock_lead)}]
+set chains {}
 set index 0
 foreach sram $srams {
   lassign $sram pin clock
@@ -75,27 +137,75 @@ foreach sram $srams {
       set best [list $leaf $distance]
     }
   }
-  # the root's own net, from the port, is never taken
-  set above [lrange [lindex $best 0 2] 1 end]
-  set tap [lindex $above [expr {max(0, [llength $above] - $flow(sram_clock_levels))}]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s through %s, leaf driver %.1f um away" [[$pin getInst] getName] [$tap getName] \
-    [$buffer getName] [expr {[lindex $best 1] / double($dbu)}]]
+  set candidates {}
+  foreach net [concat [lrange [lindex $best 0 2] 1 end] [list [lindex $best 0 0]]] {
+    lappend candidates [list $net [slow_arrival [net_driver $net]]]
+  }
+  puts "cts: taps of [[$pin getInst] getName] at SS: [lmap candidate $candidates {
+    format {%s %.1f} [[lindex $candidate 0] getName] [lindex $candidate 1]}]"
+  # first the latest tap that is not late with a guess of 30 ps a buffer, corrected below from the built chain
+  set count [expr {max(1, int(ceil([lindex $best 1] / double($dbu) / $flow(sram_clock_span))))}]
+  set tap [lindex [lsort -real -index 1 $candidates] 0 0]
+  foreach candidate [lsort -real -index 1 $candidates] {
+    if {[lindex $candidate 1] + 30 * $count <= $lead_arrival + $flow(sram_clock_tolerance)} {
+      set tap [lindex $candidate 0]
+    }
+  }
+  set insts [build_sram_clock $index $pin $tap 0]
+  lappend chains [list $index $pin $candidates $tap 0 $insts]
   incr index
 }
 global_connect
 detailed_placement
-
-# Port budgets count from the built tree's mean arrival from here on.
 estimate_parasitics -placement
-read_mode_constraints 1
+
+# An SRAM clocked too early gets padding buffers, one too late the next earlier tap.
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  set updated {}
+  foreach chain $chains {
+    lassign $chain index pin candidates tap pads insts
+    set miss [expr {[slow_arrival $pin] - $lead_arrival}]
+    if {$miss < -$flow(sram_clock_tolerance)} {
+      incr pads [expr {max(1, int(round(-$miss / $flow(sram_clock_pad_delay))))}]
+    } elseif {$miss > $flow(sram_clock_tolerance)} {
+      set sorted [lsort -real -index 1 $candidates]
+      set position [lsearch -exact -index 0 $sorted $tap]
+      if {$pads > 0} {
+        set pads [expr {max(0, $pads - int(round($miss / $flow(sram_clock_pad_delay))))}]
+      } elseif {$position > 0} {
+        set tap [lindex $sorted [expr {$position - 1}] 0]
+      }
+    } else {
+      lappend updated $chain
+      continue
+    }
+    remove_sram_clock $pin $insts
+    set insts [build_sram_clock $index $pin $tap $pads]
+    lappend updated [list $index $pin $candidates $tap $pads $insts]
+    incr changed
+  }
+  set chains $updated
+  puts "cts: SRAM clock round $round, $changed chains changed"
+  if {$changed == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach chain $chains {
+  lassign $chain index pin candidates tap pads insts
+  puts [format "cts: %s on %s through %d buffers, %.1f ps ahead of the registers' mean at SS" \
+    [[$pin getInst] getName] [$tap getName] [llength $insts] \
+    [expr {$lead_arrival + $flow(sram_clock_lead) - [slow_arrival $pin]}]]
+}
+
+# Scan chains ordered again by clock leaf, with the shift mode's fast-corner arrivals
+source [file join [file dirname [info script]] scan_order.tcl]
+reorder_scan_chains $results/scan_chains.txt $results/6_cts_scan_chains.txt shift_ff \
+  $flow(scan_leaf_tolerance) $flow(scan_long_link) $flow(scan_exit_slack)
+estimate_parasitics -placement
 
 set reports $results/reports
 file mkdir $reports

@@ -29,6 +29,11 @@ set flow(m9_pitch) 21.6
 set flow(scan_chains) 8
 # rows in a strip of the serpentine, near sqrt(3 x band width x core height / flops a band)
 set flow(scan_strip_rows) 12
+# order after the tree: the arrival by which a chain may climb from leaf to leaf (ps), the link length above
+# which a leaf ends on a flop with setup slack to spare (um), and that slack (ps)
+set flow(scan_leaf_tolerance) 2
+set flow(scan_long_link) 15
+set flow(scan_exit_slack) 150
 
 # placement
 set flow(place_density) 0.60
@@ -37,8 +42,14 @@ set flow(place_density) 0.60
 set flow(clock_max_skew) 30
 # at the clock pins, sign-off's limit at the typical corner
 set flow(clock_max_slew) 60
-# tree levels above its nearest leaf at which an SRAM's clock buffer is fed
-set flow(sram_clock_levels) 3
+# SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps), the longest wire of a
+# chain (um) and the chain's buffer
+set flow(sram_clock_lead) 75
+set flow(sram_clock_tolerance) 20
+set flow(sram_clock_span) 60
+# delay of a padding buffer in an SRAM's chain at SS, for the first correction (ps)
+set flow(sram_clock_pad_delay) 15
+set flow(sram_clock_buffer) BUFx12f_ASAP7_75t_L
 
 # global route: share of each layer's capacity held back
 set flow(groute_adjustment) 0.25
