@@ -19,4 +19,3 @@ report_design_area > $reports/10_final_area.txt
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
-file copy -force $results/9_eco.base $results/final.base

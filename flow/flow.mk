@@ -99,7 +99,8 @@ $(PNR_DIR)/5_stitch.odb: $(BUILD)/stamps/stitch
 	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/stitch.tcl,$(PNR_DIR)/logs/5_stitch.log)
 
 # clock trees and repair at both corners
-$(BUILD)/stamps/cts: $(PNR_DIR)/5_stitch.odb $(SDC_FILES) flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/stamps/cts: $(PNR_DIR)/5_stitch.odb $(SDC_FILES) flow/cts.tcl flow/scan_order.tcl \
+                     $(LAYOUT_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/6_cts.odb: $(BUILD)/stamps/cts
@@ -118,17 +119,20 @@ $(BUILD)/stamps/route: $(PNR_DIR)/7_global_route.odb $(SDC_FILES) flow/detailed_
 $(PNR_DIR)/8_route.odb: $(BUILD)/stamps/route
 	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/detailed_route.tcl,$(PNR_DIR)/logs/8_route.log)
 
-# Change on the routed layout. Sign-off's last slack run counts among its inputs, since its parasitics
-# are read where they describe the current final layout.
-SIGNOFF_DIR ?= $(BUILD)/signoff/slack
-SIGNOFF_LAYOUT := $(wildcard $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/parasitics/SS.spef \
-                             $(SIGNOFF_DIR)/parasitics/FF.spef)
+# sign-off's extraction of the detailed route, for the change stage
+SIGNOFF ?= signoff
+ROUTE_PARASITICS := $(BUILD)/signoff/route/parasitics
 
-$(BUILD)/stamps/eco: $(PNR_DIR)/8_route.odb $(SDC_FILES) flow/eco.tcl $(LAYOUT_SCRIPTS) $(SIGNOFF_LAYOUT) FORCE
+$(ROUTE_PARASITICS)/SS.spef $(ROUTE_PARASITICS)/FF.spef &: $(PNR_DIR)/8_route.odb
+	$(call logged,$(SIGNOFF) run signoff/prach_analyzer.toml --only parasitics -D layout=$(PNR_DIR)/8_route --out $(BUILD)/signoff/route,$(PNR_DIR)/logs/8_route_parasitics.log)
+
+# change on the routed layout
+$(BUILD)/stamps/eco: $(PNR_DIR)/8_route.odb $(ROUTE_PARASITICS)/SS.spef $(ROUTE_PARASITICS)/FF.spef $(SDC_FILES) \
+                     flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/9_eco.odb: $(BUILD)/stamps/eco
-	$(call logged,env $(LAYOUT_ENV) SIGNOFF_DIR=$(SIGNOFF_DIR) $(LAYOUT) flow/eco.tcl,$(PNR_DIR)/logs/9_eco.log)
+	$(call logged,env $(LAYOUT_ENV) ROUTE_PARASITICS=$(ROUTE_PARASITICS) $(LAYOUT) flow/eco.tcl,$(PNR_DIR)/logs/9_eco.log)
 
 # fill, final database and DEF, GDS and picture
 $(BUILD)/stamps/finish: $(PNR_DIR)/9_eco.odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
