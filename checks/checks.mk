@@ -80,3 +80,30 @@ path-reports: parasitics
 	$(PYTHON) checks/path_summary $(PATH_REPORTS) > $(CHECKS_DIR)/paths/summary.txt
 	@cat $(CHECKS_DIR)/paths/summary.txt
 	$(PYTHON) checks/hold_buffers --netlist $(PNR_DIR)/final.v --out $(CHECKS_DIR)/paths/hold_buffers.txt
+
+# the hold buffer check on a netlist whose clock tree pins lack a register
+.PHONY: test-hold-buffers-check
+
+test-hold-buffers-check:
+	sh tests/hold_buffers_missing_clock_pin.sh
+
+# the worst hold path through each hold buffer at FF in both modes, and the buffers by the clock branches at
+# the two ends of those paths
+HOLD_PATHS = $(foreach mode,func shift,$(CHECKS_DIR)/paths/$(mode)_ff_hold_paths.tsv)
+
+.PHONY: hold-paths test-hold-paths-check
+
+hold-paths: parasitics check-clock-tree
+	@mkdir -p $(CHECKS_DIR)/paths
+	@for mode in func shift; do \
+	  out=$(CHECKS_DIR)/paths/$${mode}_ff_hold_paths.tsv; \
+	  env TECH_DIR=$(TECH_DIR) SDC_DIR=constraints MODE=$$mode CORNER=FF DATABASE=$(ROUTED_DB) \
+	    PARASITICS=$(PARASITICS_DIR)/FF.spef OUT=$$out \
+	    $(LAYOUT) checks/hold_paths.tcl > $$out.log 2>&1 || { tail -20 $$out.log; rm -f $$out; exit 1; }; \
+	  grep "^hold paths:" $$out.log; \
+	done
+	$(PYTHON) checks/hold_buffers --netlist $(PNR_DIR)/final.v --clock-pins $(CHECKS_DIR)/clock_tree/func_FF.tsv \
+	  $(foreach file,$(HOLD_PATHS),--paths $(file)) --out $(CHECKS_DIR)/paths/hold_causes.txt
+
+test-hold-paths-check:
+	sh tests/hold_paths_missing_buffer.sh
