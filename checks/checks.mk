@@ -107,3 +107,17 @@ hold-paths: parasitics check-clock-tree
 
 test-hold-paths-check:
 	sh tests/hold_paths_missing_buffer.sh
+
+# scan chains drawn over the die and the SRAMs, one colour a chain, to show the order of the links
+SCAN_PICTURE_CHAINS ?= $(PNR_DIR)/6_cts_scan_chains.txt
+SCAN_PICTURE_LEF = $(shell sed -n 's/^set tech(lef_macros) {\(.*\)}$$/\1/p' $(TECH_DIR)/technology.tcl)
+
+.PHONY: scan-picture test-scan-picture
+
+scan-picture: $(PNR_DIR)/final.odb $(TECH_DIR)/technology.tcl
+	$(PYTHON) checks/scan_picture --def $(PNR_DIR)/final.def --chains $(SCAN_PICTURE_CHAINS) \
+	  $(addprefix --lef ,$(SCAN_PICTURE_LEF)) --out $(PNR_DIR)/scan_links.png --title "prach_analyzer scan chains"
+
+# the picture must refuse a listing with a flop that is not in the layout
+test-scan-picture: $(PNR_DIR)/final.odb
+	PYTHON=$(PYTHON) sh tests/scan_picture_missing_flop.sh $(PNR_DIR)/final.def $(SCAN_PICTURE_CHAINS)
