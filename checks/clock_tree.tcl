@@ -34,14 +34,16 @@ proc arrival {pin property} {
 }
 
 # Walk each tree from its port through buffers, inverters and clock gates. A line a pin:
-# clock kind cell pin rise_arrival fall_arrival slew
+# clock kind cell pin rise_arrival fall_arrival slew branch
+# The branch is free, gated (below a clock gate) or sram (the SRAM clock chains).
 set out [open $::env(OUT) w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set nets [list [get_nets -of_objects [get_ports [get_property $clock sources]]]]
+  set nets [list [list [get_nets -of_objects [get_ports [get_property $clock sources]]] free]]
   set seen [dict create]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net branch
     set net_name [get_full_name $net]
     if {[dict exists $seen $net_name]} {
       continue
@@ -55,10 +57,11 @@ foreach clock [all_clocks] {
         set kind driver
       } elseif {[string match ICG* $master]} {
         set kind gate
-        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        lappend nets [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] gated]
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set kind buffer
-        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set below [expr {[string match sram_clock_buffer* [get_name $cell]] ? "sram" : $branch}]
+        lappend nets [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $below]
       } elseif {[get_property [get_lib_cells -of_objects $cell] is_memory] == 1 || [string match fakeram* $master]} {
         set kind sram
       } elseif {[get_property [get_lib_cells -of_objects $cell] is_sequential] == 1} {
@@ -66,8 +69,12 @@ foreach clock [all_clocks] {
       } else {
         set kind other
       }
+      set pin_branch $branch
+      if {$kind eq "sram" || [string match sram_clock_buffer* [get_name $cell]]} {
+        set pin_branch sram
+      }
       puts $out [join [list $name $kind $master [get_full_name $pin] [arrival $pin arrival_max_rise] \
-        [arrival $pin arrival_max_fall] [slew $pin]] "\t"]
+        [arrival $pin arrival_max_fall] [slew $pin] $pin_branch] "\t"]
     }
   }
 }

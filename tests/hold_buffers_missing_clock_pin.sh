@@ -50,13 +50,13 @@ module pair (clk,
 endmodule
 EOF
 
-printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' \
-    clk buffer BUFx4_ASAP7_75t_L clkbuf_0/A 5.0 505.0 10.0 \
-    clk driver BUFx4_ASAP7_75t_L clkbuf_0/Y 12.0 512.0 12.0 \
-    clk gate ICGx1_ASAP7_75t_L u_gate.u_icg/CLK 14.0 514.0 12.0 \
-    clk driver ICGx1_ASAP7_75t_L u_gate.u_icg/GCLK 18.0 518.0 9.0 \
-    clk register SDFHx1_ASAP7_75t_L 'u_launch.q_reg$_DFF_P_/CLK' 20.0 520.0 9.0 \
-    clk register SDFHx1_ASAP7_75t_L 'u_capture.q_reg$_DFF_P_/CLK' 32.5 532.5 12.0 \
+printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' \
+    clk buffer BUFx4_ASAP7_75t_L clkbuf_0/A 5.0 505.0 10.0 free \
+    clk driver BUFx4_ASAP7_75t_L clkbuf_0/Y 12.0 512.0 12.0 free \
+    clk gate ICGx1_ASAP7_75t_L u_gate.u_icg/CLK 14.0 514.0 12.0 free \
+    clk driver ICGx1_ASAP7_75t_L u_gate.u_icg/GCLK 18.0 518.0 9.0 gated \
+    clk register SDFHx1_ASAP7_75t_L 'u_launch.q_reg$_DFF_P_/CLK' 20.0 520.0 9.0 gated \
+    clk register SDFHx1_ASAP7_75t_L 'u_capture.q_reg$_DFF_P_/CLK' 32.5 532.5 12.0 free \
     > "$work/pins.tsv"
 grep -v u_capture "$work/pins.tsv" > "$work/missing.tsv"
 
