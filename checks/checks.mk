@@ -23,6 +23,7 @@ check-clock-tree: parasitics
 
 test-clock-tree-check: parasitics
 	LAYOUT="$(LAYOUT)" sh tests/clock_tree_slow_leaf.sh $(ROUTED_DB) $(PARASITICS_DIR)
+	LAYOUT="$(LAYOUT)" sh tests/clock_tree_late_sram.sh $(ROUTED_DB) $(PARASITICS_DIR)
 
 # The routed layout's worst setup paths on sign-off's parasitics (func, SS): the set on which the wire
 # model and the stage margins are judged

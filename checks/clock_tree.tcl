@@ -60,7 +60,7 @@ foreach clock [all_clocks] {
         lappend nets [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] gated]
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set kind buffer
-        set below [expr {[string match sram_clock_buffer* [get_name $cell]] ? "sram" : $branch}]
+        set below [expr {[string match sram_clock_* [get_name $cell]] ? "sram" : $branch}]
         lappend nets [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $below]
       } elseif {[get_property [get_lib_cells -of_objects $cell] is_memory] == 1 || [string match fakeram* $master]} {
         set kind sram
@@ -70,7 +70,7 @@ foreach clock [all_clocks] {
         set kind other
       }
       set pin_branch $branch
-      if {$kind eq "sram" || [string match sram_clock_buffer* [get_name $cell]]} {
+      if {$kind eq "sram" || [string match sram_clock_* [get_name $cell]]} {
         set pin_branch sram
       }
       puts $out [join [list $name $kind $master [get_full_name $pin] [arrival $pin arrival_max_rise] \
