@@ -407,14 +407,20 @@ The SRAM clock pins are not balanced with the registers. Each SRAM clock
 arrives 40 to 110 ps before the mean arrival at the ``clk_core`` registers at
 SS. The read paths have over 600 ps of setup slack, and the early clock gives
 the write pins, which need 50 ps of hold, their margin without long chains of
-hold buffers. Too early a clock costs hold on the other side, where the read
-data reaches capture flops that are clocked later, so the flow aims at 75 ps
-and accepts 55 to 95 ps. Each SRAM gets a short chain of BUFx12f clock buffers
-from the ungated register tree, taken from the net above its nearest leaf
-whose arrival fits, with no wire of the chain longer than 60 um. We then time
-the built chains at SS, add a padding buffer for about every 15 ps that an SRAM
-is early, and move a late one up the tree, until every SRAM lies within the
-range. The ``pclk`` tree serves 96 registers and has under 5 ps of skew.
+hold buffers. The lead pays for itself up to about 85 ps: with the leads set
+to 70, 85, 100 and 115 ps at the tree, hold repair there placed 812, 398, 363
+and 356 buffers. Too early a clock costs hold on the read side instead, where
+the data reaches capture flops that are clocked later.
+
+Each SRAM gets a short chain of BUFx12f clock buffers from the ungated
+register tree, taken from the net above its nearest leaf whose arrival fits,
+with no wire of the chain longer than 60 um. The tree's stage aims at 85 ps
+(within 10) and times the built chains again after each change, adding a
+padding buffer for about every 15 ps that an SRAM is early and moving a late
+one up the tree. Its estimate reads the leads 6 to 40 ps smaller than the
+sign-off does, while the global routes read them within 6 ps. So the
+global-route stage pads every SRAM that leads by more than 101 ps down to
+about 95 ps, before its repair.
 
 Clock transition is limited to 100 ps at every clock pin and clock buffer
 input, at SS and in both modes. The constraints set it with

@@ -1,6 +1,7 @@
 # Clock trees of clk_core and pclk, SRAM clocks on the register tree, and repair in both modes and corners
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 read_corner_libraries
 read_db $results/5_stitch.odb
@@ -54,30 +55,6 @@ proc ungated_leaves {net} {
     unset -nocomplain driver
   }
   return $leaves
-}
-
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "cts: [$net getName] has no driver"
-}
-
-# clock arrival at a pin in the slow function scene, midway between early and late (ps)
-proc slow_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  with_output_to_variable text [list report_arrival -scene func_ss -digits 3 [get_pins $name]]
-  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "cts: no rising clock arrival at $name"
-  }
-  expr {($early + $late) / 2}
 }
 
 # A chain of clock buffers from the tap's driver to the SRAM pin: pads buffers beside the driver for delay,
@@ -144,9 +121,11 @@ foreach sram $srams {
   puts "cts: taps of [[$pin getInst] getName] at SS: [lmap candidate $candidates {
     format {%s %.1f} [[lindex $candidate 0] getName] [lindex $candidate 1]}]"
   # first the latest tap that is not late with a guess of 30 ps a buffer, corrected below from the built chain
-  set count [expr {max(1, int(ceil([lindex $best 1] / double($dbu) / $flow(sram_clock_span))))}]
   set tap [lindex [lsort -real -index 1 $candidates] 0 0]
   foreach candidate [lsort -real -index 1 $candidates] {
+    lassign [iterm_center [net_driver [lindex $candidate 0]]] tap_x tap_y
+    set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($length / $flow(sram_clock_span))))}]
     if {[lindex $candidate 1] + 30 * $count <= $lead_arrival + $flow(sram_clock_tolerance)} {
       set tap [lindex $candidate 0]
     }
@@ -159,8 +138,10 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# An SRAM clocked too early gets padding buffers, one too late the next earlier tap.
+# An SRAM clocked too early gets padding buffers, one too late the next earlier tap. The chains load the
+# upper tree, so the registers' mean arrival is taken again in each round.
 for {set round 0} {$round < 6} {incr round} {
+  set lead_arrival [expr {[mean_clock_arrival clk_core func_ss] - $flow(sram_clock_lead)}]
   set changed 0
   set updated {}
   foreach chain $chains {
@@ -194,6 +175,7 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+set lead_arrival [expr {[mean_clock_arrival clk_core func_ss] - $flow(sram_clock_lead)}]
 foreach chain $chains {
   lassign $chain index pin candidates tap pads insts
   puts [format "cts: %s on %s through %d buffers, %.1f ps ahead of the registers' mean at SS" \

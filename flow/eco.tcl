@@ -20,9 +20,8 @@ report_stage 9_eco_before
 
 global_route -start_incremental
 repair_design
-# After the tree only failing paths change, so that slack counted at an earlier stage is not given
-# away for area.
-repair_timing -setup -few_cells -setup_margin $flow(setup_margin_route)
+# Only paths under the target change, so that slack counted at an earlier stage is not given away for area.
+repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 repair_hold $flow(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose

@@ -99,7 +99,7 @@ $(PNR_DIR)/5_stitch.odb: $(BUILD)/stamps/stitch
 	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/stitch.tcl,$(PNR_DIR)/logs/5_stitch.log)
 
 # clock trees and repair at both corners
-$(BUILD)/stamps/cts: $(PNR_DIR)/5_stitch.odb $(SDC_FILES) flow/cts.tcl flow/scan_order.tcl \
+$(BUILD)/stamps/cts: $(PNR_DIR)/5_stitch.odb $(SDC_FILES) flow/cts.tcl flow/scan_order.tcl flow/sram_clock.tcl \
                      $(LAYOUT_SCRIPTS) FORCE
 	$(content_stamp)
 
@@ -107,7 +107,8 @@ $(PNR_DIR)/6_cts.odb: $(BUILD)/stamps/cts
 	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl,$(PNR_DIR)/logs/6_cts.log)
 
 # global and detailed route
-$(BUILD)/stamps/global_route: $(PNR_DIR)/6_cts.odb $(SDC_FILES) flow/global_route.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/stamps/global_route: $(PNR_DIR)/6_cts.odb $(SDC_FILES) flow/global_route.tcl flow/sram_clock.tcl \
+                              $(LAYOUT_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/7_global_route.odb: $(BUILD)/stamps/global_route

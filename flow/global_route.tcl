@@ -1,6 +1,7 @@
 # Global route on M2 to M7, timing repair on its wires, and antenna check
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 read_corner_libraries
 read_db $results/6_cts.odb
@@ -16,6 +17,11 @@ tee -file $reports/7_global_route_congestion.txt \
   {global_route -congestion_report_file $reports/7_congestion.rpt -verbose}
 estimate_parasitics -global_routing
 report_stage 7_global_route_first
+
+# SRAM clocks padded to their lead, where the global-route estimate lies within a few ps of sign-off's
+set leads [pad_sram_clocks $flow(sram_clock_route_lead) $flow(sram_clock_route_tolerance)]
+puts [format "sram clock: leads %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $leads]] \
+  [tcl::mathfunc::max {*}[dict values $leads]]]
 
 # repair on the global routes, which are then updated where cells changed
 global_route -start_incremental

@@ -42,10 +42,15 @@ set flow(place_density) 0.60
 set flow(clock_max_skew) 30
 # at the clock pins, sign-off's limit at the typical corner
 set flow(clock_max_slew) 60
-# SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps), the longest wire of a
-# chain (um) and the chain's buffer
-set flow(sram_clock_lead) 75
-set flow(sram_clock_tolerance) 20
+# SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps) at the tree, and again on
+# the global routes, where padding buffers take off what is over. The tree's estimate read each lead 6 to
+# 40 ps smaller than sign-off, the global routes within 6 ps. Hold buffers after the tree fell from 812 at a
+# lead of 70 ps to 398 at 85 and 363 at 100, so the tree aims at 85 and the global routes at 95.
+set flow(sram_clock_lead) 85
+set flow(sram_clock_tolerance) 10
+set flow(sram_clock_route_lead) 95
+set flow(sram_clock_route_tolerance) 6
+# the longest wire of a chain (um) and the chain's buffer
 set flow(sram_clock_span) 60
 # delay of a padding buffer in an SRAM's chain at SS, for the first correction (ps)
 set flow(sram_clock_pad_delay) 15
@@ -68,6 +73,10 @@ set flow(setup_margin_groute) 25
 # detailed route: sign-off read 3 to 7 ps more than the flow's own extraction on register paths, but the
 # reset arcs to the port gates lost 4.4 and 5.5 ps in two runs
 set flow(setup_margin_route) 10
-# hold at FF fell up to 7.5 ps from the tree's estimates to global routes, 4 ps more on extraction, and
-# sign-off read up to 0.5 ps less than the flow; every stage repairs only the ends under this margin
+# routed change: it reads sign-off's own parasitics, so it repairs setup to the release target of 25 ps at
+# SS, and 5 ps more for the nets that it routes again
+set flow(setup_target_eco) 30
+# hold at FF fell up to 7.5 ps from the tree's estimates to global routes and 4 ps more on extraction; the
+# routed change repairs on sign-off's parasitics, and sign-off then read 5.1 ps at FF. Every stage repairs
+# only the ends under this margin.
 set flow(hold_margin) 5

@@ -1,0 +1,83 @@
+# SRAM clock chains: shared by the clock-tree and global-route stages
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "sram clock: [$net getName] has no driver"
+}
+
+# clock arrival at a pin in the slow function scene, midway between early and late (ps)
+proc slow_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  with_output_to_variable text [list report_arrival -scene func_ss -digits 3 [get_pins $name]]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "sram clock: no rising clock arrival at $name"
+  }
+  expr {($early + $late) / 2}
+}
+
+# The SRAMs whose clocks lead the registers' mean by more than the target and tolerance get padding
+# buffers at their clock pins, a buffer for about every pad_delay ps, in up to three rounds on the
+# global routes. Returns the leads (ps) by SRAM.
+proc pad_sram_clocks {target tolerance} {
+  global flow
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $flow(sram_clock_buffer)]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams $inst
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set mean [mean_clock_arrival clk_core func_ss]
+    set padded 0
+    global_route -start_incremental
+    foreach sram $srams {
+      set pin [$sram findITerm clk]
+      set lead [expr {$mean - [slow_arrival $pin]}]
+      if {$lead <= $target + $tolerance} {
+        continue
+      }
+      set count [expr {max(1, int(round(($lead - $target) / $flow(sram_clock_pad_delay))))}]
+      lassign [iterm_center $pin] x y
+      for {set step 0} {$step < $count} {incr step} {
+        set name [string map {\\ {} . _ [ _ ] _} [$sram getName]]_[incr ::sram_clock_pads]
+        set pad [odb::dbInst_create $block $master sram_clock_pad_$name]
+        set net [$pin getNet]
+        $pin disconnect
+        [$pad findITerm A] connect $net
+        set out [odb::dbNet_create $block sram_clock_padded_$name]
+        $out setSigType CLOCK
+        [$pad findITerm Y] connect $out
+        $pin connect $out
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+      }
+      puts [format "sram clock: %s led by %.1f ps, %d padding buffers" [$sram getName] $lead $count]
+      incr padded
+    }
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "sram clock: round $round, $padded SRAMs padded"
+    if {$padded == 0} {
+      break
+    }
+  }
+  set mean [mean_clock_arrival clk_core func_ss]
+  set leads {}
+  foreach sram $srams {
+    dict set leads [$sram getName] [expr {$mean - [slow_arrival [$sram findITerm clk]]}]
+  }
+  return $leads
+}
