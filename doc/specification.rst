@@ -412,11 +412,11 @@ to 70, 85, 100 and 115 ps at the tree, hold repair there placed 812, 398, 363
 and 356 buffers. Too early a clock costs hold on the read side instead, where
 the data reaches capture flops that are clocked later.
 
-Each SRAM gets a short chain of BUFx12f clock buffers from the ungated
+Each SRAM gets a short chain of BUFx8 clock buffers from the ungated
 register tree, taken from the net above its nearest leaf whose arrival fits,
 with no wire of the chain longer than 60 um. The tree's stage aims at 85 ps
 (within 10) and times the built chains again after each change, adding a
-padding buffer for about every 15 ps that an SRAM is early and moving a late
+padding buffer (BUFx4) for about every 15 ps that an SRAM is early and moving a late
 one up the tree. Its estimate reads the leads 6 to 40 ps smaller than the
 sign-off does, while the global routes read them within 6 ps. So the
 global-route stage pads every SRAM that leads by more than 101 ps down to

@@ -66,10 +66,12 @@ proc build_sram_clock {index pin tap pads} {
   lassign [iterm_center $pin] to_x to_y
   set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
   set count [expr {max(1, int(ceil($length / $flow(sram_clock_span))))}]
-  set master [[ord::get_db] findMaster $flow(sram_clock_buffer)]
+  set chain_master [[ord::get_db] findMaster $flow(sram_clock_buffer)]
+  set pad_master [[ord::get_db] findMaster $flow(sram_clock_pad_buffer)]
   set net $tap
   set insts {}
   for {set step 0} {$step < $pads + $count} {incr step} {
+    set master [expr {$step < $pads ? $pad_master : $chain_master}]
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_${index}_$step]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block sram_clock_${index}_$step]

@@ -50,11 +50,12 @@ set flow(sram_clock_lead) 85
 set flow(sram_clock_tolerance) 10
 set flow(sram_clock_route_lead) 95
 set flow(sram_clock_route_tolerance) 6
-# the longest wire of a chain (um) and the chain's buffer
+# the longest wire of a chain (um), the chain's buffer, the padding buffer and its delay at SS for the first
+# correction (ps). Chains of BUFx12f took 0.7 mW more clock power than the single BUFx4 of release 1.0.
 set flow(sram_clock_span) 60
-# delay of a padding buffer in an SRAM's chain at SS, for the first correction (ps)
+set flow(sram_clock_buffer) BUFx8_ASAP7_75t_L
+set flow(sram_clock_pad_buffer) BUFx4_ASAP7_75t_L
 set flow(sram_clock_pad_delay) 15
-set flow(sram_clock_buffer) BUFx12f_ASAP7_75t_L
 
 # global route: share of each layer's capacity held back
 set flow(groute_adjustment) 0.25

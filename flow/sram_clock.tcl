@@ -24,13 +24,43 @@ proc slow_arrival {iterm} {
   expr {($early + $late) / 2}
 }
 
+# Padding buffers in an SRAM's chain, from its clock pin back to the tree, taken out up to count; returns
+# how many were
+proc remove_sram_clock_pads {pin count} {
+  global flow
+  set removed 0
+  set net [$pin getNet]
+  while {$removed < $count} {
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    if {![string match sram_clock_* [$inst getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    if {[[$inst getMaster] getName] eq $flow(sram_clock_pad_buffer)} {
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set net $input
+  }
+  return $removed
+}
+
 # The SRAMs whose clocks lead the registers' mean by more than the target and tolerance get padding
-# buffers at their clock pins, a buffer for about every pad_delay ps, in up to three rounds on the
-# global routes. Returns the leads (ps) by SRAM.
+# buffers at their clock pins, a buffer for about every pad_delay ps, and those that lead by less lose
+# padding buffers where their chains have some, in up to three rounds on the global routes. Returns the
+# leads (ps) by SRAM.
 proc pad_sram_clocks {target tolerance} {
   global flow
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $flow(sram_clock_buffer)]
+  set master [[ord::get_db] findMaster $flow(sram_clock_pad_buffer)]
   set srams {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -44,6 +74,13 @@ proc pad_sram_clocks {target tolerance} {
     foreach sram $srams {
       set pin [$sram findITerm clk]
       set lead [expr {$mean - [slow_arrival $pin]}]
+      if {$lead < $target - $tolerance} {
+        set removed [remove_sram_clock_pads $pin \
+          [expr {max(1, int(round(($target - $lead) / $flow(sram_clock_pad_delay))))}]]
+        puts [format "sram clock: %s led by %.1f ps, %d padding buffers taken out" [$sram getName] $lead $removed]
+        incr padded [expr {$removed > 0}]
+        continue
+      }
       if {$lead <= $target + $tolerance} {
         continue
       }
