@@ -1,6 +1,6 @@
 #!/bin/sh
-# The clock tree check must fail when the first net of one SRAM clock chain has a hundred times its extracted
-# resistance, so that the SRAM is clocked too late.
+# The clock tree check must fail when the SRAM clock chain net with the most resistance has a hundred times
+# its extracted resistance, so that its SRAM is clocked too late.
 # Usage: LAYOUT="..." tests/clock_tree_late_sram.sh DATABASE SPEF_DIR
 set -u
 database=$1
@@ -15,14 +15,43 @@ done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# resistors of the first leaf net scaled in each corner's copy
-for corner in SS TT FF; do
-    python3 - "$spef_dir/$corner.spef" "$work/$corner.spef" <<'EOF' || exit 1
+# the chain net with the most resistance at SS
+net=$(python3 - "$spef_dir/SS.spef" <<'EOF'
 import re
 import sys
 
-source, out = sys.argv[1:]
-net = "sram_clock_0_0"
+names = {}
+totals = {}
+current = None
+section = False
+with open(sys.argv[1]) as spef:
+    for line in spef:
+        match = re.match(r"(\*\d+)\s+(\S+)$", line.strip())
+        if match and match.group(2).startswith("sram_clock_"):
+            names[match.group(1)] = match.group(2)
+        if line.startswith("*D_NET"):
+            current = line.split()[1] if line.split()[1] in names else None
+            section = False
+        elif line.startswith("*END"):
+            current = None
+        elif current and line.startswith("*"):
+            section = line.startswith("*RES")
+        elif current and section and line.strip():
+            totals[current] = totals.get(current, 0.0) + float(line.split()[-1])
+if not totals:
+    sys.exit("no SRAM clock chain net in the parasitics")
+print(names[max(totals, key=totals.get)])
+EOF
+) || { echo "FAIL: no SRAM clock chain net in $spef_dir/SS.spef"; exit 1; }
+echo "slowing $net"
+
+# its resistors scaled in each corner's copy
+for corner in SS TT FF; do
+    python3 - "$spef_dir/$corner.spef" "$work/$corner.spef" "$net" <<'EOF' || exit 1
+import re
+import sys
+
+source, out, net = sys.argv[1:]
 index = None
 inside = section = False
 scaled = 0
