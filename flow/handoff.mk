@@ -25,22 +25,22 @@ handoff-views:
 	@mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) checks/handoff_parasitics --def $(PNR_DIR)/final.def --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
 	  --out $(HANDOFF_DIR)
-	jobs=; for mode in $(HANDOFF_MODES); do \
+	jobs=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) SDC_DIR=constraints MODE=$$mode \
-	    OUT=$(HANDOFF_DIR)/prach_analyzer.$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl \
-	    > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 & jobs="$$jobs $$!"; \
-	done; \
+	    CORNER=$$corner OUT=$(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc $(OPENROAD) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
-	for mode in $(HANDOFF_MODES); do \
-	  test -s $(HANDOFF_DIR)/prach_analyzer.$$mode.sdc || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; status=1; }; \
-	done; exit $$status
-	for mode in $(HANDOFF_MODES); do \
-	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/prach_analyzer.$$mode.sdc > $(HANDOFF_WORK)/prach_analyzer.$$mode.view.sdc; \
-	done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
 	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc \
+	    > $(HANDOFF_WORK)/prach_analyzer_$${mode}_$$corner.view.sdc; \
 	  views=timing; [ $$corner$$mode = SSfunc ] && views=all; \
 	  env $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode VIEWS=$$views HANDOFF_DIR=$(HANDOFF_DIR) \
-	    VIEW_SDC=$(HANDOFF_WORK)/prach_analyzer.$$mode.view.sdc $(LAYOUT) flow/handoff.tcl \
+	    VIEW_SDC=$(HANDOFF_WORK)/prach_analyzer_$${mode}_$$corner.view.sdc $(LAYOUT) flow/handoff.tcl \
 	    > $(HANDOFF_WORK)/views_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done

@@ -6,20 +6,17 @@ set -u
 handoff=$1
 signoff=$2
 tech=$3
-for mode in func shift; do
-    if [ ! -f "$handoff/prach_analyzer.$mode.sdc" ]; then
-        echo "FAIL: no hand-off constraints in $handoff"
-        exit 1
-    fi
-done
+if [ ! -f "$handoff/prach_analyzer_func_SS.sdc" ]; then
+    echo "FAIL: no hand-off constraints in $handoff"
+    exit 1
+fi
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-cp "$handoff/prach_analyzer.shift.sdc" "$work/"
 sed -E '/^set_output_delay 450(\.0*)? .*-max .*\{rec_valid\}/s/^set_output_delay 450(\.0*)?/set_output_delay 550/' \
-    "$handoff/prach_analyzer.func.sdc" > "$work/prach_analyzer.func.sdc"
-if cmp -s "$handoff/prach_analyzer.func.sdc" "$work/prach_analyzer.func.sdc"; then
+    "$handoff/prach_analyzer_func_SS.sdc" > "$work/prach_analyzer_func_SS.sdc"
+if cmp -s "$handoff/prach_analyzer_func_SS.sdc" "$work/prach_analyzer_func_SS.sdc"; then
     echo "FAIL: no 450 ps budget on rec_valid to change"
     exit 1
 fi
