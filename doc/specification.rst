@@ -525,11 +525,14 @@ Three things make the stages see more of what is to come:
 
 Hold is repaired to 5 ps at FF after the tree, after global routing and in
 the routed change, because hold fell by up to 7.5 ps from the tree's
-estimates to global routes and by 4 ps more on extraction. The placement
-margin has the least room: the APB address registers into the register read
-mux lose 70 to 89 ps from placement, because global-route repair pads their
-endpoints for hold, and the flow's own extraction read up to 106 ps on one
-of them. The run records give the figures of each run.
+estimates to global routes and by 4 ps more on extraction. The routed change
+reads the sign-off's own extraction of the detailed route, so it repairs on
+the figures that the sign-off will judge. It aims at 30 ps of setup at SS,
+the 25 ps that the release targets and 5 ps for the nets that it routes
+again, and the detailed-route margin above still bounds what the stage may
+lose. The placement margin had the least room in release 1.0, where the APB
+address registers into the register read mux lost up to 89 ps from
+placement. The run records give the figures of each run.
 
 Wire model
 ==========
