@@ -28,8 +28,10 @@ hands on.
    * - parasitics, one file a corner
      - ``prach_analyzer_SS.spef``, ``prach_analyzer_TT.spef``,
        ``prach_analyzer_FF.spef``
-   * - constraints, one file a mode
-     - ``prach_analyzer.func.sdc``, ``prach_analyzer.shift.sdc``
+   * - constraints, one file a mode and corner
+     - ``prach_analyzer_func_SS.sdc`` to ``prach_analyzer_shift_FF.sdc``
+   * - scan chain order (chain, position, instance, clock)
+     - ``prach_analyzer.scan_chains.txt``
    * - timing, one file a mode and corner
      - ``prach_analyzer_func_SS.lib`` to ``prach_analyzer_shift_FF.lib``
 
@@ -44,12 +46,13 @@ the three files are equal.
 The constraints need nothing from the project. Our own constraints count the
 port budgets from the clock tree's mean arrival, through sign-off's helper.
 The hand-off files hold the result as plain statements, written from the
-routed layout with all three corners loaded: each clock's budgets name one
-register clock pin by ``-reference_pin``, the pin nearest the mean arrival
-at every corner. Sign-off times one corner at a time and picks the nearest
-pin for that corner, so slack on port paths can differ from sign-off's by
-up to about 1 ps. The pin changes with every layout. The files keep the
-driving cells and loads that sign-off times with, and are in ps and fF.
+routed layout one corner at a time, as sign-off times it: each clock's
+budgets name one register clock pin by ``-reference_pin``, the pin nearest
+the mean arrival at that corner. Written with all three corners loaded, as
+in release 1.0, one pin had to serve every corner, and on this layout it
+lay 2.6 ps off the mean at SS. The pin changes with every layout. The files
+keep the driving cells and loads that sign-off times with, and are in ps and
+fF.
 
 There is one timing view for each mode and corner, because the modes differ
 in their clock periods, in the case analysis on ``test_mode`` and
@@ -165,33 +168,35 @@ clock tree check of the release run:
      - register skew
    * - ``clk_core``
      - SS
-     - 296.1 ps (276.0 to 313.0)
-     - 37.0 ps
+     - 288.6 ps (275.8 to 299.4)
+     - 23.6 ps
    * - ``clk_core``
      - TT
-     - 216.9 ps (200.7 to 232.8)
-     - 32.1 ps
+     - 215.6 ps (206.6 to 223.7)
+     - 17.1 ps
    * - ``clk_core``
      - FF
-     - 174.2 ps (159.1 to 189.5)
-     - 30.5 ps
+     - 175.0 ps (166.9 to 182.3)
+     - 15.3 ps
    * - ``pclk``
      - SS
-     - 69.4 ps
-     - 3.4 ps
+     - 69.7 ps
+     - 3.8 ps
    * - ``pclk``
      - TT
-     - 51.2 ps
-     - 2.7 ps
+     - 51.4 ps
+     - 3.0 ps
    * - ``pclk``
      - FF
-     - 40.9 ps
-     - 2.4 ps
+     - 41.0 ps
+     - 2.7 ps
 
 The input capacitance of the clock pins, from the hand-off Liberty, is
-2.54, 2.72 and 3.00 fF for ``clk_core`` and 3.74, 3.92 and 4.19 fF for
-``pclk`` at SS, TT and FF. The SRAMs are clocked 31 to 171 ps before their
-flops at SS, from buffers of their own off the register tree.
+2.70, 2.88 and 3.16 fF for ``clk_core`` and 3.81, 4.00 and 4.27 fF for
+``pclk`` at SS, TT and FF. Each SRAM is clocked 47.9 to 98.9 ps before the
+registers' mean arrival at SS, from a chain of buffers of its own off the
+register tree. Clock transition stays under 100 ps at every clock pin and
+clock buffer input at SS (77.6 ps worst).
 
 Resets
 ======
@@ -233,7 +238,10 @@ chains are:
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. Every link inverts,
 because the kit's scan flop has only an inverted output, so a chain of odd
-length returns its input inverted. The synchronizer flops are in no chain.
+length returns its input inverted. The chains are ordered by clock leaf
+after the tree is built; the order of each chain, flop by flop, is the
+hand-off's ``prach_analyzer.scan_chains.txt`` (chain, position, instance,
+clock), which test patterns must follow. The synchronizer flops are in no chain.
 In function, ``test_mode`` and ``scan_en`` must be 0, and ``scan_out`` shows
 each chain's last flop.
 
@@ -254,7 +262,7 @@ Power
 
 The block is one supply domain at the kit's nominal voltage, fed over the
 M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
-143.5 mW:
+143.6 mW:
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +270,7 @@ M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
    * - part
      - power
    * - standard cells (registers, logic, clock tree)
-     - 18.7 mW
+     - 18.8 mW
    * - SRAMs, from their Liberty
      - 62.4 mW
    * - SRAMs, the specification's analysis figures (3.0 mW each 256x64,
@@ -270,25 +278,22 @@ M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
      - 62.4 mW
 
 The SRAMs are counted twice, by two estimates that agree, so the total and
-the IR drop are pessimistic. The static IR drop inside the block is 1.81%
-(12.7 mV) against the 2.5% limit; a top-level grid adds its own drop.
+the IR drop are pessimistic. The static IR drop inside the block is 1.84%
+(12.9 mV) against the 2.5% limit; a top-level grid adds its own drop.
 
 Hold buffers
 ============
 
-The final netlist holds 3,565 hold buffers, all BUFx2: 2,041 on scan links,
-1,396 on register paths in function, 125 at SRAM input pins and 3 on
-``scan_en``. None is on a crossing.
+The final netlist holds 444 hold buffers, all BUFx2: 116 on scan links, 315
+on register paths in function (180 of them behind the stream and APB inputs,
+whose minimum input delay is 0), 9 at SRAM input pins and 4 on scan enables.
+None is on a crossing. The run record of release 1.1 gives them by cause.
 
 Open items
 ==========
 
 * Six mutants of the sign-off's draw survive the testbench, listed in
   tb/README.rst with the test tried.
-* The worst hold slack at FF is 2.9 ps, on scan links; the flow repairs hold
-  to 5 ps on its own extraction.
-* The SRAM clock buffers' inputs see up to 145 ps of slew at SS; no
-  clock-path slew limit is set.
 * The SRAM figures (timing, 124.8 mW, IR drop) rest on typical-only views.
 
 Software

@@ -100,3 +100,53 @@ reach the stage that gives the figure.
      - 0
      - 9,035 um2 of cells, 55.1% utilization
      - `Release 1.0 <release_1_0.rst>`_
+   * - scan order and SRAM clock chains
+     - 94edbcb
+     - sign-off, SIGNOFF PASS but the record, every own check passed
+     - +29.5
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 8,824 um2 of cells, 479 hold buffers
+     - `Release 1.1 <release_1_1.rst>`_, *Runs that led here*
+   * - SRAM leads set at the tree and the global routes
+     - 484882e
+     - sign-off, setup under the 25 ps target
+     - +20.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 8,833 um2 of cells, 462 hold buffers
+     - `Release 1.1 <release_1_1.rst>`_, *Runs that led here*
+   * - routed change aiming at 30 ps
+     - 484882e
+     - sign-off, RC correlation failed on one path (5.5%)
+     - +30.3
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 8,833 um2 of cells, 462 hold buffers
+     - `Release 1.1 <release_1_1.rst>`_, *Runs that led here*
+   * - layer RC fitted again (rejected)
+     - working tree
+     - routed change, reset paths 13.9 ps short (flow's extraction)
+     - -13.9
+     - -13.9
+     - +5.0 (FF)
+     - 0
+     - -
+     - 616 hold buffers
+     - `Release 1.1 <release_1_1.rst>`_, *Runs that led here*
+   * - BUFx8 chains, the release layout
+     - 0bd5a1c
+     - sign-off, SIGNOFF PASS but the record, every own check passed
+     - +40.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 8,816 um2 of cells, 54.6% utilization, 444 hold buffers
+     - `Release 1.1 <release_1_1.rst>`_

@@ -9,63 +9,73 @@ built for ASAP7 at 1.0 GHz: 51,440 cells and 22 SRAMs, laid out flat.
 
 ![layout](doc/layout.png)
 
-*Routed block of release 1.0, 334.80 x 133.92 um: SRAM rows north and south,
+*Routed block of release 1.1, 334.80 x 133.92 um: SRAM rows north and south,
 logic in the channels and the central channel, stream pins west and record
-pins east. A 2,400 px picture and a placement density map are in
-[runs](runs/closure_500_paths.rst).*
+pins east. A 2,400 px picture and the scan chains before and after their
+new order are in [runs](runs/release_1_1.rst).*
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit ce7ffa9: RTL frozen at f6e2554, flow, constraints
-and sign-off configuration as in that commit. [Release notes](doc/release.rst)
-list what it holds, where each deliverable is built and its known limits.
+Release 1.1 is the commit that brings these notes, named by its hash once the
+release run has passed: RTL frozen at f6e2554, flow,
+constraints and sign-off configuration as in that commit. It takes the hold
+buffers from 3,565 to 444, brings every SRAM clock within the specification's
+lead of 40 to 110 ps, limits clock transition to 100 ps, and repairs hold on
+the sign-off's own parasitics. [Release notes](doc/release.rst) list what
+changed since release 1.0 and why, and how to build 1.0 (commit ce7ffa9).
 
 ## Targets and results
 
-All figures are from the release run: a clean checkout of ce7ffa9,
-`make layout`, `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and
-`signoff run signoff/prach_analyzer.toml --release` (run record
-[Release 1.0](runs/release_1_0.rst)). Timing and power that rest on the SRAMs
-are estimates, because their Liberty is typical-only.
+All figures are from the release run: a clean checkout of the release with
+the locked files beside it, `make layout`, `make signoff SIGNOFF_FLAGS=--record`,
+`make handoff` and `signoff run signoff/prach_analyzer.toml --release` (run
+record [Release 1.1](runs/release_1_1.rst)). Timing and power that rest on the
+SRAMs are estimates, because their Liberty is typical-only.
 
 | target | limit | measured |
 |---|---|---|
-| clk_core setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | +29.3 ps worst slack (shift +58.0 ps) |
-| hold, FF and SS, 10 ps | met | +2.9 ps worst (FF, scan links) |
-| cells | about 50,000 | 51,440 synthesized, 59,058 placed |
+| clk_core setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, at least +25 ps (release 1.1) | +40.0 ps worst slack (shift +60.6 ps) |
+| hold, FF and SS, 10 ps | at least +5 ps on sign-off's parasitics | +5.3 ps at FF, +12.5 ps at SS |
+| hold buffers | at most 2,000, at most 500 on scan links | 444, 116 on scan links |
+| clock transition | at most 100 ps at SS | 77.6 ps worst (SRAM chains 66.2 ps) |
+| SRAM clock lead over the registers, SS | 40 to 110 ps (specification) | 47.9 to 98.9 ps |
+| cells | about 50,000 | 51,440 synthesized, 56,087 placed |
 | SRAMs | 16 to 22 | 22 (19 x 256x64, 3 x 256x32) |
-| utilization | 52% at RTL freeze | 51.3% at the floorplan, 55.1% routed |
+| utilization | 52% at RTL freeze | 51.3% at the floorplan, 54.6% routed |
 | outline | 2.5:1, die at most 44,837 um2 | die 334.80 x 133.92 um, 44,836 um2 |
 | signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 |
 | SLVT share | at most 35% | 5.6% |
-| static IR drop | at most 2.5% | 1.81% (143.5 mW workload) |
+| static IR drop | at most 2.5% | 1.84% (143.6 mW workload) |
 | latency | at most 6,600 cycles, one per length | 6,330, spread 0 |
 | interval, three lanes | at most 2,200 cycles | 2,107 |
 | lane cycles | at most 6,400 | 6,321 |
-| clock skew, clk_core registers | 60 ps (specification) | 37.0 ps, insertion 296.1 ps mean at SS |
-| RC correlation, 500 worst paths | each within 5%, bias under 2% | worst 4.89%, bias 0.92% |
-| stage margins, 500 worst paths | loss within each margin | met at every stage (placement 88.6 of 90 ps, clock tree 39.9 of 60 ps) |
+| clock skew, clk_core registers | 60 ps (specification) | 23.6 ps, insertion 288.6 ps mean at SS |
+| RC correlation, 500 worst paths | each within 5%, bias under 2% | worst 4.48%, bias 0.81% |
+| stage margins, 500 worst paths | loss within each margin | met at every stage (placement 52.4 of 90 ps, clock tree 15.3 of 60 ps) |
 | DRC, LVS, router | clean | 0, clean, 0 |
 | coverage / mutants | 90% / 85% and 70% | 99.8% lines, 99.5% branches / 28 of 30, 16 of 20 |
-| hand-off read-back | within 1 ps of sign-off | worst setup and hold within 0.8 ps, every mode and corner |
+| hand-off read-back | within 1 ps of sign-off | worst setup and hold equal to sign-off's, every mode and corner |
 
 ## State
 
 The machine's `signoff` command gives **SIGNOFF PASS** on the release run, in
-both modes at SS, TT and FF, and passes `--release`. Every own check of
-`make signoff` passes: floorplan, SLVT share, scan shift through the 8 chains,
-clock tree, RC correlation and stage margins on the 500 worst paths, cell
-lists, and the four-state reset check, each also seen failing on its bad
-input. `make handoff` builds the views and reads them back within 1 ps of the
-sign-off. Nothing stands in `signoff/pending`.
+both modes at SS, TT and FF, with its lock item comparing the bench and the
+limits with the locked copies, and passes `--release`. Every own check of
+`make signoff` passes: floorplan, SLVT share, scan shift through the 8
+chains, clock tree (skew, insertion, clock transition and the SRAM leads),
+RC correlation and stage margins on the 500 worst paths, cell lists, and the
+four-state reset check, each also seen failing on its bad input. `make
+handoff` builds the views, the scan chain order among them, and reads them
+back. `tb/pending` holds only the locked row that admits any item; no item
+stands in it.
 
-Open, and listed where they belong: six mutants of the draw survive the bench
-(tb/README.rst); the worst hold slack is 2.9 ps on scan links; the SRAM clock
-buffers' inputs see up to 145 ps of slew, which no limit judges; every SRAM
-figure is an estimate from typical-only views, and the power counts the SRAMs
-twice (their Liberty and the specification's analysis figures, 62.4 mW each).
-The RTL is frozen at f6e2554 (specification, *RTL freeze*); no ECO has been
-asked for.
+Open, and listed where they belong: the power at TT is 0.17 mW above release
+1.0, because the SRAM clock chains add 0.30 mW of clock power while the hold
+buffers that went took 0.12 mW; six mutants of the draw survive the bench
+(tb/README.rst); every SRAM figure is an estimate from typical-only views, and
+the power counts the SRAMs twice (their Liberty and the specification's
+analysis figures, 62.4 mW each). The RTL is frozen at f6e2554
+(specification, *RTL freeze*).
 
 ## Use
 
@@ -73,11 +83,12 @@ The test command, which CI runs (about 10 minutes):
 
     make ci
 
-`make layout` builds the block from RTL to GDS into `build/` in about four
-minutes. `make signoff` runs the sign-off and every own check (about 20
+`make layout` builds the block from RTL to GDS into `build/` in about eight
+minutes, with the sign-off's extraction of the detailed route for the change
+stage. `make signoff` runs the sign-off and every own check (about 30
 minutes), and `make handoff` then writes and reads back the views (GDS, LEF,
-Liberty per mode and corner, SPEF per corner, netlist, constraints per mode),
-using the sign-off's parasitics. The project needs the machine's `signoff`
+Liberty and constraints per mode and corner, SPEF per corner, netlist, scan
+chain order), using the sign-off's parasitics. The project needs the machine's `signoff`
 command (its sign-off), the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
 OpenSTA, KLayout, Verilator, Python 3 and the ASAP7 kit as installed under
