@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Release 1.1 of ``prach_analyzer`` is the commit of these notes. It is the analyzer of
+Release 1.1 of ``prach_analyzer`` is commit a71a83c. It is the analyzer of
 the specification at full size, three lanes, 51,440 cells and 22 SRAMs on
 ASAP7 at 1.0 GHz, laid out flat in a die of 334.80 x 133.92 um, on the same
 frozen RTL, outline and targets as release 1.0 (ce7ffa9).
@@ -18,7 +18,7 @@ What it is
    * - RTL
      - frozen at f6e2554, unchanged since
    * - layout (flow, constraints, technology set-up, sign-off configuration)
-     - the release commit
+     - a71a83c
    * - modes signed off
      - ``func`` (``clk_core`` 1.0 GHz, ``pclk`` 100 MHz) and ``shift`` (both
        clocks at 100 MHz)

@@ -150,3 +150,13 @@ reach the stage that gives the figure.
      - 0
      - 8,816 um2 of cells, 54.6% utilization, 444 hold buffers
      - `Release 1.1 <release_1_1.rst>`_
+   * - release 1.1
+     - a71a83c
+     - sign-off, SIGNOFF PASS with the lock item and --release, every own check passed, hand-off read back
+     - +40.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 8,816 um2 of cells, 54.6% utilization, 444 hold buffers
+     - `Release 1.1 <release_1_1.rst>`_

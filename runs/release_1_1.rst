@@ -14,10 +14,11 @@ Four things changed in the flow:
 * the routed change repairs on sign-off's own extraction of the detailed
   route, read for each corner, to 30 ps of setup and 5 ps of hold.
 
-The figures below are from ``make layout`` and ``make signoff`` on the
-working tree of commit 0bd5a1c, whose flow, constraints and settings the
-release commit keeps unchanged. The release run on a clean checkout gives
-the same final DEF; its report excerpt and the comparison are at the end.
+Release 1.1 is commit a71a83c. The figures below are from ``make layout``
+and ``make signoff`` on the working tree of commit 0bd5a1c, whose flow,
+constraints and settings the release commit keeps unchanged. The release run
+on a clean checkout of a71a83c gave the same final DEF, byte for byte, and
+the same sign-off figures; it is described at the end.
 
 Before and after
 ================
@@ -467,3 +468,55 @@ Pictures
 * The placement density map of the release layout is byte for byte
   `the one of release 1.0 <closure_density.png>`_: the flow changed nothing
   up to scan stitching, and the placed DEF is the same.
+
+Release run
+===========
+
+The release run was made on a clean checkout of a71a83c with ``build``
+empty and the locked files beside it, in this order: ``make layout``,
+``make signoff SIGNOFF_FLAGS=--record``, ``make path-reports hold-paths
+pictures scan-picture``, ``make handoff``, ``make test-handoff-check`` and
+``signoff run signoff/prach_analyzer.toml --release``. Every step passed.
+The final DEF had the same SHA-256 as the one of the run above (adf3b6ad...),
+and ``make signoff`` gave SIGNOFF PASS (28 passed, with the lock item; the
+record written anew) and every own check, each also failing on its bad
+input. The hand-off read-back equalled sign-off's worst setup and hold in
+both modes at SS, TT and FF.
+
+Excerpt of the ``--release`` run's report::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  bench        15 of 15 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  macros       11 of 11 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 153 s
+    PASS  crossings    10 of 10 items passed, 169 s
+    PASS  equiv        6 of 6 items passed, 180 s
+    PASS  electrical   13 of 13 items passed, 253 s
+    PASS  parasitics   3 of 3 items passed, 254 s
+    PASS  slack        42 of 42 items passed, 262 s
+    PASS  corners      11 of 11 items passed, 262 s
+    PASS  lvs          7 of 7 items passed, 326 s
+    PASS  exceptions   3 of 3 items passed, 622 s
+    PASS  clocks       16 of 16 items passed, 623 s
+    PASS  constrained  19 of 19 items passed, 623 s
+    PASS  sdc          21 of 21 items passed, 623 s
+    PASS  gatesim      22 of 22 items passed, 629 s
+    PASS  routing      6 of 6 items passed, 644 s
+    PASS  power        4 of 4 items passed, 713 s
+    PASS  drc          3 of 3 items passed, 796 s
+    PASS  mutants      2 of 2 items passed, 828 s
+    PASS  rtl          7 of 7 items passed, 847 s
+    PASS  ir           2 of 2 items passed, 866 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS prach_analyzer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -16,9 +16,8 @@ new order are in [runs](runs/release_1_1.rst).*
 
 ## Release 1.1
 
-Release 1.1 is the commit that brings these notes, named by its hash once the
-release run has passed: RTL frozen at f6e2554, flow,
-constraints and sign-off configuration as in that commit. It takes the hold
+Release 1.1 is commit a71a83c: RTL frozen at f6e2554, flow, constraints and
+sign-off configuration as in that commit. It takes the hold
 buffers from 3,565 to 444, brings every SRAM clock within the specification's
 lead of 40 to 110 ps, limits clock transition to 100 ps, and repairs hold on
 the sign-off's own parasitics. [Release notes](doc/release.rst) list what
@@ -26,7 +25,7 @@ changed since release 1.0 and why, and how to build 1.0 (commit ce7ffa9).
 
 ## Targets and results
 
-All figures are from the release run: a clean checkout of the release with
+All figures are from the release run: a clean checkout of a71a83c with
 the locked files beside it, `make layout`, `make signoff SIGNOFF_FLAGS=--record`,
 `make handoff` and `signoff run signoff/prach_analyzer.toml --release` (run
 record [Release 1.1](runs/release_1_1.rst)). Timing and power that rest on the
