@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_corner_libraries
 read_db $results/5_stitch.odb
@@ -23,13 +24,6 @@ foreach inst [$block getInsts] {
     $pin disconnect
   }
 }
-
-clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
-  -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
-
-# Port budgets count from the built tree's mean arrival from here on.
-estimate_parasitics -placement
-read_mode_constraints 1
 
 # leaf nets of a clock's ungated tree, each with the nets above it from the root down
 proc ungated_leaves {net} {
@@ -56,6 +50,19 @@ proc ungated_leaves {net} {
   }
   return $leaves
 }
+
+set spare_flops [disconnect_spare_clocks]
+
+clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
+  -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew)
+
+# spare flops on the leaves nearest to them, kept from repair from here on
+connect_spare_clocks $spare_flops
+keep_spare_flops
+
+# Port budgets count from the built tree's mean arrival from here on.
+estimate_parasitics -placement
+read_mode_constraints 1
 
 # A chain of clock buffers from the tap's driver to the SRAM pin: pads buffers beside the driver for delay,
 # then one buffer for each span of the wire

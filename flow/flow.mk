@@ -16,9 +16,9 @@ TECH_FILES := $(TECH_DIR)/technology.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/para
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl
 NETLIST := $(SYN_DIR)/prach_analyzer.v
 
-LAYOUT_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) SDC_DIR=constraints NETLIST=$(NETLIST)
+LAYOUT_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(PNR_DIR) SDC_DIR=constraints NETLIST=$(NETLIST) PYTHON=$(PYTHON)
 
-.PHONY: tech synth floorplan place stitch cts route eco finish layout pictures check-floorplan \
+.PHONY: tech synth floorplan place stitch cts route eco finish layout pictures check-floorplan check-floorplan-final \
         test-floorplan-check FORCE
 
 tech: $(TECH_DIR)/technology.tcl
@@ -82,7 +82,8 @@ $(PNR_DIR)/3_scan.odb: $(BUILD)/stamps/scan
 	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/scan.tcl,$(PNR_DIR)/logs/3_scan.log)
 
 # global placement, its timing and picture
-$(BUILD)/stamps/place: $(PNR_DIR)/3_scan.odb $(SDC_FILES) flow/place.tcl $(LAYOUT_SCRIPTS) FORCE
+$(BUILD)/stamps/place: $(PNR_DIR)/3_scan.odb $(SDC_FILES) flow/place.tcl flow/spares.tcl flow/spares.py \
+                       $(LAYOUT_SCRIPTS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/4_place.odb: $(BUILD)/stamps/place
@@ -99,7 +100,7 @@ $(PNR_DIR)/5_stitch.odb: $(BUILD)/stamps/stitch
 	$(call logged,env $(LAYOUT_ENV) $(LAYOUT) flow/stitch.tcl,$(PNR_DIR)/logs/5_stitch.log)
 
 # clock trees and repair at both corners
-$(BUILD)/stamps/cts: $(PNR_DIR)/5_stitch.odb $(SDC_FILES) flow/cts.tcl flow/scan_order.tcl flow/sram_clock.tcl \
+$(BUILD)/stamps/cts: $(PNR_DIR)/5_stitch.odb $(SDC_FILES) flow/cts.tcl flow/scan_order.tcl flow/sram_clock.tcl flow/spares.tcl \
                      $(LAYOUT_SCRIPTS) FORCE
 	$(content_stamp)
 
@@ -160,8 +161,15 @@ $(PNR_DIR)/4_place_density.png: $(PNR_DIR)/4_place.odb flow/picture.tcl
 # floorplan and scan targets on the placed layout
 check-floorplan: $(PNR_DIR)/4_place.odb
 	$(PYTHON) checks/floorplan_check --def $(PNR_DIR)/4_place.def --settings flow/settings.tcl \
-	  --tech $(TECH_DIR)/technology.tcl --netlist $(NETLIST)
+	  --tech $(TECH_DIR)/technology.tcl --netlist $(NETLIST) --spare-plan $(PNR_DIR)/spare_plan.txt
 
-# the check must refuse a layout with a rotated SRAM
+# the same targets on the final layout, where the spares must still be as planned
+check-floorplan-final: $(PNR_DIR)/final.odb
+	$(PYTHON) checks/floorplan_check --def $(PNR_DIR)/final.def --settings flow/settings.tcl \
+	  --tech $(TECH_DIR)/technology.tcl --netlist $(NETLIST) --spare-plan $(PNR_DIR)/spare_plan.txt
+
+# the check must refuse a layout with a rotated SRAM, a missing spare group or a loaded spare output
 test-floorplan-check: $(PNR_DIR)/4_place.odb
 	sh tests/floorplan_check_rotated_macro.sh $(PNR_DIR)/4_place.def
+	sh tests/floorplan_check_removed_spare_group.sh $(PNR_DIR)/4_place.def $(PNR_DIR)/spare_plan.txt
+	sh tests/floorplan_check_loaded_spare.sh $(PNR_DIR)/4_place.def $(PNR_DIR)/spare_plan.txt

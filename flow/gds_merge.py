@@ -55,7 +55,11 @@ def main():
     if missing:
         sys.exit(f"gds: no layout for {len(missing)} cells, first {missing[:5]}")
 
-    layout.write(args.out)
+    # no time stamps, so that a rebuild gives the same file
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {top.name} with {top.child_instances()} instances, {layout.cells()} cells, written to {args.out}")
 
 

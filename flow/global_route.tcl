@@ -18,8 +18,8 @@ tee -file $reports/7_global_route_congestion.txt \
 estimate_parasitics -global_routing
 report_stage 7_global_route_first
 
-# SRAM clocks padded to their lead, where the global-route estimate lies within a few ps of sign-off's
-set leads [pad_sram_clocks $flow(sram_clock_route_lead) $flow(sram_clock_route_tolerance)]
+# SRAM clocks padded into their band, where the global-route estimate lies within a few ps of sign-off's
+set leads [pad_sram_clocks $flow(sram_clock_route_low) $flow(sram_clock_route_high) $flow(sram_clock_route_rounds)]
 puts [format "sram clock: leads %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $leads]] \
   [tcl::mathfunc::max {*}[dict values $leads]]]
 

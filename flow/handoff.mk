@@ -18,7 +18,7 @@ handoff: handoff-views
 # sign-off resolves them in: the layout tool's own measure of the mean arrival chose another reference pin,
 # 1.0 ps off sign-off's setup slack at FF.
 handoff-views:
-	@for file in final.odb final.def final.gds 6_cts_scan_chains.txt; do \
+	@for file in final.odb final.def final.gds 6_cts_scan_chains.txt spare_plan.txt; do \
 	  test -f $(PNR_DIR)/$$file || { echo "handoff: no $(PNR_DIR)/$$file, run make layout and make signoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
@@ -46,6 +46,8 @@ handoff-views:
 	done; done
 	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/prach_analyzer.gds
 	cp $(PNR_DIR)/6_cts_scan_chains.txt $(HANDOFF_DIR)/prach_analyzer.scan_chains.txt
+	$(PYTHON) flow/spares.py list --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/spare_plan.txt \
+	  --out $(HANDOFF_DIR)/prach_analyzer.spare_cells.txt
 	@ls $(HANDOFF_DIR)
 
 # read-back of the views; both checks run even if the first fails

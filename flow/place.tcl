@@ -8,6 +8,12 @@ read_constraints func
 set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 
 global_placement -timing_driven -density $flow(place_density) -random_seed $flow(seed)
+
+# spare cell groups at their planned places, legal with the rest and then fixed
+source [file join [file dirname [info script]] spares.tcl]
+place_spares $results/4_place_global.def $results/spare_plan.txt
+detailed_placement
+fix_spares
 estimate_parasitics -placement
 
 # slew, capacitance and fanout on the placed wires and setup to the stage's margin, then legal places for

@@ -38,18 +38,32 @@ set flow(scan_exit_slack) 150
 # placement
 set flow(place_density) 0.60
 
+# spare cells (specification, Spare cells): a group's cells as cell:count, the tie cell that holds their
+# inputs, the share of the placed logic cells that the groups take at placement (at least 1% at the end), the
+# farthest that a group centre may be planned from a register, and the farthest that every cell of a complete
+# group may lie from any register (um, Manhattan)
+set flow(spare_group) SDFHx1_ASAP7_75t_L:4,NAND2x1_ASAP7_75t_L:2,NOR2x1_ASAP7_75t_L:2,INVx1_ASAP7_75t_L:2,AOI22x1_ASAP7_75t_L:1,OAI22x1_ASAP7_75t_L:1,XOR2x1_ASAP7_75t_L:1,AO22x1_ASAP7_75t_L:1,BUFx2_ASAP7_75t_L:1
+set flow(spare_tie) TIELOx1_ASAP7_75t_L
+set flow(spare_plan_share) 0.012
+set flow(spare_min_share) 0.010
+set flow(spare_plan_reach) 24
+set flow(spare_reach) 30
+
 # clock tree (ps)
 set flow(clock_max_skew) 30
 # at the clock pins, sign-off's limit at the typical corner
 set flow(clock_max_slew) 60
-# SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps) at the tree, and again on
-# the global routes, where padding buffers take off what is over. The tree's estimate read each lead 6 to
-# 40 ps smaller than sign-off, the global routes within 6 ps. Hold buffers after the tree fell from 812 at a
-# lead of 70 ps to 398 at 85 and 363 at 100, so the tree aims at 85 and the global routes at 95.
+# SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps) at the tree, and the band
+# kept on the global routes, where padding buffers are added or taken out one a round. The tree's estimate
+# read each lead 6 to 40 ps smaller than sign-off, the global routes within 6 ps. Hold buffers after the tree
+# fell from 812 at a lead of 70 ps to 398 at 85 and 363 at 100, so the tree aims at 85. A pad moved a lead
+# by 15 to 35 ps on the global routes, and a band of 89 to 101 ps let leads swing by a pad from round to
+# round, so the band is 60 to 105 ps, within the specification's 40 to 110 with the 6 ps of estimate error.
 set flow(sram_clock_lead) 85
 set flow(sram_clock_tolerance) 10
-set flow(sram_clock_route_lead) 95
-set flow(sram_clock_route_tolerance) 6
+set flow(sram_clock_route_low) 60
+set flow(sram_clock_route_high) 105
+set flow(sram_clock_route_rounds) 4
 # the longest wire of a chain (um), the chain's buffer, the padding buffer and its delay at SS for the first
 # correction (ps). Chains of BUFx12f took 0.7 mW more clock power than the single BUFx4 of release 1.0.
 set flow(sram_clock_span) 60

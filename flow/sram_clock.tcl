@@ -53,11 +53,11 @@ proc remove_sram_clock_pads {pin count} {
   return $removed
 }
 
-# The SRAMs whose clocks lead the registers' mean by more than the target and tolerance get padding
-# buffers at their clock pins, a buffer for about every pad_delay ps, and those that lead by less lose
-# padding buffers where their chains have some, in up to three rounds on the global routes. Returns the
-# leads (ps) by SRAM.
-proc pad_sram_clocks {target tolerance} {
+# An SRAM whose clock leads the registers' mean by more than high gets one padding buffer at its clock pin
+# in each round, and one that leads by less than low loses one where its chain has any. A pad moves the lead
+# by 15 to 35 ps on the global routes, so the band must be wider than that, or the leads swing between its
+# ends. Returns the leads (ps) by SRAM.
+proc pad_sram_clocks {low high rounds} {
   global flow
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $flow(sram_clock_pad_buffer)]
@@ -67,39 +67,35 @@ proc pad_sram_clocks {target tolerance} {
       lappend srams $inst
     }
   }
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set mean [mean_clock_arrival clk_core func_ss]
     set padded 0
     global_route -start_incremental
     foreach sram $srams {
       set pin [$sram findITerm clk]
       set lead [expr {$mean - [slow_arrival $pin]}]
-      if {$lead < $target - $tolerance} {
-        set removed [remove_sram_clock_pads $pin \
-          [expr {max(1, int(round(($target - $lead) / $flow(sram_clock_pad_delay))))}]]
+      if {$lead < $low} {
+        set removed [remove_sram_clock_pads $pin 1]
         puts [format "sram clock: %s led by %.1f ps, %d padding buffers taken out" [$sram getName] $lead $removed]
-        incr padded [expr {$removed > 0}]
+        incr padded $removed
         continue
       }
-      if {$lead <= $target + $tolerance} {
+      if {$lead <= $high} {
         continue
       }
-      set count [expr {max(1, int(round(($lead - $target) / $flow(sram_clock_pad_delay))))}]
       lassign [iterm_center $pin] x y
-      for {set step 0} {$step < $count} {incr step} {
-        set name [string map {\\ {} . _ [ _ ] _} [$sram getName]]_[incr ::sram_clock_pads]
-        set pad [odb::dbInst_create $block $master sram_clock_pad_$name]
-        set net [$pin getNet]
-        $pin disconnect
-        [$pad findITerm A] connect $net
-        set out [odb::dbNet_create $block sram_clock_padded_$name]
-        $out setSigType CLOCK
-        [$pad findITerm Y] connect $out
-        $pin connect $out
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-      }
-      puts [format "sram clock: %s led by %.1f ps, %d padding buffers" [$sram getName] $lead $count]
+      set name [string map {\\ {} . _ [ _ ] _} [$sram getName]]_[incr ::sram_clock_pads]
+      set pad [odb::dbInst_create $block $master sram_clock_pad_$name]
+      set net [$pin getNet]
+      $pin disconnect
+      [$pad findITerm A] connect $net
+      set out [odb::dbNet_create $block sram_clock_padded_$name]
+      $out setSigType CLOCK
+      [$pad findITerm Y] connect $out
+      $pin connect $out
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      puts [format "sram clock: %s led by %.1f ps, 1 padding buffer" [$sram getName] $lead]
       incr padded
     }
     global_connect
