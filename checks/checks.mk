@@ -122,3 +122,16 @@ scan-picture: $(PNR_DIR)/final.odb $(TECH_DIR)/technology.tcl
 # the picture must refuse a listing with a flop that is not in the layout
 test-scan-picture: $(PNR_DIR)/final.odb
 	PYTHON=$(PYTHON) sh tests/scan_picture_missing_flop.sh $(PNR_DIR)/final.def $(SCAN_PICTURE_CHAINS)
+
+# spare cell groups over the die, the SRAMs and the placed cells, one colour a unit, each with its reach
+SPARE_PICTURE_LEF = $(SCAN_PICTURE_LEF) $(shell sed -n 's/^set tech(lef_cells) {\(.*\)}$$/\1/p' $(TECH_DIR)/technology.tcl)
+
+.PHONY: spare-picture test-spare-picture
+
+spare-picture: $(PNR_DIR)/final.odb $(TECH_DIR)/technology.tcl
+	$(PYTHON) checks/spare_picture --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/spare_plan.txt \
+	  --settings flow/settings.tcl $(addprefix --lef ,$(SPARE_PICTURE_LEF)) --out $(PNR_DIR)/final_spares.png
+
+# the picture must refuse a layout that lacks a planned group
+test-spare-picture: $(PNR_DIR)/final.odb
+	PYTHON=$(PYTHON) sh tests/spare_picture_missing_group.sh $(PNR_DIR)/final.def $(PNR_DIR)/spare_plan.txt
