@@ -55,9 +55,13 @@ test-stage-margins-check: $(WORST_PATHS)
 	LAYOUT="$(LAYOUT)" sh tests/stage_margins_unplanned_reset.sh $(WORST_PATHS) $(PNR_DIR)
 
 # layer resistance and capacitance fitted to the extraction, for the technology set-up
+# The signal and clock rows, which placement and the tree builder use, keep their values unless
+# FIT_LAYER_RC_KEEP is emptied: a refit of every row moved the tree's insertion by 23 ps.
+FIT_LAYER_RC_KEEP ?= signal clock
+
 fit-layer-rc: parasitics
 	$(PYTHON) checks/fit_layer_rc --def $(PNR_DIR)/$(ROUTED_STAGE).def --spef $(PARASITICS_DIR)/TT.spef \
-	  --flow-values $(TECH_DIR)/parasitics.tcl --out $(CHECKS_DIR)/layer_rc/layer_rc.tsv
+	  --flow-values $(TECH_DIR)/parasitics.tcl --keep $(FIT_LAYER_RC_KEEP) --out $(CHECKS_DIR)/layer_rc/layer_rc.tsv
 
 test-fit-layer-rc:
 	sh tests/fit_layer_rc_known_values.sh
