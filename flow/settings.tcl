@@ -38,10 +38,8 @@ set flow(scan_exit_slack) 150
 # placement
 set flow(place_density) 0.60
 
-# spare cells (specification, Spare cells): a group's cells as cell:count, the tie cell that holds their
-# inputs, the share of the placed logic cells that the groups take at placement (at least 1% at the end), the
-# farthest that a group centre may be planned from a register, and the farthest that every cell of a complete
-# group may lie from any register (um, Manhattan)
+# spare cells: a group as cell:count, its tie cell, the share of logic cells planned at placement and the
+# least share, the reach planned from a register to a group centre and the reach checked to every cell (um)
 set flow(spare_group) SDFHx1_ASAP7_75t_L:4,NAND2x1_ASAP7_75t_L:2,NOR2x1_ASAP7_75t_L:2,INVx1_ASAP7_75t_L:2,AOI22x1_ASAP7_75t_L:1,OAI22x1_ASAP7_75t_L:1,XOR2x1_ASAP7_75t_L:1,AO22x1_ASAP7_75t_L:1,BUFx2_ASAP7_75t_L:1
 set flow(spare_tie) TIELOx1_ASAP7_75t_L
 set flow(spare_plan_share) 0.012
