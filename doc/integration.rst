@@ -32,6 +32,8 @@ hands on.
      - ``prach_analyzer_func_SS.sdc`` to ``prach_analyzer_shift_FF.sdc``
    * - scan chain order (chain, position, instance, clock)
      - ``prach_analyzer.scan_chains.txt``
+   * - spare cells (instance, cell, group, unit, location, status)
+     - ``prach_analyzer.spare_cells.txt``
    * - timing, one file a mode and corner
      - ``prach_analyzer_func_SS.lib`` to ``prach_analyzer_shift_FF.lib``
 
@@ -262,15 +264,15 @@ Power
 
 The block is one supply domain at the kit's nominal voltage, fed over the
 M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
-143.6 mW:
+143.9 mW:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power
-   * - standard cells (registers, logic, clock tree)
-     - 18.8 mW
+   * - standard cells (registers, logic, clock tree, spare cells)
+     - 19.1 mW
    * - SRAMs, from their Liberty
      - 62.4 mW
    * - SRAMs, the specification's analysis figures (3.0 mW each 256x64,
@@ -278,16 +280,42 @@ M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
      - 62.4 mW
 
 The SRAMs are counted twice, by two estimates that agree, so the total and
-the IR drop are pessimistic. The static IR drop inside the block is 1.84%
-(12.9 mV) against the 2.5% limit; a top-level grid adds its own drop.
+the IR drop are pessimistic. The static IR drop inside the block is 1.95%
+(13.7 mV) against the 2.5% limit; a top-level grid adds its own drop.
 
 Hold buffers
 ============
 
-The final netlist holds 444 hold buffers, all BUFx2: 116 on scan links, 315
-on register paths in function (180 of them behind the stream and APB inputs,
-whose minimum input delay is 0), 9 at SRAM input pins and 4 on scan enables.
-None is on a crossing. The run record of release 1.1 gives them by cause.
+The final netlist holds 635 hold buffers, all BUFx2: 128 on scan links, 473
+on register paths in function (178 of them behind the stream and APB
+inputs, whose minimum input delay is 0), 29 at SRAM input pins and 5 on scan
+enables. None is on a crossing. The run record of release 1.2 gives them by
+cause.
+
+Metal-only changes
+==================
+
+The block carries 47 groups of spare cells (705 cells and a tie cell a
+group), so that a late fix of a few gates and up to four flip-flops can be
+made in metal only, on the routed database of a release, without a new
+placement or new base masks. Every register has a complete group within
+30 um.
+The specification (*PRACH and SRS correlation analyzer: specification*,
+Spare cells) gives the mix of a group, the count and the spacing.
+``prach_analyzer.spare_cells.txt`` lists every spare cell with its cell,
+group, unit and placed location (lower left corner, um).
+
+Every input of a spare is held low by its group's tie cell, and no output
+is connected. The spare flip-flops are scan flops on the free-running clock
+tree, each group on the leaf nearest to it, with ``scan_en`` on their scan
+enable. They are on no scan chain, so the hand-off's chain order does not
+list them. A change that uses one links it into a chain and delivers a new
+chain order.
+
+A metal-only change keeps the block's outline, pins, placement view and
+base layers. The chip integrator receives new GDS, netlist, SPEF, timing
+views and constraints, and the chain order where it changed. The LEF stays
+the same unless a pin moves, which a metal-only change never needs.
 
 Open items
 ==========
@@ -295,6 +323,8 @@ Open items
 * Six mutants of the sign-off's draw survive the testbench, listed in
   tb/README.rst with the test tried.
 * The SRAM figures (timing, 124.8 mW, IR drop) rest on typical-only views.
+* No metal-only change has been made on release 1.2 yet, so the procedure
+  of the specification (*Spare cells*) has not been run end to end.
 
 Software
 ========

@@ -419,8 +419,11 @@ with no wire of the chain longer than 60 um. The tree's stage aims at 85 ps
 padding buffer (BUFx4) for about every 15 ps that an SRAM is early and moving a late
 one up the tree. Its estimate reads the leads 6 to 40 ps smaller than the
 sign-off does, while the global routes read them within 6 ps. So the
-global-route stage pads every SRAM that leads by more than 101 ps down to
-about 95 ps, before its repair.
+global-route stage keeps every lead between 60 and 105 ps before its repair,
+adding or taking out one padding buffer an SRAM in each of up to four
+rounds. On the global routes a padding buffer moves a lead by 15 to 35 ps,
+so the band is wider than that. A narrower band (89 to 101 ps) let the
+leads swing by a buffer from round to round.
 
 Clock transition is limited to 100 ps at every clock pin and clock buffer
 input, at SS and in both modes. The constraints set it with
@@ -546,6 +549,18 @@ uses too. With the platform's values the global-route delay of one of the
 500 worst setup paths was 5.8% below its extracted delay; with the fitted
 table every path is within 5% and the mean bias is under 1%.
 
+The layer values are fitted again when the layout moves enough to change
+them, while the signal and clock figures keep theirs, because placement and
+the tree builder use them and a refit of every row moved the tree's
+insertion by 23 ps. The worst path is the core reset to
+``s_axis_tready``, whose wires run through sparse channels and along the
+west edge, with few neighbours to couple to: sign-off extracts about
+0.08 fF/um on its 40 um M4 run at the west edge, less than half of the
+layer's fitted figure. The first layout with spare cells read it at 5.02%
+with the table fitted on the first routed layout, ahead of release 1.0.
+The layer values refitted on that layout read the same global routes at
+4.35%, mainly because the M2 and M6 figures came down by 5 to 6%.
+
 Floorplan
 =========
 
@@ -575,6 +590,151 @@ on M1 and M2, straps on M5 and M6, M5 straps over each SRAM to meet its M4
 pins, and wide M8 and M9 straps whose M9 shapes are the block's supply pins.
 Static IR drop is at most 2.5% per rail, with 3.0 mW per 256x64 and 1.8 mW per
 256x32.
+
+Spare cells
+===========
+
+A late fix to this block is made in metal only, on the routed database of a
+release. The block therefore carries groups of spare cells, placed with the
+logic and left unconnected, so that a change of a few gates and up to four
+flip-flops can be wired from them without a new placement or a new base
+layer.
+
+Group
+-----
+
+Each group holds 15 cells and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1``
+     - 4
+     - a register stage, a delay or state bit of the change
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - qualifying terms and synchronous resets
+   * - ``INVx1``
+     - 2
+     - polarity, and the select of a mux
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - select and enable terms in one stage
+   * - ``XOR2x1``
+     - 1
+     - a compare or parity bit
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux (with one inverter), such as a register enable
+   * - ``BUFx2``
+     - 1
+     - fanout, or delay on a short path
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group
+
+All are LVT cells, like the logic that synthesis maps. The kit has no mux
+cell, and the platform bars the weaker ``xp33`` and ``xp5`` sizes, so the
+group uses the ``x1`` sizes. The flip-flop is the scan flop of the block,
+so that a used spare can join a scan chain.
+
+Count
+-----
+
+The groups together hold at least 1% of the placed standard cells (fill,
+decap and taps left out). They are planned on the global placement at 1.2%
+of its logic cells, because the clock tree and repair add about 5% more
+cells later. With 54,700 logic cells at placement that is 44 groups (660
+cells). The 44 are shared among the units in proportion to their placed
+cells, by largest remainder and at least one each. A cell belongs to the unit
+of the register that the fewest cells separate it from, through nets of 16
+loads or fewer. The units are the ingest; the correlator with the root
+store; each lane's butterfly (its FFT engine, work sets and twiddle table);
+each lane's readout and tracker with its profile store; the control
+registers, window table and APB bridge; and the record merge with the
+reset synchronizers and slot counter of the top. More groups are added where
+the spacing below needs them, 47 in all on release 1.2. On any later layout
+each unit must still hold the whole part of its share of the groups that 1%
+makes, and one group at least.
+
+Spacing
+-------
+
+A change rarely touches one of the critical paths. In release 1.1, the
+500th worst setup path at SS (func) had 171 ps of slack, so all other
+paths have at least that. A change on such a path that adds three gate
+levels (about 25 ps each at SS) and goes out to a spare group and back
+still keeps the release target of 25 ps if each of its two wires costs no
+more than about 35 ps (171 - 25 - 75 = 71 ps). Under the wire model (37.2
+ohm and 0.164 fF per um on signal layers), an ``x1`` LVT driver at SS
+(about 5.1 kohm, from the slope of ``INVx1``'s delay table) loses
+``0.84 L + 0.0031 L^2`` ps on a wire of ``L`` um, which is 28 ps at 30 um.
+Every register therefore has a complete group within 30 um, Manhattan, of
+its own centre to the centre of each cell of the group. The plan places
+the group centres within 24 um of every register, which leaves 6 um for the
+group's own extent (about 4.6 x 1.1 um, in four rows).
+
+The groups are planned on the global placement. The centres are picked
+over all registers, farthest first, and each centre is then moved to the
+middle of the registers nearest to it, until every register lies within 24
+um. Each unit then takes its share of the centres where most of its
+registers are nearest. A centre left over is a group for spacing, owned by
+the unit with most registers near it, and a unit with a share left over
+gets a group among its own registers.
+
+Connections
+-----------
+
+Every input of a group, the flip-flops' data and scan inputs included but
+not their clock and scan enable, is held low by the group's one tie cell. About 33 inputs load it with some 20 fF,
+under the cell's 46 fF limit. One tie a group rather than one an input
+keeps the group small, and the tie net is metal only, so that a change
+frees any input by routing the tie net again without that pin. Outputs are
+left unconnected.
+
+The spare flip-flops are on the clock tree, each group on the leaf of the
+free-running tree with a register nearest to it, so a change needs no clock
+wire. Until the tree is built they take the clock port of their nearest
+register. The tree is then built without them, and each group joins its
+leaf afterwards. In a first layout the tree was built with them, and it
+stretched to reach the groups far out: insertion grew by 16 ps at SS, and
+the core reset path to ``rec_valid``, whose input budget counts from the
+mean arrival, lost 13 ps of setup. Joined before repair and routing, the
+spare flops are timed, routed and signed off with the tree. A clock
+connection made later, in metal only, would load a signed-off leaf, need
+the tree's wider spacing in a routed area, and move the arrival of every
+register on that leaf. Tying the clock off would save their clock power,
+0.24 mW at TT in release 1.2, which is the price of that. The kit's scan flop has no reset
+pin, so a used spare takes a synchronous reset through a spare gate at its
+data input, like every other flop of the block. Its scan enable is on
+``scan_en`` like every scan flop, and its scan input is tied low, so a
+spare flop is on no chain. Scan is full, so a change that uses a spare
+flip-flop also links it into the chain of its nearest flop on the same
+leaf. That takes two more connections (the previous flop's output to the
+spare's scan input, and the spare's output to the next scan input), and the
+hand-off's chain order is written again.
+
+The spares are placed after global placement, legalized with the other
+cells and then fixed. The gates, tie cells and tie nets are kept from every
+later repair, resize and removal. The flip-flops are kept from the clock
+tree on, because the tree builder can't connect a kept flop.
+
+Metal-only change
+-----------------
+
+A change starts from the routed database of the release. The changed RTL is
+synthesized and compared with the frozen netlist to find the changed logic,
+which is then mapped onto the cells of the nearest complete groups. Each
+spare input that is used is taken off its tie net and connected, and the
+outputs drive the new loads. The global routes are updated incrementally,
+the wires of every touched net and of the group's tie net are removed and
+routed again, and the block is signed off with the change's own sign-off
+configuration, whose frozen layers keep the base of the release. Filler
+and decap cells around the spares stay where they are, since they are base
+layers too.
 
 RTL freeze
 ==========

@@ -160,3 +160,33 @@ reach the stage that gives the figure.
      - 0
      - 8,816 um2 of cells, 54.6% utilization, 444 hold buffers
      - `Release 1.1 <release_1_1.rst>`_
+   * - spares, tree built with the spare flops
+     - working tree
+     - global route, reset path to ``rec_valid`` 13 ps shorter
+     - +6.7 (global route)
+     - 0
+     - +5.3 (FF, global route)
+     - 0
+     - -
+     - insertion 295.8 ps at the tree
+     - `Release 1.2 <release_1_2.rst>`_, *Runs that led here*
+   * - spare flops on their nearest leaf
+     - 5223efa
+     - sign-off, SIGNOFF PASS; RC correlation failed on one path (5.02%)
+     - +32.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 8,950 um2 of cells, 56,772 placed cells
+     - `Release 1.2 <release_1_2.rst>`_, *Runs that led here*
+   * - layer values fitted again, the release layout
+     - 0e0573e
+     - sign-off, SIGNOFF PASS, every own check passed
+     - +30.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 8,965 um2 of cells, 55.0% utilization, 635 hold buffers
+     - `Release 1.2 <release_1_2.rst>`_
