@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Release 1.2 of ``prach_analyzer`` is the commit named in the README. It is
+Release 1.2 of ``prach_analyzer`` is commit 8734f68. It is
 the analyzer of the specification at full size, three lanes, 51,440 cells
 and 22 SRAMs on ASAP7 at 1.0 GHz, laid out flat in a die of 334.80 x
 133.92 um, on the same frozen RTL, outline and targets as releases 1.0
@@ -20,7 +20,7 @@ What it is
      - frozen at f6e2554, unchanged since
    * - layout (flow, constraints, technology set-up, wire model, sign-off
        configuration)
-     - the release commit
+     - 8734f68
    * - modes signed off
      - ``func`` (``clk_core`` 1.0 GHz, ``pclk`` 100 MHz) and ``shift`` (both
        clocks at 100 MHz)

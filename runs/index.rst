@@ -190,3 +190,13 @@ reach the stage that gives the figure.
      - 0
      - 8,965 um2 of cells, 55.0% utilization, 635 hold buffers
      - `Release 1.2 <release_1_2.rst>`_
+   * - release 1.2
+     - 8734f68
+     - sign-off, SIGNOFF PASS with the lock item and --release, every own check passed, hand-off read back
+     - +30.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 8,965 um2 of cells, 55.0% utilization, 635 hold buffers, 47 spare groups
+     - `Release 1.2 <release_1_2.rst>`_

@@ -325,3 +325,42 @@ Open and not checked
   twice.
 * Six mutants still survive (tb/README.rst); ``tb/pending`` holds only the
   locked row.
+
+Release run
+===========
+
+The release run was made on a clean checkout of 8734f68 with ``build``
+empty and the locked files beside the checkout, on the same machine and 8
+threads: ``make layout`` (7.6 minutes), ``make signoff
+SIGNOFF_FLAGS=--record`` (SIGNOFF PASS, 28 passed, the lock item passed,
+and every own check passed and failed on its bad input), ``make
+path-reports hold-paths pictures scan-picture spare-picture``, ``make
+handoff`` (read-back within 1 ps of sign-off in every mode and corner, and
+the abstract against GDS and netlist) with ``make test-handoff-check``, and
+``signoff run signoff/prach_analyzer.toml --release`` (SIGNOFF PASS, 29
+passed). Release 1.2 is commit 8734f68.
+
+The release run rebuilt the routed database exactly. Compared byte for byte
+with the development run of 3c1c2a8 (SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, both runs
+   * - synthesized netlist ``build/syn/prach_analyzer.v``
+     - c1c6336d...
+   * - detailed route ``build/pnr/8_route.def``
+     - 3fd6d4cc...
+   * - final DEF ``build/pnr/final.def``
+     - 288bdaae...
+   * - final GDS ``build/pnr/final.gds``
+     - bb1259f9...
+
+The pictures drawn from them (layout, density, spare groups, scan chains)
+are the same files too, and the sign-off figures are the same: setup
++30.6 ps, hold +5.2 ps, 143.94 mW, 8,965 um2 of cells. The DEF was already
+reproducible in release 1.1; the GDS now is too, since it is written
+without time stamps. ``runs/signoff.csv`` is renewed from this run.
+CI (``.ci/run``) passed on a clean clone of 8734f68 with an empty HOME in
+12.6 minutes, run beside the release run's sign-off.

@@ -5,16 +5,16 @@ prach_analyzer,bench_latency_max_cycles,6330
 prach_analyzer,bench_latency_spread_cycles,0
 prach_analyzer,bench_traffic_end_ns,155066
 prach_analyzer,bench_traffic_start_ns,33063
-prach_analyzer,cell_area_um2,8816.39
+prach_analyzer,cell_area_um2,8965.07
 prach_analyzer,core_area_um2,42830.2
 prach_analyzer,die_area_um2,44836.4
 prach_analyzer,excepted_endpoints,672
 prach_analyzer,exceptions,13
-prach_analyzer,hold_slack_ns,0.005337
+prach_analyzer,hold_slack_ns,0.005177
 prach_analyzer,max_delays_ns,11
 prach_analyzer,period_ns,1
-prach_analyzer,power_mw,143.627
-prach_analyzer,setup_slack_ns,0.040002
+prach_analyzer,power_mw,143.945
+prach_analyzer,setup_slack_ns,0.030614
 prach_analyzer,synth_cells,51440
-prach_analyzer,timed_endpoints,59572
-prach_analyzer,wire_length_um,461365
+prach_analyzer,timed_endpoints,59760
+prach_analyzer,wire_length_um,463619

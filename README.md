@@ -16,9 +16,8 @@ groups are in [runs](runs/release_1_2.rst).*
 
 ## Release 1.2
 
-Release 1.2 is the commit that brings these notes, named by its hash once the
-release run has passed: RTL frozen at f6e2554, flow, constraints, wire model
-and sign-off configuration as in that commit. It adds 47 groups of spare
+Release 1.2 is commit 8734f68: RTL frozen at f6e2554, flow, constraints,
+wire model and sign-off configuration as in that commit. It adds 47 groups of spare
 cells (705 cells, 1.25% of the logic), so that a late fix can be made in
 metal only on its routed database, and the hand-off lists them. Every
 register has a complete group within 30 um. [Release notes](doc/release.rst)
@@ -27,12 +26,11 @@ ce7ffa9) and 1.1 (commit a71a83c).
 
 ## Targets and results
 
-The figures are from `make layout` and `make signoff` on the flow of the
-release (run record [Release 1.2](runs/release_1_2.rst)); the release run on
-a clean checkout with the locked files beside it, `make layout`,
-`make signoff SIGNOFF_FLAGS=--record`, `make handoff` and
-`signoff run signoff/prach_analyzer.toml --release`, must give the same
-final DEF and GDS. Timing and power that rest on the SRAMs are estimates,
+All figures are from the release run: a clean checkout of 8734f68 with the
+locked files beside it, `make layout`, `make signoff SIGNOFF_FLAGS=--record`,
+`make handoff` and `signoff run signoff/prach_analyzer.toml --release` (run
+record [Release 1.2](runs/release_1_2.rst)). It rebuilt the development
+run's final DEF and GDS byte for byte. Timing and power that rest on the SRAMs are estimates,
 because their Liberty is typical-only.
 
 | target | limit | measured |
@@ -62,9 +60,9 @@ because their Liberty is typical-only.
 
 ## State
 
-The machine's `signoff` command gives **SIGNOFF PASS** on the development
-run of the release flow, in both modes at SS, TT and FF, with its lock item
-comparing the bench and the limits with the locked copies. Every own check
+The machine's `signoff` command gives **SIGNOFF PASS** on the release run, in
+both modes at SS, TT and FF, with its lock item comparing the bench and the
+limits with the locked copies, and passes `--release`. Every own check
 of `make signoff` passes: floorplan with the spare groups (on the placed and
 the final layout), SLVT share, scan shift through the 8 chains, clock tree
 (skew, insertion, clock transition and the SRAM leads), RC correlation and
