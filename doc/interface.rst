@@ -183,7 +183,11 @@ Beat ``k`` carries subcarrier ``k``. An occasion is good when its format is 0
 to 2 and its ``s_axis_tlast`` falls exactly on beat ``L - 1``. Any other
 occasion (reserved format, ``tlast`` early, or no ``tlast`` on beat ``L - 1``)
 is accepted to its ``tlast`` and dropped: it sends no record, and ``DROPPED``
-counts it. A late occasion is dropped as soon as beat ``L - 1`` arrives
+counts it. From revision 1 (``CONFIG`` 7:4, release 1.3) the count holds at
+0xFFFF, so that a read of 0xFFFF tells software that 65,535 or more occasions
+were dropped since the core reset; on revision 0 (releases 1.0 to 1.2) the
+count wraps to 0, and 65,536 drops between two reads look like none. Only a
+core reset clears it. A late occasion is dropped as soon as beat ``L - 1`` arrives
 without ``tlast``, and its further beats are accepted and ignored.
 
 Each occasion, good or dropped, takes the next sequence number at its first
@@ -288,8 +292,9 @@ Register map
    * - 0x0004
      - ``CONFIG``
      - RO
-     - ``NUM_LANES``
-     - 3:0 number of lanes
+     - 0x13
+     - 3:0 number of lanes (``NUM_LANES``, 3); 7:4 revision, 1 from release
+       1.3 (0 on releases 1.0 to 1.2)
    * - 0x0008
      - ``CTRL``
      - RW
@@ -311,7 +316,8 @@ Register map
      - ``DROPPED``
      - RO
      - 0
-     - 15:0 dropped occasions, wrapping
+     - 15:0 dropped occasions; revision 1 holds the count at 0xFFFF (revision
+       0 wraps to 0)
    * - 0x0018
      - ``WIN_COUNT``
      - RW

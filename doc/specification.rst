@@ -725,16 +725,114 @@ tree on, because the tree builder can't connect a kept flop.
 Metal-only change
 -----------------
 
-A change starts from the routed database of the release. The changed RTL is
-synthesized and compared with the frozen netlist to find the changed logic,
-which is then mapped onto the cells of the nearest complete groups. Each
-spare input that is used is taken off its tie net and connected, and the
-outputs drive the new loads. The global routes are updated incrementally,
-the wires of every touched net and of the group's tie net are removed and
-routed again, and the block is signed off with the change's own sign-off
-configuration, whose frozen layers keep the base of the release. Filler
-and decap cells around the spares stay where they are, since they are base
-layers too.
+A change starts from the final layout of the release, as make rebuilds it.
+The changed RTL is kept as a patch to a copy of the frozen sources and
+synthesized on its own, as the reference of the changed layout. The nets that
+the change taps are found in the layout by their function, and the change is
+mapped onto the cells of the nearest complete groups. Each spare input that
+is used is taken off its tie net and connected, and the outputs drive the new
+loads. The wires of every net whose pins changed, the group's tie net among
+them, are removed and routed again on M2 to M4, while every other wire in the
+area is held where it is, so that V4 and the layers above keep the release's
+masks. The block is then signed off with the change's own sign-off
+configuration, whose frozen table keeps the base layers, pins, outline and
+clock tree of the release. Filler and decap cells around the spares stay where
+they are, since they are base layers too.
+
+Release 1.3 change
+==================
+
+Release 1.3 is the first metal-only change on release 1.2. ``DROPPED`` holds
+at 0xFFFF instead of wrapping to 0, because a wrapping count lets 65,536
+drops between two reads look like none. ``CONFIG`` 7:4 reads a revision of 1,
+so that software can tell a part whose ``DROPPED`` holds (revision 1) from one
+of releases 1.0 to 1.2 (revision 0). The interface specification gives both
+registers. In the RTL the count takes its increment only while it is below
+0xFFFF, and the read value of ``CONFIG`` gains the revision in bits 7:4, which
+sets bit 4 alone.
+
+Gates
+-----
+
+In the layout of release 1.2, one net carries the count's increment enable
+(``drop``). It has a single load, an inverter that starts the enable's own
+buffer tree, and the tree reaches the 16 count registers and nothing else.
+The change gates that net with "not full": the enable becomes ``drop AND NOT
+(count = 0xFFFF)``, and every load of the old net moves to the gated one.
+The count's carry logic already has two nets whose AND is the full count: the
+carry into bit 15 (``AND`` of bits 0 to 14), and the XOR that forms bit 15's
+next value, which equals bit 15 wherever that carry is 1. One ``NAND2`` of
+those two nets gives "not full", and an ``AO22`` with one pair on the tie
+cell is the AND of the enable with it. An inverter and an ``OAI22`` would do
+the same with an extra level.
+
+Bit 4 of the read value is an ``AND-OR`` of the selected register bits in
+inverted form, loaded into ``read_value_q[4]`` when an access is taken. One
+input of the final ``AO21`` carries a term that, held low, makes the loaded
+bit 1, and it reaches nothing else. The change gates that term with "not
+CONFIG": its load takes ``term AND NOT (word = 1)``. The address decode
+has a net for the low registers (word 0 to 6) and one for ``word[2:0] = 1``,
+whose AND is exactly word 1, so one ``NAND2`` and one ``AO22`` (one pair on
+the tie) serve again. Gating the register's own data input would have needed
+its load enable, a net of 58 pins routed up to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - spare gates
+     - nets whose pins change
+   * - ``DROPPED`` holds
+     - ``NAND2x1``, ``AO22x1``
+     - carry into bit 15 and bit 15's XOR (one input each), the enable
+       (moves to the ``AO22``), "not full" and the gated enable (new), the
+       group's tie net
+   * - ``CONFIG`` revision
+     - ``NAND2x1``, ``AO22x1``
+     - low-register decode and ``word[2:0] = 1`` decode (one input each),
+       the gated term (moves to the ``AO22``), "not CONFIG" and the gated term's
+       output (new), the group's tie net
+
+The change therefore reroutes 12 nets: four new, two moved and six that gain
+one input, two of them tie nets. Each part takes one complete group, the one
+with the least wire to the part's ends (the tapped drivers and the moved
+load), and each group keeps 13 spare cells for a later change.
+
+Layers
+------
+
+The nets that the change moves or taps are all routed on M1 to M4 in release
+1.2, and every one of them is short (the parts lie within 30 um of their
+groups), so they are routed again on M2 to M4, with pin access through V1.
+M1 to M4 and V1 to V3 may change; V4, M5 to M9, V5 to V9 and the pad layer
+keep release 1.2's masks. Only nets routed at M4 or below are tapped: a net
+with wire above M4 would lose it when routed again.
+
+Timing
+------
+
+The enable path to the count had 205 ps of setup slack at SS in release 1.2
+and the read value 212 ps; both ends are far from the release's 25 ps
+target, so two gate levels and up to 30 um of wire (about 60 ps, under the
+spacing estimate above) cost nothing of the block's worst slack. The change
+stage requires 30 ps of setup slack and 10 ps of hold slack on every path
+through the drivers of its nets, on the flow's extraction, and compares the
+same paths on sign-off's parasitics after sign-off. Hold can only grow on
+paths that gain gates, and the tapped nets gain one small input each.
+
+Checks
+------
+
+The change's configuration signs off the patched RTL, bench and netlist, the
+changed layout and the frozen table, with goals of no cell added, removed,
+moved or resized and at most 12 nets routed again. The floorplan check lists
+the spares used, holds every other spare tied and unloaded, and lists the
+registers that no longer have a complete group within 30 um, since a change
+uses groups up. The scan shift runs release 1.2's chains through the changed
+netlist, the clock tree, SLVT, cell list and four-state reset checks run as
+on the release, and the hand-off is built and read back from the changed
+database. Stage margins and the wire model's correlation are those of
+release 1.2, whose stage databases the change keeps.
 
 RTL freeze
 ==========
