@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+"""Which hand-off views of release 1.3 differ from release 1.2's, and which must not.
+
+A metal-only change keeps the abstract, the pins and the scan chain order: those must be equal, and the
+comparison fails where they are not. The netlist, parasitics, timing views, GDS and spare list are listed
+as equal or changed.
+
+    eco/compare_views.py --release build/handoff --change build/handoff_eco --out FILE
+"""
+
+import argparse
+import hashlib
+import sys
+from pathlib import Path
+
+KEPT = ("prach_analyzer.lef", "prach_analyzer.scan_chains.txt")
+
+
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--change", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    release, change = Path(args.release), Path(args.change)
+    names = sorted({path.name for folder in (release, change) if folder.is_dir()
+                    for path in folder.iterdir() if path.is_file()} - {Path(args.out).name})
+    if not names:
+        print(f"compare_views: no views in {release} or {change}")
+        return 1
+    lines, failures = [], []
+    for name in names:
+        old, new = release / name, change / name
+        if not old.is_file() or not new.is_file():
+            state = "only in release 1.2" if old.is_file() else "only in release 1.3"
+            failures.append(f"{name}: {state}")
+        else:
+            state = "equal" if digest(old) == digest(new) else "changed"
+            if name in KEPT and state != "equal":
+                failures.append(f"{name}: changed, but a metal-only change must keep it")
+        lines.append(f"{name:40s} {state}")
+    Path(args.out).write_text("# Hand-off views of release 1.3 against release 1.2, by SHA-256\n" + "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    for failure in failures:
+        print(f"compare_views: FAIL {failure}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

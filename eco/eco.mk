@@ -1,0 +1,171 @@
+# Metal-only change of release 1.3 on release 1.2's routed layout: patched sources, their synthesis, the
+# change on the final database and its sign-off; included by the Makefile after flow/flow.mk
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYN_DIR := $(ECO_DIR)/syn
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_NETLIST := $(ECO_SYN_DIR)/prach_analyzer.v
+ECO_CONFIG := signoff/prach_analyzer_eco.toml
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RUNS := +test=saturate
+BENCH_FILE := tb/prach_analyzer_tb.sv
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-sources eco-synth eco-bench
+
+eco-sources: $(ECO_DIR)/design.json
+eco-synth: $(ECO_NETLIST)
+
+# A fresh copy of the frozen sources with the patches applied; a patch that no longer applies exactly fails.
+$(BUILD)/stamps/eco_sources: $(RTL_FILES) $(BENCH_FILE) $(ECO_PATCHES) design.json eco/design.py FORCE
+	$(content_stamp)
+
+$(ECO_DIR)/design.json: $(BUILD)/stamps/eco_sources
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(RTL_FILES) $(ECO_SRC)/rtl/
+	cp $(BENCH_FILE) $(ECO_SRC)/tb/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+	    || { echo "eco: $$patch does not apply to the sources"; exit 1; }; \
+	done
+	$(PYTHON) eco/design.py --design design.json --src $(ECO_SRC) $(addprefix --run ,$(ECO_RUNS)) --out $@
+
+# synthesis of the patched RTL, the reference of the changed layout
+$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
+
+$(BUILD)/stamps/eco_synth: $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(TECH_FILES) FORCE
+	$(content_stamp)
+
+$(ECO_NETLIST): $(BUILD)/stamps/eco_synth
+	@mkdir -p $(ECO_SYN_DIR)
+	$(call logged,$(SYNTHESIS) $(ECO_SYN_DIR) $(TECH_DIR)/technology.tcl constraints/prach_analyzer.func.sdc $(ECO_RTL_FILES),$(ECO_SYN_DIR)/synth.log)
+
+# bench, coverage and mutants of the patched RTL
+eco-bench: $(ECO_DIR)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/eco_bench
+
+# The change starts from release 1.2's final layout as make rebuilds it.
+ECO_START_DEF := $(PNR_DIR)/final.def
+ECO_PLAN := $(ECO_DIR)/plan.tsv
+ECO_SCRIPTS := eco/settings.tcl $(LAYOUT_SCRIPTS)
+ECO_ENV = TECH_DIR=$(TECH_DIR) RESULTS_DIR=$(ECO_PNR_DIR) SDC_DIR=constraints PLAN=$(ECO_PLAN)
+
+.PHONY: eco-layout eco-timing
+
+eco-layout: $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/reports/change_timing.txt \
+            $(ECO_NETLIST)
+
+# spare gates and tapped nets, found by function on the start layout
+$(BUILD)/stamps/eco_plan: $(ECO_START_DEF) eco/plan.py $(TECH_DIR)/technology.tcl FORCE
+	$(content_stamp)
+
+$(ECO_PLAN): $(BUILD)/stamps/eco_plan
+	@mkdir -p $(ECO_PNR_DIR)
+	$(PYTHON) eco/plan.py --def $(ECO_START_DEF) --tech $(TECH_DIR)/technology.tcl --out $@
+
+# connections and routing of the changed nets, with every other wire held
+$(BUILD)/stamps/eco_change: $(ECO_START_DEF) $(ECO_PLAN) eco/change.tcl $(ECO_SCRIPTS) $(TECH_FILES) FORCE
+	$(content_stamp)
+
+$(ECO_PNR_DIR)/route.def: $(BUILD)/stamps/eco_change
+	$(call logged,env $(ECO_ENV) START_DEF=$(ECO_START_DEF) ROUTE_DEF=$@ $(LAYOUT) eco/change.tcl,$(ECO_PNR_DIR)/logs/1_change.log)
+
+$(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/route.def $(ECO_START_DEF) $(ECO_PLAN) eco/splice.py
+	$(PYTHON) eco/splice.py --start $(ECO_START_DEF) --routed $< --plan $(ECO_PLAN) --out $@
+
+# checks of the changed layout, its database and netlist
+$(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.def eco/finish.tcl $(ECO_SCRIPTS)
+	$(call logged,env $(ECO_ENV) $(LAYOUT) eco/finish.tcl,$(ECO_PNR_DIR)/logs/2_finish.log)
+
+$(ECO_PNR_DIR)/final.v: $(ECO_PNR_DIR)/final.odb ;
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/gds_merge.py $(TECH_DIR)/technology.tcl
+	$(call logged,$(PYTHON) flow/gds_merge.py --tech $(TECH_DIR)/technology.tcl --def $< --out $@,$(ECO_PNR_DIR)/logs/3_gds.log)
+
+# the change's own margins on the paths through it, with the flow's extraction
+$(ECO_PNR_DIR)/reports/change_timing.txt: $(ECO_PNR_DIR)/final.odb eco/timing.tcl $(ECO_SCRIPTS)
+	$(call logged,env $(ECO_ENV) REPORT=$@ $(LAYOUT) eco/timing.tcl,$(ECO_PNR_DIR)/logs/4_timing.log)
+
+# the same paths on sign-off's parasitics of the changed layout
+eco-timing: $(ECO_PNR_DIR)/final.odb
+	$(call logged,env $(ECO_ENV) SPEF_DIR=$(BUILD)/signoff/prach_analyzer_eco/parasitics \
+	  REPORT=$(ECO_PNR_DIR)/reports/change_timing_signoff.txt $(LAYOUT) eco/timing.tcl,$(ECO_PNR_DIR)/logs/5_timing_signoff.log)
+	@cat $(ECO_PNR_DIR)/reports/change_timing.txt $(ECO_PNR_DIR)/reports/change_timing_signoff.txt
+
+# Own checks of the changed layout. Stage margins and the RC correlation stand as release 1.2's: the change
+# keeps every stage's database but the last.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/prach_analyzer_eco
+ECO_DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))")
+ECO_OWN_CHECKS := eco-check-floorplan eco-test-floorplan-check eco-check-slvt eco-check-scan-shift \
+                  eco-check-clock-tree eco-check-cell-lists eco-reset-check
+
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+
+eco-own-checks:
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; done; \
+	exit $$status
+
+# the change's spares as planned, every other spare tied and unloaded, and the spacing to complete groups
+eco-check-floorplan: $(ECO_PNR_DIR)/final.def $(ECO_PLAN) $(ECO_NETLIST)
+	$(PYTHON) checks/floorplan_check --def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl \
+	  --tech $(TECH_DIR)/technology.tcl --netlist $(ECO_NETLIST) --spare-plan $(PNR_DIR)/spare_plan.txt \
+	  --spares-used $(ECO_PLAN)
+
+eco-test-floorplan-check: $(ECO_PNR_DIR)/final.def $(ECO_PLAN)
+	sh tests/floorplan_check_unplanned_spare.sh $(ECO_PNR_DIR)/final.def $(ECO_PLAN) $(PNR_DIR)/spare_plan.txt
+
+eco-check-slvt: $(ECO_PNR_DIR)/final.def
+	checks/slvt_share $<
+
+# every chain of release 1.2, shifted through the changed netlist
+$(ECO_CHECKS_DIR)/scan_shift/final.v: $(ECO_PNR_DIR)/final.odb flow/write_netlist.tcl
+	$(call logged,env $(ECO_ENV) STAGE=final NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl,$(ECO_CHECKS_DIR)/scan_shift/netlist.log)
+
+eco-check-scan-shift: $(ECO_CHECKS_DIR)/scan_shift/final.v
+	$(PYTHON) checks/scan_shift --netlist $< --chains $(PNR_DIR)/6_cts_scan_chains.txt \
+	  --simulator "$(SCAN_SIMULATOR)" --models $(CELL_MODELS) --work $(ECO_CHECKS_DIR)/scan_shift/run
+
+# skew, insertion, clock transition and SRAM leads on sign-off's parasitics of the changed layout
+eco-check-clock-tree: $(ECO_PNR_DIR)/final.odb
+	$(PYTHON) checks/parasitics --def $(ECO_PNR_DIR)/final.def --database $(ECO_PNR_DIR)/final.odb \
+	  --layout "$(LAYOUT)" --tech-dir $(TECH_DIR) --out $(ECO_CHECKS_DIR)/parasitics
+	$(PYTHON) checks/clock_tree --database $(ECO_PNR_DIR)/final.odb --spef-dir $(ECO_CHECKS_DIR)/parasitics \
+	  $(CHECK_TOOLS) --work $(ECO_CHECKS_DIR)/clock_tree
+
+eco-check-cell-lists: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v
+	$(PYTHON) checks/cell_lists --netlist $(ECO_PNR_DIR)/final.v --def $(ECO_PNR_DIR)/final.def \
+	  --tech $(TECH_DIR)/technology.tcl
+
+# no control output unknown after reset, on the patched RTL
+eco-reset-check: $(ECO_DIR)/design.json
+	$(MAKE) --no-print-directory reset-check DESIGN_FILES="$(ECO_DESIGN_FILES)" RESET_CHECK_DIR=$(ECO_CHECKS_DIR)
+
+# Hand-off 1.3: every view from the changed database, the spare list with the change's spares, and which
+# views differ from release 1.2's
+ECO_HANDOFF_DIR := $(BUILD)/handoff_eco
+ECO_HANDOFF = PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+
+.PHONY: eco-handoff eco-test-handoff-check
+
+eco-handoff: $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.gds
+	cp $(PNR_DIR)/6_cts_scan_chains.txt $(PNR_DIR)/spare_plan.txt $(ECO_PNR_DIR)/
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff-views
+	$(PYTHON) eco/spare_list.py --list $(ECO_HANDOFF_DIR)/prach_analyzer.spare_cells.txt --plan $(ECO_PLAN)
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) check-handoff || status=1; \
+	$(PYTHON) eco/compare_views.py --release $(HANDOFF_DIR) --change $(ECO_HANDOFF_DIR) \
+	  --out $(ECO_HANDOFF_DIR)/views_against_1_2.txt || status=1; \
+	exit $$status
+
+eco-test-handoff-check:
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) test-handoff-check
+
+# landing check of the change: the patched bench and its mutants on the patched RTL
+.PHONY: eco-ci
+
+eco-ci: $(ECO_DIR)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/eco_ci
