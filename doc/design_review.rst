@@ -153,3 +153,28 @@ Second review
        64-bit word before the APB answer.
      - ``apb`` run reads back coefficient 138 of a root loaded with 139
        coefficients, and the occasions of that root match the model.
+
+Release 1.3 change
+==================
+
+The change of release 1.3 fixes a fault found after release 1.2 rather than
+by a review of the plan, and no separate review of it was held. Its row
+follows the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``DROPPED`` wrapped to 0, so 65,536 drops between two reads read as
+       none, and software could not tell a part that wraps from one that
+       does not.
+     - minor
+     - Release 1.3, a metal-only change of release 1.2: the count holds at
+       0xFFFF, and ``CONFIG`` 7:4 reads revision 1 (0 before).
+     - ``saturate`` run of the patched bench, on the patched RTL and on
+       both netlists of the changed layout: more than 65,536 drops, reads
+       at and after the limit, and ``CONFIG`` read exactly.

@@ -1,0 +1,43 @@
+#!/bin/sh
+# The floorplan check passes the changed layout with its plan, and fails it with a plan that names another
+# spare gate of the same group in place of one that the change connected.
+# Usage: tests/floorplan_check_unplanned_spare.sh [CHANGED_DEF] [CHANGE_PLAN] [SPARE_PLAN]
+set -u
+changed=${1:-build/eco/pnr/final.def}
+plan=${2:-build/eco/plan.tsv}
+spare_plan=${3:-build/pnr/spare_plan.txt}
+for file in "$changed" "$plan" "$spare_plan"; do
+    if [ ! -f "$file" ]; then
+        echo "FAIL: no $file (make eco-layout)"
+        exit 1
+    fi
+done
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+if ! python3 checks/floorplan_check --def "$changed" --spare-plan "$spare_plan" --spares-used "$plan" > "$work/good.log"; then
+    grep FAIL "$work/good.log"
+    echo "FAIL: the check refuses the changed layout"
+    exit 1
+fi
+
+# the first NAND2 of the plan named as its group's other NAND2
+used=$(awk -F'\t' '$1 == "connect" && $2 ~ /^spare_.*_nand2_0$/ { print $2; exit }' "$plan")
+if [ -z "$used" ]; then
+    echo "FAIL: the plan $plan connects no spare NAND2"
+    exit 1
+fi
+other=$(echo "$used" | sed 's/_0$/_1/')
+sed "s/\t$used\t/\t$other\t/" "$plan" > "$work/plan.tsv"
+
+python3 checks/floorplan_check --def "$changed" --spare-plan "$spare_plan" --spares-used "$work/plan.tsv" > "$work/bad.log"
+status=$?
+if [ $status -ne 1 ] || ! grep -q "pins of the change's spares are not as planned" "$work/bad.log" \
+        || ! grep -q "loaded spare outputs, such as $used Y" "$work/bad.log"; then
+    cat "$work/bad.log"
+    echo "FAIL: the check did not refuse $used connected in place of $other (exit $status)"
+    exit 1
+fi
+grep "FAIL" "$work/bad.log" | head -5
+echo "PASS: the check refuses $used connected where the plan names $other"
