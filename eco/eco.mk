@@ -88,6 +88,12 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/gds_merge.py $(TECH_DIR)
 $(ECO_PNR_DIR)/reports/change_timing.txt: $(ECO_PNR_DIR)/final.odb eco/timing.tcl $(ECO_SCRIPTS)
 	$(call logged,env $(ECO_ENV) REPORT=$@ $(LAYOUT) eco/timing.tcl,$(ECO_PNR_DIR)/logs/4_timing.log)
 
+# the timing check must refuse the change under a margin above its slack
+.PHONY: eco-test-timing-check
+
+eco-test-timing-check: $(ECO_PNR_DIR)/final.odb $(ECO_PLAN)
+	LAYOUT="$(LAYOUT)" sh tests/change_timing_margin.sh $(ECO_PNR_DIR) $(ECO_PLAN) $(TECH_DIR)
+
 # the same paths on sign-off's parasitics of the changed layout
 eco-timing: $(ECO_PNR_DIR)/final.odb
 	$(call logged,env $(ECO_ENV) SPEF_DIR=$(BUILD)/signoff/prach_analyzer_eco/parasitics \
@@ -100,7 +106,7 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/prach_analyzer_eco
 ECO_DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))")
 ECO_OWN_CHECKS := eco-check-floorplan eco-test-floorplan-check eco-check-slvt eco-check-scan-shift \
-                  eco-check-clock-tree eco-check-cell-lists eco-reset-check
+                  eco-check-clock-tree eco-check-cell-lists eco-reset-check eco-test-timing-check eco-test-picture
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 
@@ -162,10 +168,25 @@ eco-handoff: $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.gds
 	exit $$status
 
 eco-test-handoff-check:
-	$(MAKE) --no-print-directory $(ECO_HANDOFF) test-handoff-check
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) test-handoff-check || status=1; \
+	sh tests/compare_views_changed_lef.sh $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) || status=1; \
+	exit $$status
 
 # landing check of the change: the patched bench and its mutants on the patched RTL
 .PHONY: eco-ci
 
 eco-ci: $(ECO_DIR)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/eco_ci
+
+# the metal-only change over release 1.2's layout: rerouted wires by layer, its spare gates and the cells at its ends
+.PHONY: eco-picture eco-test-picture
+
+eco-picture: $(ECO_PNR_DIR)/final.def $(ECO_PLAN) $(TECH_DIR)/technology.tcl
+	$(PYTHON) checks/change_picture --start-def $(ECO_START_DEF) --def $(ECO_PNR_DIR)/final.def --plan $(ECO_PLAN) \
+	  $(addprefix --lef ,$(SPARE_PICTURE_LEF)) --out $(ECO_PNR_DIR)/final_change.png
+
+# the picture must refuse a plan that reroutes a net the changed layout lacks
+eco-test-picture: $(ECO_PNR_DIR)/final.def $(ECO_PLAN)
+	PYTHON=$(PYTHON) sh tests/change_picture_missing_net.sh $(ECO_START_DEF) $(ECO_PNR_DIR)/final.def $(ECO_PLAN) \
+	  $(TECH_DIR)/technology.tcl

@@ -3,6 +3,9 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(SETUP_MARGIN)]} {
+  set eco(setup_margin) $::env(SETUP_MARGIN)
+}
 
 read_corner_libraries
 read_db $results/final.odb
