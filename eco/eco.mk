@@ -7,6 +7,7 @@ ECO_SYN_DIR := $(ECO_DIR)/syn
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_NETLIST := $(ECO_SYN_DIR)/prach_analyzer.v
 ECO_CONFIG := signoff/prach_analyzer_eco.toml
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/prach_analyzer_eco
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_RUNS := +test=saturate
 BENCH_FILE := tb/prach_analyzer_tb.sv
@@ -94,16 +95,18 @@ $(ECO_PNR_DIR)/reports/change_timing.txt: $(ECO_PNR_DIR)/final.odb eco/timing.tc
 eco-test-timing-check: $(ECO_PNR_DIR)/final.odb $(ECO_PLAN)
 	LAYOUT="$(LAYOUT)" sh tests/change_timing_margin.sh $(ECO_PNR_DIR) $(ECO_PLAN) $(TECH_DIR)
 
-# the same paths on sign-off's parasitics of the changed layout
+# the same paths on sign-off's parasitics of the changed layout, and of release 1.2's before the change
 eco-timing: $(ECO_PNR_DIR)/final.odb
-	$(call logged,env $(ECO_ENV) SPEF_DIR=$(BUILD)/signoff/prach_analyzer_eco/parasitics \
+	$(call logged,env $(ECO_ENV) SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
 	  REPORT=$(ECO_PNR_DIR)/reports/change_timing_signoff.txt $(LAYOUT) eco/timing.tcl,$(ECO_PNR_DIR)/logs/5_timing_signoff.log)
-	@cat $(ECO_PNR_DIR)/reports/change_timing.txt $(ECO_PNR_DIR)/reports/change_timing_signoff.txt
+	$(call logged,env $(ECO_ENV) RESULTS_DIR=$(PNR_DIR) SPEF_DIR=$(BUILD)/signoff/prach_analyzer/parasitics BEFORE=1 \
+	  REPORT=$(ECO_PNR_DIR)/reports/change_timing_before.txt $(LAYOUT) eco/timing.tcl,$(ECO_PNR_DIR)/logs/6_timing_before.log)
+	@cat $(ECO_PNR_DIR)/reports/change_timing_before.txt $(ECO_PNR_DIR)/reports/change_timing.txt \
+	  $(ECO_PNR_DIR)/reports/change_timing_signoff.txt
 
 # Own checks of the changed layout. Stage margins and the RC correlation stand as release 1.2's: the change
 # keeps every stage's database but the last.
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/prach_analyzer_eco
 ECO_DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))")
 ECO_OWN_CHECKS := eco-check-floorplan eco-test-floorplan-check eco-check-slvt eco-check-scan-shift \
                   eco-check-clock-tree eco-check-cell-lists eco-reset-check eco-test-timing-check eco-test-picture
@@ -153,12 +156,11 @@ eco-reset-check: $(ECO_DIR)/design.json
 # Hand-off 1.3: every view from the changed database, the spare list with the change's spares, and which
 # views differ from release 1.2's
 ECO_HANDOFF_DIR := $(BUILD)/handoff_eco
-ECO_HANDOFF = PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+ECO_HANDOFF = HANDOFF_PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
 
 .PHONY: eco-handoff eco-test-handoff-check
 
 eco-handoff: $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.gds
-	cp $(PNR_DIR)/6_cts_scan_chains.txt $(PNR_DIR)/spare_plan.txt $(ECO_PNR_DIR)/
 	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff-views
 	$(PYTHON) eco/spare_list.py --list $(ECO_HANDOFF_DIR)/prach_analyzer.spare_cells.txt --plan $(ECO_PLAN)
 	@status=0; \

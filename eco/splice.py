@@ -64,6 +64,12 @@ def main():
                 raise SpliceError(f"the net {name} is in neither release 1.2 nor the plan")
             start_entries[name] = entry
         order += [name for name in new_names if name not in order]
+        # the layout tool writes nets sorted by their written names, and so must the splice
+        written = {name: start_entries[name].split()[1] for name in order}
+        if [written[name] for name in order[:-len(new_names) or None]] != \
+                sorted(written[name] for name in order[:-len(new_names) or None]):
+            raise SpliceError(f"{args.start}: its nets are not in the writer's sorted order")
+        order.sort(key=lambda name: written[name])
 
         body = "".join(start_entries[name] for name in order)
         text = (start[:section.start()] + f"NETS {len(order)} ;\n" + body + "END NETS\n"

@@ -2,6 +2,8 @@
 # OPENROAD from flow/flow.mk.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
+# the routed layout of the views; the scan chains and the spare plan are release 1.2's in any case
+HANDOFF_PNR_DIR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff/prach_analyzer
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
@@ -18,15 +20,16 @@ handoff: handoff-views
 # sign-off resolves them in: the layout tool's own measure of the mean arrival chose another reference pin,
 # 1.0 ps off sign-off's setup slack at FF.
 handoff-views:
-	@for file in final.odb final.def final.gds 6_cts_scan_chains.txt spare_plan.txt; do \
-	  test -f $(PNR_DIR)/$$file || { echo "handoff: no $(PNR_DIR)/$$file, run make layout and make signoff first"; exit 1; }; \
+	@for file in $(HANDOFF_PNR_DIR)/final.odb $(HANDOFF_PNR_DIR)/final.def $(HANDOFF_PNR_DIR)/final.gds \
+	  $(PNR_DIR)/6_cts_scan_chains.txt $(PNR_DIR)/spare_plan.txt; do \
+	  test -f $$file || { echo "handoff: no $$file, run make layout and make signoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_WORK)
-	$(PYTHON) checks/handoff_parasitics --def $(PNR_DIR)/final.def --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
+	$(PYTHON) checks/handoff_parasitics --def $(HANDOFF_PNR_DIR)/final.def --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
 	  --out $(HANDOFF_DIR)
 	jobs=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  env TECH_DIR=$(TECH_DIR) DEF=$(PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) SDC_DIR=constraints MODE=$$mode \
+	  env TECH_DIR=$(TECH_DIR) DEF=$(HANDOFF_PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) SDC_DIR=constraints MODE=$$mode \
 	    CORNER=$$corner OUT=$(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc $(OPENROAD) flow/handoff_sdc.tcl \
 	    > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
 	done; done; \
@@ -39,14 +42,14 @@ handoff-views:
 	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc \
 	    > $(HANDOFF_WORK)/prach_analyzer_$${mode}_$$corner.view.sdc; \
 	  views=timing; [ $$corner$$mode = SSfunc ] && views=all; \
-	  env $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode VIEWS=$$views HANDOFF_DIR=$(HANDOFF_DIR) \
+	  env $(LAYOUT_ENV) RESULTS_DIR=$(HANDOFF_PNR_DIR) CORNER=$$corner MODE=$$mode VIEWS=$$views HANDOFF_DIR=$(HANDOFF_DIR) \
 	    VIEW_SDC=$(HANDOFF_WORK)/prach_analyzer_$${mode}_$$corner.view.sdc $(LAYOUT) flow/handoff.tcl \
 	    > $(HANDOFF_WORK)/views_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/prach_analyzer.gds
+	cp $(HANDOFF_PNR_DIR)/final.gds $(HANDOFF_DIR)/prach_analyzer.gds
 	cp $(PNR_DIR)/6_cts_scan_chains.txt $(HANDOFF_DIR)/prach_analyzer.scan_chains.txt
-	$(PYTHON) flow/spares.py list --def $(PNR_DIR)/final.def --plan $(PNR_DIR)/spare_plan.txt \
+	$(PYTHON) flow/spares.py list --def $(HANDOFF_PNR_DIR)/final.def --plan $(PNR_DIR)/spare_plan.txt \
 	  --out $(HANDOFF_DIR)/prach_analyzer.spare_cells.txt
 	@ls $(HANDOFF_DIR)
 
