@@ -10,14 +10,24 @@ as equal or changed.
 
 import argparse
 import hashlib
+import re
 import sys
 from pathlib import Path
 
 KEPT = ("prach_analyzer.lef", "prach_analyzer.scan_chains.txt")
+REPORT = "views_against_1_2.txt"
 
 
 def digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def abstract(path):
+    """an abstract's text with its PIN blocks sorted, since the writer lists pins in the database's order"""
+    text = path.read_text()
+    pin = re.compile(r"(?ms)^  PIN (\S+)\n.*?^  END \1\n")
+    blocks = sorted(match.group(0) for match in pin.finditer(text))
+    return len(blocks), pin.sub("", text) + "".join(blocks)
 
 
 def main():
@@ -29,7 +39,7 @@ def main():
 
     release, change = Path(args.release), Path(args.change)
     names = sorted({path.name for folder in (release, change) if folder.is_dir()
-                    for path in folder.iterdir() if path.is_file()} - {Path(args.out).name})
+                    for path in folder.iterdir() if path.is_file()} - {Path(args.out).name, REPORT})
     if not names:
         print(f"compare_views: no views in {release} or {change}")
         return 1
@@ -41,7 +51,11 @@ def main():
             failures.append(f"{name}: {state}")
         else:
             state = "equal" if digest(old) == digest(new) else "changed"
-            if name in KEPT and state != "equal":
+            if state == "changed" and name.endswith(".lef"):
+                (count, old_text), (_, new_text) = abstract(old), abstract(new)
+                if count and old_text == new_text:
+                    state = "equal but for the order of its pins"
+            if name in KEPT and not state.startswith("equal"):
                 failures.append(f"{name}: changed, but a metal-only change must keep it")
         lines.append(f"{name:40s} {state}")
     Path(args.out).write_text("# Hand-off views of release 1.3 against release 1.2, by SHA-256\n" + "\n".join(lines) + "\n")

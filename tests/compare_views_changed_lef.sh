@@ -21,7 +21,7 @@ fi
 # the change's abstract with its first pin moved by one database unit
 mkdir "$work/change"
 cp "$change"/* "$work/change/" 2>/dev/null
-awk '!done && /RECT/ { sub(/RECT [^ ]+/, "RECT 0.001"); done = 1 } { print }' "$change/prach_analyzer.lef" \
+awk '!done && /RECT/ { done = sub(/RECT +[^ ]+/, "RECT 0.001") } { print }' "$change/prach_analyzer.lef" \
     > "$work/change/prach_analyzer.lef"
 python3 eco/compare_views.py --release "$release" --change "$work/change" --out "$work/bad.txt" > "$work/bad.log"
 status=$?
