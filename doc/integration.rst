@@ -38,6 +38,10 @@ hands on.
      - ``prach_analyzer_func_SS.lib`` to ``prach_analyzer_shift_FF.lib``
 
 The folder ``work`` beside them holds the logs and the read-back.
+``make eco-handoff`` builds release 1.3's views the same way from the
+changed layout into ``build/handoff_eco``, reads them back, and writes
+``views_against_1_2.txt``, which says for each view whether it differs from
+release 1.2's and fails if the abstract or the chain order does.
 
 The parasitics are sign-off's own extraction. The layout tool's extraction
 has no coupling capacitance, and on this block it gives about 8% more net
@@ -317,14 +321,30 @@ base layers. The chip integrator receives new GDS, netlist, SPEF, timing
 views and constraints, and the chain order where it changed. The LEF stays
 the same unless a pin moves, which a metal-only change never needs.
 
+Release 1.3 is the first such change (``DROPPED`` holds at 0xFFFF,
+``CONFIG`` 7:4 reads revision 1). It took four spare gates, a ``NAND2`` and
+an ``AO22`` from group 20 (ingest) and the same from group 33 (control),
+and routed 12 nets again on M2 to M4: four new, two moved and six that gained
+an input, two of them tie nets. No cell was added, removed, moved or
+resized, and V4 and every layer above it keep release 1.2's masks, so the
+change needs new masks for M1 to M4 and V1 to V3 only. Its hand-off differs
+from release 1.2's in the GDS, netlist, SPEF, timing views, constraints
+(the reference pin of the port budgets moved with the new parasitics, not
+the budgets) and spare list; the LEF (pins in another order, same shapes)
+and the scan chain order are the same. The spare list marks the four spares
+as used, with the nets on their pins. Groups 20 and 33 keep 13 free cells
+each but are no longer complete, so 137 registers near them no longer have
+a complete group within 30 um (the farthest 35.9 um); a later change there
+can still use the free cells of those groups.
+
 Open items
 ==========
 
 * Six mutants of the sign-off's draw survive the testbench, listed in
   tb/README.rst with the test tried.
 * The SRAM figures (timing, 124.8 mW, IR drop) rest on typical-only views.
-* No metal-only change has been made on release 1.2 yet, so the procedure
-  of the specification (*Spare cells*) has not been run end to end.
+* The metal-only change of release 1.3 used groups 20 and 33, so 137
+  registers near them have no complete spare group within 30 um.
 
 Software
 ========
