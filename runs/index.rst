@@ -200,3 +200,13 @@ reach the stage that gives the figure.
      - 0
      - 8,965 um2 of cells, 55.0% utilization, 635 hold buffers, 47 spare groups
      - `Release 1.2 <release_1_2.rst>`_
+   * - release 1.3 change on release 1.2's layout
+     - d39b40c
+     - change and sign-off of both configurations, SIGNOFF PASS, every own check passed
+     - +30.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 4 spare gates connected, 12 nets routed again on M2 to M4, no cell added or moved
+     - `Release 1.3 <release_1_3.rst>`_
