@@ -202,7 +202,7 @@ reach the stage that gives the figure.
      - `Release 1.2 <release_1_2.rst>`_
    * - release 1.3 change on release 1.2's layout
      - d39b40c
-     - change and sign-off of both configurations, SIGNOFF PASS, every own check passed
+     - change and its sign-off, SIGNOFF PASS, every own check of the change passed
      - +30.6
      - 0
      - +5.2 (FF)
