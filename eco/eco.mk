@@ -89,6 +89,12 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/gds_merge.py $(TECH_DIR)
 $(ECO_PNR_DIR)/reports/change_timing.txt: $(ECO_PNR_DIR)/final.odb eco/timing.tcl $(ECO_SCRIPTS)
 	$(call logged,env $(ECO_ENV) REPORT=$@ $(LAYOUT) eco/timing.tcl,$(ECO_PNR_DIR)/logs/4_timing.log)
 
+# the plan's check of the changed netlist must refuse a pair of nets that is not the full count
+.PHONY: eco-test-plan-check
+
+eco-test-plan-check: $(ECO_START_DEF) $(TECH_DIR)/technology.tcl
+	sh tests/change_plan_wrong_pair.sh $(ECO_START_DEF) $(TECH_DIR)/technology.tcl
+
 # the timing check must refuse the change under a margin above its slack
 .PHONY: eco-test-timing-check
 
@@ -109,7 +115,8 @@ eco-timing: $(ECO_PNR_DIR)/final.odb
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['files']))")
 ECO_OWN_CHECKS := eco-check-floorplan eco-test-floorplan-check eco-check-slvt eco-check-scan-shift \
-                  eco-check-clock-tree eco-check-cell-lists eco-reset-check eco-test-timing-check eco-test-picture
+                  eco-check-clock-tree eco-check-cell-lists eco-reset-check eco-test-timing-check eco-test-picture \
+                  eco-test-plan-check
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 

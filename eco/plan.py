@@ -330,13 +330,11 @@ def plan_dropped(netlist, layers):
              if np.array_equal(simulation(a) & simulation(b), full)]
     if not pairs:
         raise PlanError("DROPPED: no two nets of the count give its full state")
-    anchor_inst = netlist.loads[enable][0][0]
-    anchor = netlist.components[anchor_inst][1:]
+    anchor = netlist.components[netlist.loads[enable][0][0]][1:]
     pairs.sort(key=lambda pair: (sum(distance(netlist, net, anchor) for net in pair), pair))
     full_a, full_b = pairs[0]
-    return {"enable": enable, "full": (full_a, full_b), "anchor": anchor, "anchor_inst": anchor_inst,
-            "registers": registers, "qn": qn, "d": d, "count": count, "simulation": simulation,
-            "sources": sources}
+    return {"enable": enable, "pair": (full_a, full_b), "tap": enable, "registers": registers, "qn": qn, "d": d,
+            "count": count, "simulation": simulation, "sources": sources}
 
 
 def place(netlist, net):
@@ -418,8 +416,7 @@ def plan_config(netlist, layers):
     tap = min(reader, key=lambda net: (abs(netlist.components[reader[net]][1] - netlist.components[register][1])
                                        + abs(netlist.components[reader[net]][2] - netlist.components[register][2]),
                                        net))
-    anchor_inst = reader[tap]
-    anchor = netlist.components[anchor_inst][1:]
+    anchor = netlist.components[reader[tap]][1:]
 
     # two decodes of the address whose AND selects CONFIG
     select = word == 1
@@ -432,9 +429,8 @@ def plan_config(netlist, layers):
     if not pairs:
         raise PlanError("CONFIG: no two address decodes select CONFIG")
     pairs.sort(key=lambda pair: (sum(distance(netlist, net, anchor) for net in pair), pair))
-    return {"register": register, "tap": tap, "anchor": anchor, "anchor_inst": anchor_inst,
-            "select": pairs[0], "qn": qn, "d": d, "word": word, "held": held, "sources": sources,
-            "enable": enable, "simulation": simulation}
+    return {"register": register, "tap": tap, "pair": pairs[0], "qn": qn, "d": d, "word": word, "held": held,
+            "sources": sources, "enable": enable, "simulation": simulation}
 
 
 def address_functions(netlist, address, sources, simulation):
@@ -466,6 +462,34 @@ def check_config(netlist, found, gates):
         raise PlanError("CONFIG: the changed bit 4 is not the old value with the revision")
 
 
+def gate_net(netlist, groups, used, part, pair, tap, names, texts, check):
+    """rows and notes that AND a net with the NAND of two others, from one spare group's NAND2 and AO22"""
+    ends = [place(netlist, net) for net in pair + (tap,)]
+    ends += [netlist.components[inst][1:] for inst, _ in netlist.loads[tap]]
+    _, group, gates = nearest_group(netlist, groups, ends, ["nand2", "ao22"], used)
+    used.update(groups[group])
+    tie = f"spare_{group}_tie_low"
+    nand_net, gated = names
+    nand, ao22 = gates["nand2"], gates["ao22"]
+    extra = {nand_net: ("(!A) + (!B)", {"A": pair[0], "B": pair[1]}),
+             gated: ("(A1 * A2) + (B1 * B2)", {"A1": tap, "A2": nand_net, "B1": TIE, "B2": TIE})}
+    loads = list(netlist.loads[tap])
+    rewired = Netlist.__new__(Netlist)
+    rewired.__dict__ = dict(netlist.__dict__)
+    rewired.pins = defaultdict(dict, {inst: dict(pins) for inst, pins in netlist.pins.items()})
+    for inst, pin in loads:
+        rewired.pins[inst][pin] = gated
+    check(rewired, extra)
+    rows = [("net", nand_net), ("net", gated),
+            ("connect", nand, "A", pair[0]), ("connect", nand, "B", pair[1]), ("connect", nand, "Y", nand_net),
+            ("connect", ao22, "A1", tap), ("connect", ao22, "A2", nand_net), ("connect", ao22, "Y", gated)]
+    rows += [("connect", inst, pin, gated) for inst, pin in loads]
+    rows += [("reroute", net) for net in (pair[0], pair[1], tap, nand_net, gated, tie)]
+    notes = [(part, group, nand, "NAND2", f"{texts[0]} = NAND({pair[0]}, {pair[1]})"),
+             (part, group, ao22, "AO22", texts[1].format(tap=tap) + ", B1 and B2 kept on the tie")]
+    return rows, notes
+
+
 def technology_libraries(path):
     text = Path(path).read_text()
     match = re.search(r"set tech\(lib_ss\) \{([^}]*)\}", text)
@@ -489,63 +513,18 @@ def main():
         used = set()
         rows, notes = [], []
 
-        # DROPPED: the count's enable gated by the full count
-        dropped = plan_dropped(netlist, layers)
-        ends = [place(netlist, net) for net in dropped["full"] + (dropped["enable"],)]
-        ends += [netlist.components[inst][1:] for inst, _ in netlist.loads[dropped["enable"]]]
-        _, group, gates = nearest_group(netlist, groups, ends, ["nand2", "ao22"], used)
-        used.update(groups[group])
-        tie = f"spare_{group}_tie_low"
-        full_n, enable = "eco_dropped_not_full", "eco_dropped_enable"
-        nand, ao22 = gates["nand2"], gates["ao22"]
-        old_enable = dropped["enable"]
-        extra = {full_n: ("(!A) + (!B)", {"A": dropped["full"][0], "B": dropped["full"][1]}),
-                 enable: ("(A1 * A2) + (B1 * B2)", {"A1": old_enable, "A2": full_n, "B1": TIE, "B2": TIE})}
-        loads = list(netlist.loads[old_enable])
-        rewired = Netlist.__new__(Netlist)
-        rewired.__dict__ = dict(netlist.__dict__)
-        rewired.pins = defaultdict(dict, {inst: dict(pins) for inst, pins in netlist.pins.items()})
-        for inst, pin in loads:
-            rewired.pins[inst][pin] = enable
-        check_dropped(rewired, dropped, extra)
-        rows += [("net", full_n), ("net", enable),
-                 ("connect", nand, "A", dropped["full"][0]), ("connect", nand, "B", dropped["full"][1]),
-                 ("connect", nand, "Y", full_n),
-                 ("connect", ao22, "A1", old_enable), ("connect", ao22, "A2", full_n),
-                 ("connect", ao22, "Y", enable)]
-        rows += [("connect", inst, pin, enable) for inst, pin in loads]
-        rows += [("reroute", net) for net in (dropped["full"][0], dropped["full"][1], old_enable, full_n, enable, tie)]
-        notes.append(("DROPPED", group, nand, "NAND2", f"not full = NAND({dropped['full'][0]}, {dropped['full'][1]})"))
-        notes.append(("DROPPED", group, ao22, "AO22", f"enable = {old_enable} AND not full, B1 and B2 kept on the tie"))
-
-        # CONFIG: bit 4 of the read value set where the access selects CONFIG
-        config = plan_config(netlist, layers)
-        ends = [place(netlist, net) for net in config["select"] + (config["tap"],)]
-        ends += [netlist.components[inst][1:] for inst, _ in netlist.loads[config["tap"]]]
-        _, group, gates = nearest_group(netlist, groups, ends, ["nand2", "ao22"], used)
-        used.update(groups[group])
-        tie = f"spare_{group}_tie_low"
-        select_n, gated = "eco_config_not_selected", "eco_config_value4"
-        nand, ao22 = gates["nand2"], gates["ao22"]
-        tap = config["tap"]
-        extra = {select_n: ("(!A) + (!B)", {"A": config["select"][0], "B": config["select"][1]}),
-                 gated: ("(A1 * A2) + (B1 * B2)", {"A1": tap, "A2": select_n, "B1": TIE, "B2": TIE})}
-        loads = list(netlist.loads[tap])
-        rewired = Netlist.__new__(Netlist)
-        rewired.__dict__ = dict(netlist.__dict__)
-        rewired.pins = defaultdict(dict, {inst: dict(pins) for inst, pins in netlist.pins.items()})
-        for inst, pin in loads:
-            rewired.pins[inst][pin] = gated
-        check_config(rewired, config, extra)
-        rows += [("net", select_n), ("net", gated),
-                 ("connect", nand, "A", config["select"][0]), ("connect", nand, "B", config["select"][1]),
-                 ("connect", nand, "Y", select_n),
-                 ("connect", ao22, "A1", tap), ("connect", ao22, "A2", select_n),
-                 ("connect", ao22, "Y", gated)]
-        rows += [("connect", inst, pin, gated) for inst, pin in loads]
-        rows += [("reroute", net) for net in (config["select"][0], config["select"][1], tap, select_n, gated, tie)]
-        notes.append(("CONFIG", group, nand, "NAND2", f"not CONFIG = NAND({config['select'][0]}, {config['select'][1]})"))
-        notes.append(("CONFIG", group, ao22, "AO22", f"{tap} AND not CONFIG, B1 and B2 kept on the tie"))
+        # DROPPED: the count's enable gated by the full count; CONFIG: bit 4 of the read value set where the
+        # access selects CONFIG
+        parts = (("DROPPED", plan_dropped, check_dropped, ("eco_dropped_not_full", "eco_dropped_enable"),
+                  ("not full", "enable = {tap} AND not full")),
+                 ("CONFIG", plan_config, check_config, ("eco_config_not_selected", "eco_config_value4"),
+                  ("not CONFIG", "{tap} AND not CONFIG")))
+        for part, find, check, names, texts in parts:
+            found = find(netlist, layers)
+            part_rows, part_notes = gate_net(netlist, groups, used, part, found["pair"], found["tap"], names, texts,
+                                             lambda rewired, gates: check(rewired, found, gates))
+            rows += part_rows
+            notes += part_notes
     except PlanError as error:
         print(f"plan: {error}")
         return 1
