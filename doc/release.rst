@@ -2,7 +2,7 @@
 Release notes
 =============
 
-Release 1.3 of ``prach_analyzer`` is the commit named in the README. It is
+Release 1.3 of ``prach_analyzer`` is commit 85f3d3e. It is
 a metal-only change of release 1.2 (8734f68): the analyzer of the
 specification at full size, three lanes and 22 SRAMs on ASAP7 at 1.0 GHz,
 laid out flat in a die of 334.80 x 133.92 um, with ``DROPPED`` holding at

@@ -210,3 +210,13 @@ reach the stage that gives the figure.
      - 0
      - 4 spare gates connected, 12 nets routed again on M2 to M4, no cell added or moved
      - `Release 1.3 <release_1_3.rst>`_
+   * - release 1.3
+     - 85f3d3e
+     - change and sign-off of both releases, SIGNOFF PASS with the lock item and --release on both, every own check passed, both hand-offs read back
+     - +30.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - release 1.2's layout with 4 spare gates connected and 12 nets routed again on M2 to M4
+     - `Release 1.3 <release_1_3.rst>`_

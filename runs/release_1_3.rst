@@ -21,7 +21,8 @@ freezes everything but M1 to M4 and V1 to V3.
 The figures below are from ``make eco-layout``, ``signoff run
 signoff/prach_analyzer_eco.toml --record`` and the own checks on the working
 tree of commit d39b40c, on top of the release 1.2 layout that make rebuilt.
-The release run on a clean checkout is described at the end.
+The release run on a clean checkout of 85f3d3e, described at the end, gave
+the same files and figures.
 
 The change
 ==========
@@ -263,8 +264,8 @@ Rebuild
 =======
 
 ``make eco-layout`` run twice at the pinned thread count gave the same plan,
-final DEF and GDS, byte for byte. The release run below repeats that
-against this development run.
+final DEF and GDS, byte for byte, and the release run below gave them again
+on a clean checkout.
 
 What failed on the way
 ======================
@@ -296,3 +297,57 @@ Not checked
   layout; the change keeps every stage database but the last.
 * SRAM timing and power rest on typical-only Liberty, so those figures are
   estimates, as in release 1.2.
+
+Release run
+===========
+
+A clean clone of 85f3d3e beside the locked files, with an empty ``build``
+folder, ran ``make layout`` (7 minutes), ``make signoff
+SIGNOFF_FLAGS=--record`` (36 minutes: the change's layout, then both
+configurations and every own check of each), ``make handoff`` with ``make
+test-handoff-check``, ``make eco-handoff`` with ``make
+eco-test-handoff-check``, ``make eco-picture``, and ``signoff run ...
+--release`` on both configurations. Every step passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS prach_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS prach_analyzer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_analyzer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prach_analyzer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The hand-off of release 1.3 read back within 1 ps of sign-off in every mode
+and corner, and its comparison with release 1.2's views gave the abstract
+equal but for the order of its pins and the chain order equal. The release
+run rebuilt both releases exactly. Compared with the development run
+(SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256, both runs
+   * - release 1.2 synthesized netlist ``build/syn/prach_analyzer.v``
+     - c1c6336d...
+   * - release 1.2 detailed route and final DEF, final GDS
+     - 3fd6d4cc..., 288bdaae..., bb1259f9...
+   * - synthesized netlist of the patched RTL ``build/eco/syn/prach_analyzer.v``
+     - c961088c...
+   * - plan ``build/eco/plan.tsv``
+     - 673256ec...
+   * - change's routed nets ``build/eco/pnr/route.def``
+     - 8ddec65b...
+   * - release 1.3 final DEF ``build/eco/pnr/final.def``
+     - cece4234...
+   * - release 1.3 final GDS ``build/eco/pnr/final.gds``
+     - d2ecf536...
+   * - hand-off 1.3 netlist and spare list
+     - 57f46066..., 66329669...
+   * - picture of the change
+     - 3f446904...
+
+Release 1.2's files are those of its own release run, so make on this
+commit still builds release 1.2. ``runs/signoff.csv`` needed no change from
+the release run. CI (``.ci/run``) passed on a clean clone of 85f3d3e with
+an empty HOME in 20.8 minutes, run beside the release run; without the
+change's bench and mutants it took 12.6 minutes on release 1.2.

@@ -18,8 +18,7 @@ the layout in [Release 1.3](runs/release_1_3.rst).*
 
 ## Release 1.3
 
-Release 1.3 is the commit that brings these notes, named by its hash once
-the release run has passed. It is a metal-only change of release 1.2
+Release 1.3 is commit 85f3d3e, a metal-only change of release 1.2
 (8734f68): `DROPPED` holds at 0xFFFF instead of wrapping to 0, and `CONFIG`
 7:4 reads a revision of 1 (0 on releases 1.0 to 1.2). The RTL of record
 stays frozen at f6e2554 and make still rebuilds release 1.2's routed
@@ -33,14 +32,13 @@ how to build 1.0 (ce7ffa9), 1.1 (a71a83c) and 1.2 (8734f68).
 
 ## Targets and results
 
-The figures are from `make eco-layout`, the change's sign-off and its own
-checks on the working tree, on release 1.2's layout as make rebuilds it
-(run record [Release 1.3](runs/release_1_3.rst)). The release run repeats
-them on a clean checkout with the locked files beside it: `make layout`,
-`make signoff SIGNOFF_FLAGS=--record` (which signs off release 1.2 and then
-the change), `make handoff`, `make eco-handoff` and `signoff run ...
---release` on both configurations. Release 1.2's own figures are the same
-but where the table says so. Timing and
+All figures are from the release run: a clean checkout of 85f3d3e with the
+locked files beside it, `make layout`, `make signoff SIGNOFF_FLAGS=--record`
+(which signs off release 1.2 and then the change), `make handoff`, `make
+eco-handoff` and `signoff run ... --release` on both configurations (run
+record [Release 1.3](runs/release_1_3.rst)). It rebuilt the development
+run's final DEF and GDS of both releases byte for byte. Release 1.2's own
+figures are the same but where the table says so. Timing and
 power that rest on the SRAMs are estimates, because their Liberty is
 typical-only.
 
@@ -72,12 +70,11 @@ typical-only.
 
 ## State
 
-The machine's `signoff` command gives **SIGNOFF PASS** for both
-configurations, release 1.2's (`signoff/prach_analyzer.toml`) and
+The machine's `signoff` command gives **SIGNOFF PASS** on the release run
+for both configurations, release 1.2's (`signoff/prach_analyzer.toml`) and
 the change's (`signoff/prach_analyzer_eco.toml`), in both modes at SS, TT
 and FF, with its lock item comparing the bench and the limits with the
-locked copies (on the release run, where the locked files lie beside the
-checkout). The change's configuration signs
+locked copies, and both pass `--release`. The change's configuration signs
 off the patched RTL, bench and netlist and holds the changed layout to
 release 1.2's by its frozen table and goals. Every own check of `make
 signoff` passes on both layouts: floorplan with the spare groups, SLVT
