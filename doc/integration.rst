@@ -324,8 +324,8 @@ the same unless a pin moves, which a metal-only change never needs.
 Release 1.3 is the first such change (``DROPPED`` holds at 0xFFFF,
 ``CONFIG`` 7:4 reads revision 1). It took four spare gates, a ``NAND2`` and
 an ``AO22`` from group 20 (ingest) and the same from group 33 (control),
-and routed 12 nets again on M2 to M4: four new, two moved and six that gained
-an input, two of them tie nets. No cell was added, removed, moved or
+and routed 12 nets again on M2 to M4: four new, two whose load moved, four
+that gained an input, and the two groups' tie nets. No cell was added, removed, moved or
 resized, and V4 and every layer above it keep release 1.2's masks, so the
 change needs new masks for M1 to M4 and V1 to V3 only. Its hand-off differs
 from release 1.2's in the GDS, netlist, SPEF, timing views, constraints

@@ -793,8 +793,9 @@ its load enable, a net of 58 pins routed up to M7.
        the gated term (moves to the ``AO22``), "not CONFIG" and the gated term's
        output (new), the group's tie net
 
-The change therefore reroutes 12 nets: four new, two moved and six that gain
-one input, two of them tie nets. Each part takes one complete group, the one
+The change therefore reroutes 12 nets: four new, two whose load moves,
+four that gain one input, and the two groups' tie nets, which lose the
+inputs that the change takes. Each part takes one complete group, the one
 with the least wire to the part's ends (the tapped drivers and the moved
 load), and each group keeps 13 spare cells for a later change.
 

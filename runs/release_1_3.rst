@@ -260,6 +260,11 @@ changed database lists the supply pins first) and the scan chain order is
 the same; the GDS, netlist, SPEF, timing views, constraints (another
 reference pin, the same budgets) and the spare list changed.
 
+A patch that no longer applies stops make: with one line of
+``rtl/ctrl_regs.sv`` changed in a scratch clone, ``make eco-sources`` ended
+with "Hunk #2 FAILED" and "eco: eco/rtl.patch does not apply to the
+sources", and CI, which runs the same target, would fail with it.
+
 Rebuild
 =======
 
