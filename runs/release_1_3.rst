@@ -354,5 +354,7 @@ run rebuilt both releases exactly. Compared with the development run
 Release 1.2's files are those of its own release run, so make on this
 commit still builds release 1.2. ``runs/signoff.csv`` needed no change from
 the release run. CI (``.ci/run``) passed on a clean clone of 85f3d3e with
-an empty HOME in 20.8 minutes, run beside the release run; without the
-change's bench and mutants it took 12.6 minutes on release 1.2.
+an empty HOME in 20.8 minutes, run beside the release run, and on a clean
+clone of 78f7972 (the record of this run, with no change to code) in 13.1
+minutes on an idle machine; the change's bench and mutants take about 4.5
+minutes of that.

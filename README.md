@@ -100,7 +100,7 @@ each). The RTL is frozen at f6e2554 (specification, *RTL freeze*).
 
 ## Use
 
-The test command, which CI runs (about 17 minutes; it also runs release
+The test command, which CI runs (about 13 minutes; it also runs release
 1.3's patched bench and its mutants):
 
     make ci
