@@ -115,7 +115,7 @@ and `make handoff` and `make eco-handoff` then write and read back the views
 netlist, scan chain order, spare cells), using the sign-off's parasitics. The project needs the machine's `signoff`
 command (its sign-off), the synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
-OpenSTA, KLayout, Verilator, Python 3 and the ASAP7 kit as installed under
+OpenSTA, KLayout, Verilator, Python 3 with NumPy, GNU patch and the ASAP7 kit as installed under
 `$FLOW_HOME`.
 
 Documents: [specification](doc/specification.rst),
