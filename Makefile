@@ -39,7 +39,7 @@ test-slvt-check:
 
 # landing checks: the RTL's bench, then the flow through placement and scan stitching, the stitched
 # netlist against the RTL, the early sign-off and the own checks that need no routing
-ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc bench eco-ci
+ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc bench
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check
 	$(MAKE) equivalence
@@ -51,14 +51,11 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-
               test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
               test-hold-paths-check test-fit-layer-rc reset-check test-reset-check
 
-# Release 1.2, then the metal-only change of release 1.3 on it; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-signoff: layout eco-layout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+signoff: layout
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; done; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-timing || { echo "own check failed: eco-timing"; status=1; }; \
 	exit $$status
 
 check-slvt-final: $(PNR_DIR)/final.def

@@ -66,7 +66,8 @@
       "+test=drops +seed=1",
       "+test=drops +seed=2",
       "+test=review",
-      "+test=edges"
+      "+test=edges",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -216,7 +216,8 @@ module axis_ingest #(
         next_seq_q <= next_seq_q + 6'd1;
       end
 
-      if (drop) begin
+      // revision 1: the count holds at its largest value, so that an overflow reads as such
+      if (drop && (dropped_q != 16'hFFFF)) begin
         dropped_q <= dropped_q + 16'd1;
       end
 
