@@ -183,10 +183,11 @@ Beat ``k`` carries subcarrier ``k``. An occasion is good when its format is 0
 to 2 and its ``s_axis_tlast`` falls exactly on beat ``L - 1``. Any other
 occasion (reserved format, ``tlast`` early, or no ``tlast`` on beat ``L - 1``)
 is accepted to its ``tlast`` and dropped: it sends no record, and ``DROPPED``
-counts it. From revision 1 (``CONFIG`` 7:4, release 1.3) the count holds at
-0xFFFF, so that a read of 0xFFFF tells software that 65,535 or more occasions
-were dropped since the core reset; on revision 0 (releases 1.0 to 1.2) the
-count wraps to 0, and 65,536 drops between two reads look like none. Only a
+counts it. From revision 1 (``CONFIG`` 7:4) the count holds at 0xFFFF, so
+that a read of 0xFFFF tells software that 65,535 or more occasions were
+dropped since the core reset. Releases 1.3 and later are revision 1 and
+behave alike at every port and register. On revision 0 (releases 1.0 to 1.2)
+the count wraps to 0, and 65,536 drops between two reads look like none. Only a
 core reset clears it. A late occasion is dropped as soon as beat ``L - 1`` arrives
 without ``tlast``, and its further beats are accepted and ignored.
 
@@ -293,8 +294,8 @@ Register map
      - ``CONFIG``
      - RO
      - 0x13
-     - 3:0 number of lanes (``NUM_LANES``, 3); 7:4 revision, 1 from release
-       1.3 (0 on releases 1.0 to 1.2)
+     - 3:0 number of lanes (``NUM_LANES``, 3); 7:4 revision, 1 on releases
+       1.3 and later (0 on releases 1.0 to 1.2)
    * - 0x0008
      - ``CTRL``
      - RW

@@ -10,3 +10,13 @@ layout = "build/pnr/final"
 synth = "build/syn/prach_analyzer.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# Release 1.4 power (specification, Power): at most 17.2 mW that is not SRAM at TT on the sustained
+# workload, with the SRAM lines at 124.80 mW, and no more leakage than release 1.3's.
+[[goal]]
+figure = "power_mw"
+max = 142.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.935
