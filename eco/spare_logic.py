@@ -1,19 +1,21 @@
-#!/usr/bin/env python3
-"""Plan of the metal-only change of release 1.3 on release 1.2's final layout.
+"""Spare logic of a metal-only change: the routed layout's netlist with its cells' Liberty functions, its
+simulation, the spare groups, and the plan file that eco/change.tcl, eco/splice.py and the checks read.
 
-It finds the nets that the change taps by their function, not their names: the layout's netlist is simulated
-from the cells' Liberty functions, with the registers that the change reads set to chosen values and every
-other register random. It then takes spare gates from the nearest complete groups, writes the connections
-for the change script, and simulates the changed netlist against the new behaviour (specification,
-Release 1.3).
+A change's plan script (ECO_PLAN_SCRIPT) sits beside this module in eco/ and holds one function a part. A part
+finds the nets it taps by simulating them, since every synthesis renames nets, connects spare gates through
+gate_net or with rows of its own, simulates the changed netlist against the new behaviour, and returns its
+rows and notes. It raises PlanError where it finds no single answer. The script ends with
 
-    eco/plan.py --def build/pnr/final.def --tech build/tech/technology.tcl --out build/eco/plan.tsv
+    if __name__ == "__main__":
+        sys.exit(spare_logic.run(__doc__, [first_part, second_part]))
+
+so that the test of its own check (ECO_PLAN_TEST) can import the parts, and run calls each part as
+part(netlist, layers, groups, used).
 """
 
 import argparse
 import gzip
 import re
-import sys
 import zlib
 from collections import defaultdict
 from pathlib import Path
@@ -57,6 +59,14 @@ def read_liberty(paths):
             elif match.group(4) is not None and cell and pin:
                 cells[cell][pin] = match.group(4)
     return cells
+
+
+def technology_libraries(path):
+    text = Path(path).read_text()
+    match = re.search(r"set tech\(lib_ss\) \{([^}]*)\}", text)
+    if not match:
+        raise PlanError(f"{path}: no lib_ss")
+    return match.group(1).split()
 
 
 def python_expression(function):
@@ -196,17 +206,6 @@ class Simulation:
         return value
 
 
-def output_net(netlist, inst):
-    for pin, net in netlist.pins[inst].items():
-        if netlist.library[netlist.master(inst)].get(pin):
-            return net
-    raise PlanError(f"{inst} drives no net")
-
-
-def bits(value, width, count):
-    return [((value >> bit) & 1).astype(bool) for bit in range(width)]
-
-
 def released_resets(netlist):
     """sources that hold every reset released and test mode off"""
     sources = {}
@@ -273,193 +272,15 @@ def nearest_group(netlist, groups, ends, kinds, used):
     return best
 
 
+# where a tap may be made
+
 def low_route(layers, net):
     return layers.get(net, 0) <= TOP_LAYER
 
 
-# DROPPED holds at 0xFFFF
-
-def plan_dropped(netlist, layers):
-    registers = netlist.register(r"^u_ingest\.dropped_q\[\d+\]")
-    registers.sort(key=lambda inst: int(re.search(r"\[(\d+)\]", inst).group(1)))
-    if len(registers) != 16:
-        raise PlanError(f"DROPPED has {len(registers)} registers")
-    qn = [netlist.pins[inst]["QN"] for inst in registers]
-    d = [netlist.pins[inst]["D"] for inst in registers]
-
-    random = np.random.default_rng(11)
-    count = random.integers(0, 1 << 16, PATTERNS)
-    near_full = 0xFFFF ^ (random.integers(0, 2, PATTERNS) << random.integers(0, 16, PATTERNS))
-    count = np.where(random.random(PATTERNS) < 0.5, near_full, count)
-    # every count with at most two bits clear, and every carry chain under a random upper part
-    nearly_full = [0xFFFF] + [0xFFFF ^ (1 << bit) for bit in range(16)]
-    nearly_full += [0xFFFF ^ (1 << low) ^ (1 << high) for low in range(16) for high in range(low + 1, 16)]
-    chains = [((int(upper) << (bit + 1)) & 0xFFFF) | ((1 << bit) - 1) for bit in range(16)
-              for upper in random.integers(0, 1 << 16, 16)]
-    count[:len(nearly_full) + len(chains)] = nearly_full + chains
-    sources = released_resets(netlist)
-    for bit, net in enumerate(qn):
-        sources[net] = ~bits(count, 16, PATTERNS)[bit]
-    simulation = Simulation(netlist, sources, seed=12)
-
-    # the increment's enable: in the fan-in of every bit, free of the count, and next = count + enable
-    cones = [netlist.fan_in(net) for net in d]
-    common = set.intersection(*cones)
-    enables = []
-    for net in sorted(common):
-        if net in qn or any(q in netlist.fan_in(net) for q in qn) or net not in netlist.driver:
-            continue
-        enable = simulation(net)
-        if not enable.any() or enable.all():
-            continue
-        following = count + enable.astype(int)
-        if all(np.array_equal(simulation(d[bit]), bits(following, 16, PATTERNS)[bit]) for bit in range(16)):
-            enables.append(net)
-    if len(enables) != 1:
-        raise PlanError(f"DROPPED: {len(enables)} nets act as the count's enable: {enables}")
-    enable = enables[0]
-    ends = {inst for inst, pin in netlist.fan_out_ends(enable)}
-    if ends - set(registers):
-        raise PlanError(f"DROPPED: the enable {enable} also reaches {sorted(ends - set(registers))[:5]}")
-
-    # two nets of the count's logic whose AND is the full count
-    full = count == 0xFFFF
-    candidates = sorted(net for net in netlist.fan_in(d[15], limit=8)
-                        if net in netlist.driver and simulation(net)[full].all() and low_route(layers, net))
-    pairs = [(a, b) for i, a in enumerate(candidates) for b in candidates[i + 1:]
-             if np.array_equal(simulation(a) & simulation(b), full)]
-    if not pairs:
-        raise PlanError("DROPPED: no two nets of the count give its full state")
-    anchor = netlist.components[netlist.loads[enable][0][0]][1:]
-    pairs.sort(key=lambda pair: (sum(distance(netlist, net, anchor) for net in pair), pair))
-    full_a, full_b = pairs[0]
-    return {"enable": enable, "pair": (full_a, full_b), "tap": enable, "registers": registers, "qn": qn, "d": d,
-            "count": count, "simulation": simulation, "sources": sources}
-
-
 def place(netlist, net):
-    """where a net's driver is"""
+    """where a net's driver is (um)"""
     return netlist.components[netlist.driver[net][0]][1:]
-
-
-def distance(netlist, net, point):
-    x, y = place(netlist, net)
-    return abs(x - point[0]) + abs(y - point[1])
-
-
-def check_dropped(netlist, found, gates):
-    simulation = Simulation(netlist, found["sources"], seed=12, extra=gates)
-    count, enable = found["count"], found["simulation"](found["enable"])
-    following = np.where(count == 0xFFFF, count, count + enable.astype(int))
-    for bit in range(16):
-        if not np.array_equal(simulation(found["d"][bit]), bits(following, 16, PATTERNS)[bit]):
-            raise PlanError(f"DROPPED: bit {bit} of the changed count is not the held count")
-
-
-# CONFIG reads revision 1 in 7:4
-
-def plan_config(netlist, layers):
-    register = netlist.register(r"^u_ctrl_regs\.read_value_q\[4\]")[0]
-    address = netlist.register(r"^u_apb_bridge\.core_addr_q\[\d+\]")
-    address.sort(key=lambda inst: int(re.search(r"\[(\d+)\]", inst).group(1)))
-    if len(address) != 14:
-        raise PlanError(f"the access address has {len(address)} registers")
-    qn, d = netlist.pins[register]["QN"], netlist.pins[register]["D"]
-
-    random = np.random.default_rng(21)
-    word = np.where(random.random(PATTERNS) < 0.6, random.integers(0, 16, PATTERNS),
-                    random.integers(0, 1 << 14, PATTERNS))
-    # every word of the low registers, alone and with one upper bit set
-    words = list(range(16)) + [low | (1 << bit) for low in range(8) for bit in range(3, 14)]
-    word[:len(words)] = words
-    held = random.integers(0, 2, PATTERNS).astype(bool)
-    sources = released_resets(netlist)
-    for bit, inst in enumerate(address):
-        sources[netlist.pins[inst]["QN"]] = ~bits(word, 14, PATTERNS)[bit]
-    ones = Simulation(netlist, dict(sources, **{qn: np.zeros(PATTERNS, bool)}), seed=22)
-    zeros = Simulation(netlist, dict(sources, **{qn: np.ones(PATTERNS, bool)}), seed=22)
-    simulation = Simulation(netlist, dict(sources, **{qn: ~held}), seed=22)
-
-    # the load enable: where it is low the register keeps its value, where it is high the value is new
-    cone = netlist.fan_in(d, limit=6)
-    enables = []
-    for net in sorted(cone):
-        if net == qn or net not in netlist.driver or qn in netlist.fan_in(net):
-            continue
-        enable = simulation(net)
-        if not enable.any() or enable.all():
-            continue
-        if (np.array_equal(ones(d)[~enable], np.ones((~enable).sum(), bool))
-                and not zeros(d)[~enable].any()
-                and np.array_equal(ones(d)[enable], zeros(d)[enable])):
-            enables.append(net)
-    if not enables:
-        raise PlanError("CONFIG: no load enable of the read value's bit 4")
-    enable = simulation(enables[0])
-
-    # a net of the value's own logic that, held low, makes the loaded bit 1
-    wanted = np.where(enable, True, held)
-    taps = []
-    for net in sorted(cone):
-        if net == qn or net not in netlist.driver or not low_route(layers, net):
-            continue
-        if {inst for inst, _ in netlist.fan_out_ends(net)} != {register}:
-            continue
-        low = Simulation(netlist, dict(sources, **{qn: ~held}), seed=22, forced={net: np.zeros(PATTERNS, bool)})
-        if np.array_equal(low(d), wanted):
-            taps.append(net)
-    if not taps:
-        raise PlanError("CONFIG: no net of bit 4's value can be held low")
-    reader = {net: netlist.loads[net][0][0] for net in taps if len(netlist.loads[net]) == 1}
-    if not reader:
-        raise PlanError("CONFIG: every candidate net has several loads")
-    tap = min(reader, key=lambda net: (abs(netlist.components[reader[net]][1] - netlist.components[register][1])
-                                       + abs(netlist.components[reader[net]][2] - netlist.components[register][2]),
-                                       net))
-    anchor = netlist.components[reader[tap]][1:]
-
-    # two decodes of the address whose AND selects CONFIG
-    select = word == 1
-    decodes = []
-    for net, value in address_functions(netlist, address, sources, simulation).items():
-        if value[select].all() and low_route(layers, net):
-            decodes.append(net)
-    pairs = [(a, b) for i, a in enumerate(decodes) for b in decodes[i + 1:]
-             if np.array_equal(simulation(a) & simulation(b), select)]
-    if not pairs:
-        raise PlanError("CONFIG: no two address decodes select CONFIG")
-    pairs.sort(key=lambda pair: (sum(distance(netlist, net, anchor) for net in pair), pair))
-    return {"register": register, "tap": tap, "pair": pairs[0], "qn": qn, "d": d, "word": word, "held": held,
-            "sources": sources, "enable": enable, "simulation": simulation}
-
-
-def address_functions(netlist, address, sources, simulation):
-    """nets of the access address's decode: driven by logic, and depending on the address alone"""
-    other = Simulation(netlist, dict(sources), seed=99)
-    for net in list(sources):
-        other.values[net] = simulation(net)
-    found, frontier, seen = {}, [netlist.pins[inst]["QN"] for inst in address], set()
-    for depth in range(8):
-        following = []
-        for net in frontier:
-            for inst, _ in netlist.loads[net]:
-                if netlist.sequential(inst) or inst in seen:
-                    continue
-                seen.add(inst)
-                out = output_net(netlist, inst)
-                if np.array_equal(simulation(out), other(out)):
-                    found[out] = simulation(out)
-                    following.append(out)
-        frontier = following
-    return found
-
-
-def check_config(netlist, found, gates):
-    simulation = Simulation(netlist, dict(found["sources"], **{found["qn"]: ~found["held"]}), seed=22, extra=gates)
-    loaded = found["simulation"](found["d"]) | (found["word"] == 1)
-    wanted = np.where(found["enable"], loaded, found["held"])
-    if not np.array_equal(simulation(found["d"]), wanted):
-        raise PlanError("CONFIG: the changed bit 4 is not the old value with the revision")
 
 
 def gate_net(netlist, groups, used, part, pair, tap, names, texts, check):
@@ -490,55 +311,49 @@ def gate_net(netlist, groups, used, part, pair, tap, names, texts, check):
     return rows, notes
 
 
-def technology_libraries(path):
-    text = Path(path).read_text()
-    match = re.search(r"set tech\(lib_ss\) \{([^}]*)\}", text)
-    if not match:
-        raise PlanError(f"{path}: no lib_ss")
-    return match.group(1).split()
+# plan file
+
+def write_plan(path, rows, notes, start):
+    with open(path, "w") as out:
+        out.write(f"# Connections of the metal-only change on {start}, generated by its plan script and "
+                  "eco/spare_logic.py.\n")
+        for part, group, inst, cell, function in notes:
+            out.write(f"# {part}: {inst} ({cell}, group {group}): {function}\n")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+def load(def_file, tech):
+    """the netlist of a routed layout, the top metal of each net's route and the spare groups"""
+    library = read_liberty(technology_libraries(tech))
+    components, nets, layers = read_layout(def_file)
+    netlist = Netlist(components, nets, library)
+    return netlist, layers, spare_groups(netlist)
+
+
+def run(description, parts):
+    parser = argparse.ArgumentParser(description=description.strip().splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        library = read_liberty(technology_libraries(args.tech))
-        components, nets, layers = read_layout(args.def_file)
-        netlist = Netlist(components, nets, library)
-        groups = spare_groups(netlist)
+        netlist, layers, groups = load(args.def_file, args.tech)
         used = set()
         rows, notes = [], []
-
-        # DROPPED: the count's enable gated by the full count; CONFIG: bit 4 of the read value set where the
-        # access selects CONFIG
-        parts = (("DROPPED", plan_dropped, check_dropped, ("eco_dropped_not_full", "eco_dropped_enable"),
-                  ("not full", "enable = {tap} AND not full")),
-                 ("CONFIG", plan_config, check_config, ("eco_config_not_selected", "eco_config_value4"),
-                  ("not CONFIG", "{tap} AND not CONFIG")))
-        for part, find, check, names, texts in parts:
-            found = find(netlist, layers)
-            part_rows, part_notes = gate_net(netlist, groups, used, part, found["pair"], found["tap"], names, texts,
-                                             lambda rewired, gates: check(rewired, found, gates))
+        for part in parts:
+            part_rows, part_notes = part(netlist, layers, groups, used)
             rows += part_rows
             notes += part_notes
     except PlanError as error:
         print(f"plan: {error}")
         return 1
+    if not rows:
+        print("plan: the parts connect nothing")
+        return 1
 
-    with open(args.out, "w") as out:
-        out.write("# Connections of the metal-only change, generated by eco/plan.py from release 1.2's final layout.\n")
-        for part, group, inst, cell, function in notes:
-            out.write(f"# {part}: {inst} ({cell}, group {group}): {function}\n")
-        for row in rows:
-            out.write("\t".join(row) + "\n")
+    write_plan(args.out, rows, notes, args.def_file)
     print(f"plan: {len(notes)} spare gates, {sum(1 for row in rows if row[0] == 'reroute')} nets to route, "
           f"written to {args.out}")
     return 0
-
-
-if __name__ == "__main__":
-    sys.exit(main())
