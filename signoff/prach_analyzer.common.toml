@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.2's layout and the metal-only change of release 1.3 share: modes,
+# Sign-off settings that the block shares with the configuration of a metal-only change on it: modes,
 # SRAM models, port budgets in the other mode, crossings, inserted scan and the power workload.
 
 [[mode]]
