@@ -1,4 +1,4 @@
-# Metal-only change on release 1.2's final layout: spare gates connected as eco/plan.py planned them, and
+# Metal-only change on the release's final layout: spare gates connected as the change's plan lists them, and
 # the nets whose pins changed routed again on M2 to M4 around every other wire held in place
 
 source [file join [file dirname [info script]] .. flow common.tcl]

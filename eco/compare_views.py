@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Which hand-off views of release 1.3 differ from release 1.2's, and which must not.
+"""Which hand-off views of a metal-only change differ from the release's, and which must not.
 
 A metal-only change keeps the abstract, the pins and the scan chain order: those must be equal, and the
 comparison fails where they are not. The netlist, parasitics, timing views, GDS and spare list are listed
@@ -15,7 +15,8 @@ import sys
 from pathlib import Path
 
 KEPT = ("prach_analyzer.lef", "prach_analyzer.scan_chains.txt")
-REPORT = "views_against_1_2.txt"
+# reports of this comparison, which either folder may hold from an earlier run
+REPORT = re.compile(r"^views_against_\w+\.txt$")
 
 
 def digest(path):
@@ -39,7 +40,8 @@ def main():
 
     release, change = Path(args.release), Path(args.change)
     names = sorted({path.name for folder in (release, change) if folder.is_dir()
-                    for path in folder.iterdir() if path.is_file()} - {Path(args.out).name, REPORT})
+                    for path in folder.iterdir() if path.is_file() and not REPORT.match(path.name)}
+                   - {Path(args.out).name})
     if not names:
         print(f"compare_views: no views in {release} or {change}")
         return 1
@@ -47,7 +49,7 @@ def main():
     for name in names:
         old, new = release / name, change / name
         if not old.is_file() or not new.is_file():
-            state = "only in release 1.2" if old.is_file() else "only in release 1.3"
+            state = "only in the release" if old.is_file() else "only in the change"
             failures.append(f"{name}: {state}")
         else:
             state = "equal" if digest(old) == digest(new) else "changed"
@@ -58,7 +60,7 @@ def main():
             if name in KEPT and not state.startswith("equal"):
                 failures.append(f"{name}: changed, but a metal-only change must keep it")
         lines.append(f"{name:40s} {state}")
-    Path(args.out).write_text("# Hand-off views of release 1.3 against release 1.2, by SHA-256\n" + "\n".join(lines) + "\n")
+    Path(args.out).write_text(f"# Hand-off views of the change ({change}) against the release ({release}), by SHA-256\n" + "\n".join(lines) + "\n")
     print("\n".join(lines))
     for failure in failures:
         print(f"compare_views: FAIL {failure}")

@@ -2,7 +2,7 @@
 """Writes the design description of the metal-only change: the project's design.json with the patched
 sources in place of the frozen ones and the change's own bench run added.
 
-    eco/design.py --design design.json --src build/eco/src --run "+test=saturate" --out build/eco/design.json
+    eco/design.py --design design.json --src build/eco/src --run "+test=NAME" --out build/eco/design.json
 """
 import argparse
 import json

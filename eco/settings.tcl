@@ -1,6 +1,6 @@
 # Settings of the metal-only change
 
-# routing layers of the changed nets: V4 and above keep release 1.2's masks
+# routing layers of the changed nets: V4 and above keep the release's masks
 set eco(layers) M2-M4
 
 # held wires around the changed pins (um)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Final DEF of the metal-only change: release 1.2's final DEF with the routed nets of the change put in.
+"""Final DEF of a metal-only change: the release's final DEF with the routed nets of the change put in.
 
-Every other line stays as release 1.2 wrote it, so that only the nets that the change routed differ.
+Every other line stays as the release wrote it, so that only the nets that the change routed differ.
 
     eco/splice.py --start build/pnr/final.def --routed build/eco/pnr/route.def --plan build/eco/plan.tsv
                   --out build/eco/pnr/final.def
@@ -61,7 +61,7 @@ def main():
             if entry is None or "+ ROUTED" not in entry:
                 raise SpliceError(f"{args.routed}: the net {name} is not routed")
             if name not in start_entries and name not in new_names:
-                raise SpliceError(f"the net {name} is in neither release 1.2 nor the plan")
+                raise SpliceError(f"the net {name} is in neither {args.start} nor the plan")
             start_entries[name] = entry
         order += [name for name in new_names if name not in order]
         # the layout tool writes nets sorted by their written names, and so must the splice

@@ -30,7 +30,7 @@ foreach line [split [read $file] \n] {
   if {[lindex $fields 0] ne "reroute"} continue
   set net [[ord::get_db_block] findNet [lindex $fields 1]]
   if {$net eq "NULL"} {
-    # release 1.2's layout, timed before the change, lacks the change's new nets
+    # the release's layout, timed before the change, lacks the change's new nets
     if {[info exists ::env(BEFORE)]} continue
     error "timing: no net [lindex $fields 1] in the changed layout"
   }

@@ -2,7 +2,7 @@
 # OPENROAD from flow/flow.mk.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-# the routed layout of the views; the scan chains and the spare plan are release 1.2's in any case
+# the routed layout of the views; the scan chains and the spare plan are the release's in any case
 HANDOFF_PNR_DIR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff/prach_analyzer
 HANDOFF_WORK = $(HANDOFF_DIR)/work

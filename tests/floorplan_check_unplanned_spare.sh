@@ -22,13 +22,24 @@ if ! python3 checks/floorplan_check --def "$changed" --spare-plan "$spare_plan" 
     exit 1
 fi
 
-# the first NAND2 of the plan named as its group's other NAND2
-used=$(awk -F'\t' '$1 == "connect" && $2 ~ /^spare_.*_nand2_0$/ { print $2; exit }' "$plan")
+# the first spare gate that drives a net of the change, named as a free gate of its group of the same kind
+used=""
+other=""
+for gate in $(awk -F'\t' '$1 == "connect" && $3 == "Y" && $2 ~ /^spare_[0-9]+_[a-z0-9]+_[0-9]+$/ { print $2 }' "$plan"); do
+    for index in 0 1 2 3; do
+        candidate="${gate%_*}_$index"
+        if [ "$candidate" != "$gate" ] && grep -q -- "^ *- $candidate " "$changed" \
+                && ! grep -q "	$candidate	" "$plan"; then
+            used=$gate
+            other=$candidate
+            break 2
+        fi
+    done
+done
 if [ -z "$used" ]; then
-    echo "FAIL: the plan $plan connects no spare NAND2"
+    echo "FAIL: the plan $plan drives no net from a spare gate with a free gate of its kind in the group"
     exit 1
 fi
-other=$(echo "$used" | sed 's/_0$/_1/')
 sed "s/\t$used\t/\t$other\t/" "$plan" > "$work/plan.tsv"
 
 python3 checks/floorplan_check --def "$changed" --spare-plan "$spare_plan" --spares-used "$work/plan.tsv" > "$work/bad.log"
