@@ -739,101 +739,399 @@ configuration, whose frozen table keeps the base layers, pins, outline and
 clock tree of the release. Filler and decap cells around the spares stay where
 they are, since they are base layers too.
 
-Release 1.3 change
-==================
+Power
+=====
 
-Release 1.3 is the first metal-only change on release 1.2. ``DROPPED`` holds
-at 0xFFFF instead of wrapping to 0, because a wrapping count lets 65,536
-drops between two reads look like none. ``CONFIG`` 7:4 reads a revision of 1,
-so that software can tell a part whose ``DROPPED`` holds (revision 1) from one
-of releases 1.0 to 1.2 (revision 0). The interface specification gives both
-registers. In the RTL the count takes its increment only while it is below
-0xFFFF, and the read value of ``CONFIG`` gains the revision in bits 7:4, which
-sets bit 4 alone.
+Power is judged by the sign-off at TT on the bench's sustained workload
+(``+test=workload``, from the start to the end of its traffic), with the
+parasitics of the final layout. Its figure ``power_mw`` adds two lines for
+the SRAMs: their typical-only Liberty (62.4 mW) and the analysis figures of
+3.0 mW per 256x64 and 1.8 mW per 256x32 (62.4 mW), so the SRAMs are counted
+twice and every SRAM figure is an estimate. The budget below leaves the SRAMs
+out and covers the logic, the clock and the spares.
 
-Gates
------
+``checks/power_budget`` reads the sign-off's power by instance, its activity
+and the final DEF. It walks each clock from its port through buffers and
+clock gates, so every register is known by the gate (or the free tree) that
+clocks it. A register's internal power is split into its clock pins and its
+data by a fit of internal power against the transition rates of its clock,
+data and output pins over every register (0.607 fJ a clock transition on
+release 1.3's layout, so a register on an always-running ``clk_core`` costs
+1.21 uW before it loads anything). Registers belong to units by name, and any
+other cell takes the unit of the register that the fewest cells separate it
+from, as in the spare plan, so a lane's work-set logic counts with its engine.
 
-In the layout of release 1.2, one net carries the count's increment enable
-(``drop``). It has a single load, an inverter that starts the enable's own
-buffer tree, and the tree reaches the 16 count registers and nothing else.
-The change gates that net with "not full": the enable becomes ``drop AND NOT
-(count = 0xFFFF)``, and every load of the old net moves to the gated one.
-The count's carry logic already has two nets whose AND is the full count: the
-carry into bit 15 (``AND`` of bits 0 to 14), and the XOR that forms bit 15's
-next value, which equals bit 15 wherever that carry is 1. One ``NAND2`` of
-those two nets gives "not full", and an ``AO22`` with one pair on the tie
-cell is the AND of the enable with it. An inverter and an ``OAI22`` would do
-the same with an extra level.
+Budget of release 1.3
+---------------------
 
-Bit 4 of the read value is an ``AND-OR`` of the selected register bits in
-inverted form, loaded into ``read_value_q[4]`` when an access is taken. One
-input of the final ``AO21`` carries a term that, held low, makes the loaded
-bit 1, and it reaches nothing else. The change gates that term with "not
-CONFIG": its load takes ``term AND NOT (word = 1)``. The address decode
-has a net for the low registers (word 0 to 6) and one for ``word[2:0] = 1``,
-whose AND is exactly word 1, so one ``NAND2`` and one ``AO22`` (one pair on
-the tie) serve again. Gating the register's own data input would have needed
-its load enable, a net of 58 pins routed up to M7.
+On release 1.3's layout the block takes 19.145 mW that is not SRAM
+(``power_mw`` 143.945 less the SRAMs' 124.80), by unit and class in mW:
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - spare gates
-     - nets whose pins change
-   * - ``DROPPED`` holds
-     - ``NAND2x1``, ``AO22x1``
-     - carry into bit 15 and bit 15's XOR (one input each), the enable
-       (moves to the ``AO22``), "not full" and the gated enable (new), the
-       group's tie net
-   * - ``CONFIG`` revision
-     - ``NAND2x1``, ``AO22x1``
-     - low-register decode and ``word[2:0] = 1`` decode (one input each),
-       the gated term (moves to the ``AO22``), "not CONFIG" and the gated term's
-       output (new), the group's tie net
+   * - unit
+     - tree
+     - register clock pins
+     - register data
+     - combinational
+     - leakage
+     - total
+   * - ingest
+     -
+     - 0.244
+     - 0.021
+     - 0.024
+     - 0.005
+     - 0.294
+   * - correlator
+     -
+     - 0.717
+     - 0.110
+     - 0.366
+     - 0.013
+     - 1.206
+   * - root store
+     -
+     - 0.425
+     - 0.026
+     -
+     - 0.002
+     - 0.453
+   * - lane 0 engine
+     -
+     - 0.815
+     - 0.386
+     - 1.469
+     - 0.011
+     - 2.682
+   * - lane 0 work sets
+     -
+     - 0.737
+     - 0.121
+     -
+     - 0.002
+     - 0.860
+   * - lane 0 readout and tracker
+     -
+     - 0.299
+     - 0.039
+     - 0.074
+     - 0.006
+     - 0.419
+   * - lane 1 engine
+     -
+     - 0.814
+     - 0.375
+     - 1.456
+     - 0.010
+     - 2.656
+   * - lane 1 work sets
+     -
+     - 0.737
+     - 0.127
+     -
+     - 0.002
+     - 0.865
+   * - lane 1 readout and tracker
+     -
+     - 0.299
+     - 0.038
+     - 0.062
+     - 0.008
+     - 0.406
+   * - lane 2 engine
+     -
+     - 0.778
+     - 0.339
+     - 1.347
+     - 0.010
+     - 2.474
+   * - lane 2 work sets
+     -
+     - 0.702
+     - 0.110
+     -
+     - 0.002
+     - 0.814
+   * - lane 2 readout and tracker
+     -
+     - 0.292
+     - 0.036
+     - 0.059
+     - 0.008
+     - 0.396
+   * - control registers
+     -
+     - 0.515
+     - 0.017
+     - 0.008
+     - 0.016
+     - 0.556
+   * - record merge
+     -
+     - 0.547
+     - 0.007
+     - 0.013
+     - 0.003
+     - 0.569
+   * - clock tree
+     - 3.568
+     -
+     -
+     -
+     - 0.002
+     - 3.570
+   * - SRAM clock chains
+     - 0.681
+     -
+     -
+     -
+     - 0.000
+     - 0.681
+   * - spares
+     -
+     - 0.228
+     - 0.014
+     -
+     - 0.001
+     - 0.243
+   * - all
+     - 4.250
+     - 8.150
+     - 1.768
+     - 4.879
+     - 0.099
+     - 19.145
 
-The change therefore reroutes 12 nets: four new, two whose load moves,
-four that gain one input, and the two groups' tie nets, which lose the
-inputs that the change takes. Each part takes one complete group, the one
-with the least wire to the part's ends (the tapped drivers and the moved
-load), and each group keeps 13 spare cells for a later change.
+Two thirds of it is clock: the tree and the registers' clock pins take
+12.4 mW, while the registers' data, the logic and leakage take 6.7 mW. The
+12 clock gates of the RTL freeze give the following (open is the share of the
+workload's ``clk_core`` cycles in which the gate passes the clock):
 
-Layers
-------
+.. list-table::
+   :header-rows: 1
 
-The nets that the change moves or taps are all routed on M1 to M4 in release
-1.2, and every one of them is short (the parts lie within 30 um of their
-groups), so they are routed again on M2 to M4, with pin access through V1.
-M1 to M4 and V1 to V3 may change; V4, M5 to M9, V5 to V9 and the pad layer
-keep release 1.2's masks. Only nets routed at M4 or below are tapped: a net
-with wire above M4 would lose it when routed again.
+   * - gate
+     - registers
+     - open
+     - tree, mW
+     - registers, mW
+   * - each lane's engine
+     - 681
+     - 0.74 to 0.78
+     - 0.25 to 0.27
+     - 0.92 to 1.00
+   * - each lane's work sets
+     - 556
+     - 0.89 to 0.94
+     - 0.25 to 0.31
+     - 0.71 to 0.76
+   * - each lane's readout
+     - 730
+     - 0.15 to 0.16
+     - 0.06 to 0.07
+     - 0.16 to 0.17
+   * - correlator
+     - 650
+     - 0.15
+     - 0.06
+     - 0.21
+   * - control registers
+     - 1,473
+     - 0.00
+     - 0.00
+     - 0.01
+   * - root loader
+     - 140
+     - 0.03
+     - 0.00
+     - 0.01
+   * - none (``clk_core``)
+     - 3,198
+     - 1
+     - 2.38
+     - 4.11
+   * - none (``pclk``)
+     - 96
+     - 1
+     - 0.01
+     - 0.01
 
-Timing
-------
+The gated registers cost little, except where a gate is open most of the
+time. The 3,198 registers on the free ``clk_core`` tree take 4.11 mW and their
+tree 2.38 mW, although most of them have a load enable in the RTL and load in
+a few percent of cycles at most. They are grouped by that enable below.
 
-The enable path to the count had 205 ps of setup slack at SS in release 1.2
-and the read value 212 ps; both ends are far from the release's 25 ps
-target, so two gate levels and up to 30 um of wire (about 60 ps, under the
-spacing estimate above) cost nothing of the block's worst slack. The change
-stage requires 30 ps of setup slack and 10 ps of hold slack on every path
-through the drivers of its nets, on the flow's extraction, and compares the
-same paths on sign-off's parasitics after sign-off. Hold can only grow on
-paths that gain gates, and the tapped nets gain one small input each.
+.. list-table::
+   :header-rows: 1
 
-Checks
-------
+   * - registers
+     - flops
+     - mW
+     - load enable in the RTL
+   * - root store ``capture_q``, a macro each
+     - 256
+     - 0.325
+     - the macro's read sampled (``read_sampled_q``)
+   * - record merge bus and pad registers
+     - 390
+     - 0.466
+     - a record valid on the lane's bus or pad stage
+   * - record merge ``port_data_q``
+     - 64
+     - 0.077
+     - the last bus stage's valid
+   * - correlator fill, start and field buses
+     - 125
+     - 0.158
+     - a word, launch or first beat of the correlator
+   * - correlator per-lane fill, start and field registers
+     - 354
+     - 0.437
+     - the lane's bus valid
+   * - ingest beat and occasion registers
+     - 111
+     - 0.140
+     - an accepted beat or first beat
+   * - each lane's request, twiddle write, read data and profile capture
+     - 519
+     - 0.666
+     - a memory request from the control registers, a read in flight or a
+       profile read sampled
+   * - each engine's occasion fields (set, length, tag, sequence, threshold)
+     - 126
+     - 0.155
+     - the engine's start
+   * - control registers' access, read value and request fields
+     - 187
+     - 0.230
+     - an APB access taken, or a state of the access sequence
+   * - APB bridge core request and answer
+     - 84
+     - 0.104
+     - a request seen, or an answer done
+   * - each readout's pass fields (set, scale, tag, sequence, threshold)
+     - 117
+     - 0.142
+     - the start of a readout pass
+   * - spare flip-flops
+     - 188
+     - 0.188
+     - none (off the chains, on the nearest free leaf)
+   * - counters, sequencers, table read ports and single control flops
+     - 773
+     - 0.952
+     - none, or one that is true most cycles (``twiddle_capture``,
+       ``lane_wait_q``, ``tick``, ``step``)
 
-The change's configuration signs off the patched RTL, bench and netlist, the
-changed layout and the frozen table, with goals of no cell added, removed,
-moved or resized and at most 12 nets routed again. The floorplan check lists
-the spares used, holds every other spare tied and unloaded, and lists the
-registers that no longer have a complete group within 30 um, since a change
-uses groups up. The scan shift runs release 1.2's chains through the changed
-netlist, the clock tree, SLVT, cell list and four-state reset checks run as
-on the release, and the hand-off is built and read back from the changed
-database. Stage margins and the wire model's correlation are those of
-release 1.2, whose stage databases the change keeps.
+Release 1.4 changes
+-------------------
+
+Each change below is taken for the gain that the budget shows, and keeps the
+cycle behaviour: the bench passes unchanged with the same lane, interval and
+latency cycles (6,321, 2,107, 6,330 and a spread of 0), and the netlist is
+proved equal to the RTL.
+
+Clock gates. 36 new ``clock_gate`` wrappers, each fed from the ``clk_core``
+root, with ``scan_en`` on the test enable and the module's synchronous reset
+ORed into the enable, as for the gates of the RTL freeze. A gated register
+keeps its own load condition in its code, so the gate's enable has only to
+cover the loads of its registers. Each enable is the OR of those loads and
+comes from flops through at most three levels of logic, since the ICG
+samples it while the clock is low. Groups under about 16 flops, and groups
+whose enable is true most cycles, stay on the free tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - registers
+     - flops
+     - expected open
+     - expected gain, mW
+   * - root store, one a macro (4)
+     - ``capture_q``
+     - 256
+     - 0.05
+     - 0.29
+   * - record merge, one a lane and one at the port (4)
+     - bus, pad and port registers
+     - 448
+     - 0.01 to 0.04
+     - 0.53
+   * - correlator buses (1) and one a lane (3)
+     - fill, start and field registers
+     - 470
+     - 0.03 to 0.08
+     - 0.54
+   * - ingest beat (1)
+     - beat and occasion registers, enabled by ``tready``
+     - 110
+     - 0.2
+     - 0.10
+   * - each lane's requests (3)
+     - request, twiddle write data, read data, profile capture
+     - 519
+     - under 0.01
+     - 0.62
+   * - each work set's ports and captures (12)
+     - ``set_addr``, ``set_wdata``; ``set_capture``
+     - 1,632
+     - 0.5 and 0.28, against 0.94
+     - 1.05
+   * - each engine's occasion fields (3) and butterfly pairs (3)
+     - occasion fields; ``pair_b``, ``pair_d``
+     - 360
+     - 0.0002; 0.39 against 0.78
+     - 0.25
+   * - control registers' access (1), APB bridge core side (1)
+     - access, read value, request fields; core request and answer
+     - 282
+     - 0.03 to 0.05
+     - 0.32
+
+The readouts' pass fields (117 flops, loaded at the start of a pass) move
+behind the readout gates that already cover that load (0.12 mW). The
+register clock pins should lose about 3.8 mW, and the free tree's 2.38 mW
+shrinks with its 2,328 registers, against the 1.95 mW that the target asks.
+``twiddle_wdata`` copied the request data every cycle and now loads with the
+request. Its value differs only before the first request, which no write can
+precede.
+
+SRAM clocks. Two SRAMs abutted back to back share one clock chain whose last
+buffer drives both clock pins, which halves the chains (0.68 mW today). The
+leads are judged at FF as well as at SS where the flow sets and pads them, so
+that no SRAM's write pins need hold buffers at FF (149 today, on lane 2's
+writes, whose leads are mid-band at SS and 13 to 25 ps at FF).
+
+Spare flip-flops. Their scan enables are left out of hold repair: they are off
+the chains and their outputs are unloaded, so hold at their scan enable
+serves nothing (one buffer today).
+
+Register polarity. The kit's scan flop has only an inverted output, so synthesis
+keeps an inverter behind most registers (10,980 ``INVx1``). Synthesis without
+its same-polarity rule, which lets a register hold its complement, kept
+10,866 of them and gave 58 more cells in all, so the rule stays and the
+inverters with it.
+
+Targets. The release is judged on its own layout with the sign-off's
+parasitics: at most 17.2 mW that is not SRAM at TT on the sustained workload
+(``power_mw`` at most 142.0 with the SRAM lines at 124.80), leakage not
+above 2.935 mW, and at most 450 hold buffers, at most 150 of them on scan
+links.
+
+Release 1.3 change
+==================
+
+Release 1.3 was a metal-only change on release 1.2. ``DROPPED`` holds at
+0xFFFF instead of wrapping to 0, and ``CONFIG`` 7:4 reads a revision of 1. It
+was wired from two spare groups, a ``NAND2`` and an ``AO22`` from each, on M1
+to M4 and V1 to V3, and its run record gives the gates, the 12 nets and their
+timing. From release 1.4 the RTL of record holds the change: the count takes
+its increment only while it is below 0xFFFF, and the read value of
+``CONFIG`` carries the revision in bits 7:4. Release 1.4 places its spares
+afresh, so every group is complete again.
 
 RTL freeze
 ==========
