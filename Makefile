@@ -39,7 +39,7 @@ test-slvt-check:
 
 # landing checks: the RTL's bench, then the flow through placement and scan stitching, the stitched
 # netlist against the RTL, the early sign-off and the own checks that need no routing
-ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc bench
+ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-power-budget-check bench
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check
 	$(MAKE) equivalence
@@ -49,7 +49,8 @@ ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer
 OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-shift check-clock-tree check-rc-correlation \
               check-stage-margins check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
               test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
-              test-hold-paths-check test-fit-layer-rc reset-check test-reset-check
+              test-hold-paths-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget \
+              test-power-budget-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: layout

@@ -86,6 +86,32 @@ path-reports: parasitics
 	@cat $(CHECKS_DIR)/paths/summary.txt
 	$(PYTHON) checks/hold_buffers --netlist $(PNR_DIR)/final.v --out $(CHECKS_DIR)/paths/hold_buffers.txt
 
+# Hold buffers against release 1.4's limits (specification, Power)
+HOLD_BUFFERS_MAX := 450
+HOLD_SCAN_LINKS_MAX := 150
+
+.PHONY: check-hold-buffers
+
+check-hold-buffers: $(PNR_DIR)/final.v
+	@mkdir -p $(CHECKS_DIR)/paths
+	$(PYTHON) checks/hold_buffers --netlist $(PNR_DIR)/final.v --max-total $(HOLD_BUFFERS_MAX) \
+	  --max-scan-links $(HOLD_SCAN_LINKS_MAX) --out $(CHECKS_DIR)/paths/hold_buffers.txt
+
+# Power by unit and class, clock gates and free-running registers, from the last sign-off's power by
+# instance and activity
+POWER_BUDGET_SIGNOFF ?= $(BUILD)/signoff/prach_analyzer
+
+.PHONY: power-budget test-power-budget-check
+
+power-budget: $(PNR_DIR)/final.def
+	@mkdir -p $(CHECKS_DIR)/power
+	$(PYTHON) checks/power_budget --instances $(POWER_BUDGET_SIGNOFF)/power/instances.tsv \
+	  --activity $(POWER_BUDGET_SIGNOFF)/activity/activity.tcl --def $(PNR_DIR)/final.def \
+	  --out $(CHECKS_DIR)/power/budget.txt --tsv $(CHECKS_DIR)/power/budget.tsv
+
+test-power-budget-check:
+	sh tests/power_budget_unread_activity.sh
+
 # the hold buffer check on a netlist whose clock tree pins lack a register
 .PHONY: test-hold-buffers-check
 

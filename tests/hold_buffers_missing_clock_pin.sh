@@ -1,6 +1,6 @@
 #!/bin/sh
-# The hold buffer check must class a gated-to-free hold buffer with its clock offset, and fail when the
-# capture register's clock pin is missing from the clock tree pins.
+# The hold buffer check must class a gated-to-free hold buffer with its clock offset, fail when the
+# capture register's clock pin is missing from the clock tree pins, and fail on a count over its limit.
 # Usage: tests/hold_buffers_missing_clock_pin.sh
 set -u
 work=$(mktemp -d)
@@ -77,3 +77,13 @@ if [ $status -ne 1 ] || ! grep -q 'hold buffers: FAIL, .*u_capture.q_reg\$_DFF_P
 fi
 grep "FAIL" "$work/bad.log"
 echo "PASS: the hold buffer check refuses a missing clock pin"
+
+# a count over the allowed total must fail
+python3 checks/hold_buffers --netlist "$work/pair.v" --max-total 0 > "$work/over.log" 2>&1
+status=$?
+if [ $status -ne 1 ] || ! grep -q 'hold buffers: FAIL, 1 hold buffers, over 0' "$work/over.log"; then
+    cat "$work/over.log"
+    echo "FAIL: the hold buffer check did not refuse a count over its limit (exit $status)"
+    exit 1
+fi
+echo "PASS: the hold buffer check refuses a count over its limit"
