@@ -959,9 +959,11 @@ workload's ``clk_core`` cycles in which the gate passes the clock):
      - 0.01
 
 The gated registers cost little, except where a gate is open most of the
-time. The 3,198 registers on the free ``clk_core`` tree take 4.11 mW and their
-tree 2.38 mW, although most of them have a load enable in the RTL and load in
-a few percent of cycles at most. They are grouped by that enable below.
+time. The 3,198 registers on the free ``clk_core`` tree take 4.11 mW, and the
+free tree 2.38 mW, of which 0.68 mW are the SRAM clock chains, although most
+of these registers have a load enable in the RTL and load in a few percent of
+cycles at most. With the 96 on ``pclk`` they are grouped by that enable
+below (4.12 mW in all).
 
 .. list-table::
    :header-rows: 1
@@ -988,7 +990,7 @@ a few percent of cycles at most. They are grouped by that enable below.
      - a word, launch or first beat of the correlator
    * - correlator per-lane fill, start and field registers
      - 354
-     - 0.437
+     - 0.438
      - the lane's bus valid
    * - ingest beat and occasion registers
      - 111
@@ -996,16 +998,16 @@ a few percent of cycles at most. They are grouped by that enable below.
      - an accepted beat or first beat
    * - each lane's request, twiddle write, read data and profile capture
      - 519
-     - 0.666
+     - 0.668
      - a memory request from the control registers, a read in flight or a
        profile read sampled
    * - each engine's occasion fields (set, length, tag, sequence, threshold)
      - 126
-     - 0.155
+     - 0.152
      - the engine's start
    * - control registers' access, read value and request fields
      - 187
-     - 0.230
+     - 0.233
      - an APB access taken, or a state of the access sequence
    * - APB bridge core request and answer
      - 84
@@ -1017,11 +1019,12 @@ a few percent of cycles at most. They are grouped by that enable below.
      - the start of a readout pass
    * - spare flip-flops
      - 188
-     - 0.188
+     - 0.244
      - none (off the chains, on the nearest free leaf)
-   * - counters, sequencers, table read ports and single control flops
+   * - counters, sequencers, table read ports, single control flops and
+       the APB half
      - 773
-     - 0.952
+     - 0.972
      - none, or one that is true most cycles (``twiddle_capture``,
        ``lane_wait_q``, ``tick``, ``step``)
 
