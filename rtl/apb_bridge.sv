@@ -20,6 +20,7 @@ module apb_bridge (
   // core half
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        access,
   output logic [13:0] access_addr,
   output logic        access_write,
@@ -59,6 +60,9 @@ module apb_bridge (
   logic [31:0] answer_rdata_q;
   logic        answer_error_q;
   logic        unused_byte_address;
+  logic        take;
+  logic        core_enable;
+  logic        core_clk;
 
   // crossings
   sync_2ff #(.WIDTH(1)) u_ack_sync (
@@ -143,14 +147,16 @@ module apb_bridge (
   assign apb_pslverr = error_q & presetn_port;
 
   // core half
+  assign take = request_seen & !ack_q & !busy_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
       busy_q <= 1'b0;
       access_q <= 1'b0;
     end else begin
-      access_q <= request_seen & !ack_q & !busy_q;
-      if (request_seen & !ack_q & !busy_q) begin
+      access_q <= take;
+      if (take) begin
         busy_q <= 1'b1;
       end else if (done) begin
         busy_q <= 1'b0;
@@ -163,8 +169,17 @@ module apb_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_seen & !ack_q & !busy_q) begin
+  assign core_enable = take | done | !rst_n;
+
+  clock_gate u_core_clock_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gclk        (core_clk)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (take) begin
       core_addr_q <= addr_q;
       core_write_q <= write_q;
       core_wdata_q <= wdata_q;

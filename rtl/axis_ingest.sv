@@ -8,6 +8,7 @@ module axis_ingest #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [1:0]            slot,
 
   // stream
@@ -58,6 +59,8 @@ module axis_ingest #(
   localparam logic [3:0]  LAUNCH_HOLD = 4'd15;
   localparam logic [1:0]  LAST_LANE = 2'(NUM_LANES - 1);
 
+  logic                        beat_enable;
+  logic                        beat_clk;
   logic                        tready_q;
   logic                        in_occasion_q;
   logic                        ignore_q;
@@ -245,8 +248,19 @@ module axis_ingest #(
     end
   end
 
+  // Every load below needs an accepted beat, so the gate opens on the ready flop alone. This keeps
+  // s_axis_tvalid and its 400 ps of input delay out of the gate's enable.
+  assign beat_enable = tready_q | !rst_n;
+
+  clock_gate u_beat_clock_gate (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
   // beat counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (accept) begin
       count_q <= in_occasion_q ? count_q + 11'd1 : 11'd1;
     end
@@ -257,7 +271,7 @@ module axis_ingest #(
   end
 
   // occasion fields
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (first_accept) begin
       tag_q <= s_axis_tuser;
       seq_q <= next_seq_q;
@@ -268,7 +282,7 @@ module axis_ingest #(
   end
 
   // beat register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (accept) begin
       beat_data_q <= s_axis_tdata;
       beat_index_q <= in_occasion_q ? count_q[9:0] : 10'd0;

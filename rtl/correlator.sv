@@ -65,6 +65,8 @@ module correlator #(
   endfunction
 
   logic                        gclk;
+  logic                        bus_enable;
+  logic                        bus_clk;
 
   // control along the pipeline
   logic [DEPTH:1]              valid_q;
@@ -252,7 +254,16 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign bus_enable = word_valid_q | product_launch_q | beat_launch | !rst_n;
+
+  clock_gate u_bus_clock_gate (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (scan_en),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if (word_valid_q) begin
       fill_bus_addr_q <= word_addr_q;
       fill_bus_data_q <= word_data_q;
@@ -291,28 +302,46 @@ module correlator #(
     logic [7:0]  tag_q;
     logic [5:0]  seq_q;
     logic [15:0] threshold_q;
+    logic        fill_hit;
+    logic        start_hit;
+    logic        field_hit;
+    logic        lane_enable;
+    logic        lane_clk;
+
+    assign fill_hit = fill_bus_valid_q & (fill_bus_lane_q == 2'(l));
+    assign start_hit = start_bus_valid_q & (start_bus_lane_q == 2'(l));
+    assign field_hit = field_bus_valid_q & (field_bus_lane_q == 2'(l));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fill_valid_q <= 1'b0;
         start_q <= 1'b0;
       end else begin
-        fill_valid_q <= fill_bus_valid_q & (fill_bus_lane_q == 2'(l));
-        start_q <= start_bus_valid_q & (start_bus_lane_q == 2'(l));
+        fill_valid_q <= fill_hit;
+        start_q <= start_hit;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (fill_bus_valid_q & (fill_bus_lane_q == 2'(l))) begin
+    assign lane_enable = fill_hit | start_hit | field_hit | !rst_n;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gclk        (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      if (fill_hit) begin
         fill_addr_q <= fill_bus_addr_q;
         fill_data_q <= fill_bus_data_q;
       end
 
-      if (start_bus_valid_q & (start_bus_lane_q == 2'(l))) begin
+      if (start_hit) begin
         shift_q <= start_bus_shift_q;
       end
 
-      if (field_bus_valid_q & (field_bus_lane_q == 2'(l))) begin
+      if (field_hit) begin
         length_q <= field_bus_length_q;
         tag_q <= field_bus_tag_q;
         seq_q <= field_bus_seq_q;

@@ -74,6 +74,8 @@ module ctrl_regs #(
   } state_t;
 
   logic                        config_clk;
+  logic                        access_enable;
+  logic                        access_clk;
 
   state_t                      state_q;
   logic                        config_open_q;
@@ -284,8 +286,18 @@ module ctrl_regs #(
 
   assign waiting_next = waiting_q & ~mem_ack;
 
+  // access clock gate
+  assign access_enable = access | (state_q != IDLE) | !rst_n;
+
+  clock_gate u_access_clock_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
   // decoded access and answer data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if ((state_q == IDLE) & access) begin
       plain_read_q <= !access_write & (hit_low | hit_info | hit_bank | hit_win);
       ctrl_write_q <= access_write & hit_low & (word[2:0] == 3'd2);
@@ -320,7 +332,7 @@ module ctrl_regs #(
   end
 
   // request fields
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (state_q == CHECK) begin
       swap_bank_q <= access_wdata[0];
       load_write_q <= access_write;

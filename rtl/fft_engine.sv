@@ -69,6 +69,10 @@ module fft_engine (
   } control_t;
 
   logic        gclk;
+  logic        occasion_enable;
+  logic        occasion_clk;
+  logic        pair_enable;
+  logic        pair_clk;
   logic [3:0]  stage;
   logic [9:0]  step;
   logic [10:0] length;
@@ -144,7 +148,16 @@ module fft_engine (
   end
 
   // occasion values
-  always_ff @(posedge clk) begin
+  assign occasion_enable = start | !rst_n;
+
+  clock_gate u_occasion_clock_gate (
+    .clk         (clk),
+    .enable      (occasion_enable),
+    .test_enable (scan_en),
+    .gclk        (occasion_clk)
+  );
+
+  always_ff @(posedge occasion_clk) begin
     if (start) begin
       set <= start_set;
       length <= start_length;
@@ -236,8 +249,18 @@ module fft_engine (
     pair_a.final_stage <= (stage == FINAL_STAGE);
   end
 
-  // The pair context moves on odd steps only, so it stays for both butterflies of the pair.
-  always_ff @(posedge gclk) begin
+  // The pair context moves on odd steps only, so it stays for both butterflies of the pair. Its gate
+  // takes step[0] alone, which is 1 only while busy.
+  assign pair_enable = step[0] | !rst_n;
+
+  clock_gate u_pair_clock_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (!rst_n) begin
       pair_b.valid <= 1'b0;
       pair_d.valid <= 1'b0;

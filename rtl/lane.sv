@@ -54,6 +54,8 @@ module lane #(
 );
 
   logic                  set_clk;
+  logic                  request_enable;
+  logic                  request_clk;
   logic                  fill_set;
   logic                  fill_bank;
 
@@ -204,7 +206,7 @@ module lane #(
     .rec_data        (rec_data)
   );
 
-  // work set ports and captures
+  // work set enables and read flags
   clock_gate u_set_clock_gate (
     .clk         (clk),
     .enable      (fill_valid | engine_busy | readout_busy | (|set_ce) | (|set_sampled) | !rst_n),
@@ -240,6 +242,48 @@ module lane #(
   always_ff @(posedge set_clk) begin
     for (int index = 0; index < 2; index++) begin
       for (int bank = 0; bank < 2; bank++) begin
+        if (!rst_n) begin
+          set_sampled[index][bank] <= 1'b0;
+        end else begin
+          set_sampled[index][bank] <= set_ce[index][bank] & !set_we[index][bank];
+        end
+      end
+    end
+  end
+
+  // Each set has its own gates for its port registers and its captures. At every start the engine takes the
+  // fill set and fill_set toggles, so while the engine is busy its set is the other one. The port gate reads
+  // that from fill_set, because a load on engine_set, which selects the engine's read data, cost about 500
+  // cells of timing repair in synthesis.
+  for (genvar index = 0; index < 2; index++) begin : g_set
+    logic port_enable;
+    logic port_clk;
+    logic capture_enable;
+    logic capture_clk;
+
+    assign port_enable = (engine_busy & (fill_set != 1'(index)))
+                       | (readout_load & (readout_set == 1'(index)))
+                       | (fill_valid & (fill_set == 1'(index)))
+                       | !rst_n;
+    assign capture_enable = (|set_sampled[index]) | !rst_n;
+
+    clock_gate u_port_clock_gate (
+      .clk         (clk),
+      .enable      (port_enable),
+      .test_enable (scan_en),
+      .gclk        (port_clk)
+    );
+
+    clock_gate u_capture_clock_gate (
+      .clk         (clk),
+      .enable      (capture_enable),
+      .test_enable (scan_en),
+      .gclk        (capture_clk)
+    );
+
+    // port registers
+    always_ff @(posedge port_clk) begin
+      for (int bank = 0; bank < 2; bank++) begin
         if (engine_busy & (engine_set == 1'(index))) begin
           if (engine_load) begin
             set_addr[index][bank] <= engine_row[bank];
@@ -257,17 +301,10 @@ module lane #(
         end
       end
     end
-  end
 
-  // captures with half-word select
-  always_ff @(posedge set_clk) begin
-    for (int index = 0; index < 2; index++) begin
+    // captures with half-word select
+    always_ff @(posedge capture_clk) begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (!rst_n) begin
-          set_sampled[index][bank] <= 1'b0;
-        end else begin
-          set_sampled[index][bank] <= set_ce[index][bank] & !set_we[index][bank];
-        end
         if (set_sampled[index][bank]) begin
           set_capture[index][bank][63:32] <= set_rdata[index][bank][63:32];
           if (readout_half & (readout_set == 1'(index))) begin
@@ -278,9 +315,7 @@ module lane #(
         end
       end
     end
-  end
 
-  for (genvar index = 0; index < 2; index++) begin : g_set
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       sram_256x64 u_sram (
         .clk   (clk),
@@ -317,7 +352,17 @@ module lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // APB side clock gate
+  assign request_enable = mem_req | request | read_flight[2] | write_done | profile_sampled | !rst_n;
+
+  clock_gate u_request_clock_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (mem_req) begin
       request_write <= mem_write;
       request_profile <= mem_profile;
@@ -338,9 +383,16 @@ module lane #(
       twiddle_sampled <= twiddle_ce & !twiddle_we;
     end
     twiddle_addr <= engine_twiddle_read ? engine_twiddle_row : request_addr[7:0];
-    twiddle_wdata <= request_wdata;
     if (twiddle_sampled) begin
       twiddle_capture <= twiddle_rdata;
+    end
+  end
+
+  // The request is high in the cycle after every load of request_wdata, so the write data still copies it
+  // one edge late, as a register loaded every cycle would.
+  always_ff @(posedge request_clk) begin
+    if (request) begin
+      twiddle_wdata <= request_wdata;
     end
   end
 
@@ -365,6 +417,9 @@ module lane #(
       profile_sampled <= profile_ce & !profile_we;
     end
     profile_addr <= profile_write ? profile_write_row : request_addr[8:1];
+  end
+
+  always_ff @(posedge request_clk) begin
     if (profile_sampled) begin
       profile_capture <= profile_rdata;
     end
@@ -390,6 +445,9 @@ module lane #(
       write_done <= (twiddle_issue & request_write) | refuse_issue;
       mem_ack <= read_flight[2] | write_done;
     end
+  end
+
+  always_ff @(posedge request_clk) begin
     if (twiddle_issue | profile_issue) begin
       flight_profile <= request_profile;
       flight_half <= request_addr[0];

@@ -137,7 +137,7 @@ module lane_readout #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (begin_pass) begin
       set <= begin_set;
       scale <= {exponent, 1'b0};

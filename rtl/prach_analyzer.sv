@@ -156,6 +156,7 @@ module prach_analyzer #(
   axis_ingest #(.NUM_LANES(NUM_LANES)) u_ingest (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .slot               (slot_q),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tuser       (s_axis_tuser),
@@ -280,6 +281,7 @@ module prach_analyzer #(
   record_merge #(.NUM_LANES(NUM_LANES)) u_record_merge (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .lane_valid (lane_rec_valid),
     .lane_data  (lane_rec_data),
     .rec_valid  (rec_valid_q),
@@ -303,6 +305,7 @@ module prach_analyzer #(
     .apb_pslverr  (apb_pslverr),
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .access       (access),
     .access_addr  (access_addr),
     .access_write (access_write),

@@ -6,6 +6,7 @@ module record_merge #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [NUM_LANES-1:0]        lane_valid,
   input  logic [NUM_LANES-1:0][63:0]  lane_data,
@@ -18,6 +19,8 @@ module record_merge #(
   logic [NUM_LANES-1:0][63:0]  chain_data;
   logic                        port_valid_q;
   logic [63:0]                 port_data_q;
+  logic                        port_enable;
+  logic                        port_clk;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     logic        entry_valid;
@@ -26,11 +29,15 @@ module record_merge #(
     logic [63:0] previous_data;
     logic        valid_q;
     logic [63:0] data_q;
+    logic        pad_open;
+    logic        data_enable;
+    logic        data_clk;
 
     // pad registers
     if (k == 0) begin : g_direct
       assign entry_valid = lane_valid[k];
       assign entry_data = lane_data[k];
+      assign pad_open = 1'b0;
     end else begin : g_pad
       logic [k-1:0]       pad_valid_q;
       logic [k-1:0][63:0] pad_data_q;
@@ -46,7 +53,7 @@ module record_merge #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge data_clk) begin
         if (lane_valid[k]) begin
           pad_data_q[0] <= lane_data[k];
         end
@@ -59,6 +66,7 @@ module record_merge #(
 
       assign entry_valid = pad_valid_q[k-1];
       assign entry_data = pad_data_q[k-1];
+      assign pad_open = |pad_valid_q;
     end
 
     // chain register
@@ -78,7 +86,17 @@ module record_merge #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // data clock gate of the lane's pad and chain registers
+    assign data_enable = lane_valid[k] | pad_open | previous_valid | !rst_n;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .gclk        (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       if (entry_valid) begin
         data_q <= entry_data;
       end else if (previous_valid) begin
@@ -99,7 +117,16 @@ module record_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign port_enable = chain_valid[NUM_LANES-1] | !rst_n;
+
+  clock_gate u_port_clock_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (chain_valid[NUM_LANES-1]) begin
       port_data_q <= chain_data[NUM_LANES-1];
     end

@@ -94,6 +94,8 @@ module root_store (
     logic correlator_hit;
     logic loader_read_hit;
     logic loader_write_hit;
+    logic capture_enable;
+    logic capture_clk;
 
     assign correlator_hit = read_valid & ({read_bank, read_index[9]} == 2'(m));
     assign loader_read_hit = load_request & ({load_bank, load_index[9]} == 2'(m));
@@ -131,7 +133,17 @@ module root_store (
       .rdata (rdata[m])
     );
 
-    always_ff @(posedge clk) begin
+    // capture clock gate
+    assign capture_enable = read_sampled_q[m] | !rst_n;
+
+    clock_gate u_capture_clock_gate (
+      .clk         (clk),
+      .enable      (capture_enable),
+      .test_enable (scan_en),
+      .gclk        (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       if (read_sampled_q[m]) begin
         capture_q[m] <= rdata[m];
       end
