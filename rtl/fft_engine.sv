@@ -250,11 +250,12 @@ module fft_engine (
   end
 
   // The pair context moves on odd steps only, so it stays for both butterflies of the pair. Its gate
-  // takes step[0] alone, which is 1 only while busy.
+  // takes step[0] alone, which is 1 only while busy, and sits behind the engine gate so that the pair
+  // registers keep the engine's clock path.
   assign pair_enable = step[0] | !rst_n;
 
   clock_gate u_pair_clock_gate (
-    .clk         (clk),
+    .clk         (gclk),
     .enable      (pair_enable),
     .test_enable (scan_en),
     .gclk        (pair_clk)
