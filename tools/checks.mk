@@ -6,6 +6,9 @@ DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 
 RESET_CHECK_DIR ?= $(BUILD)/checks
 
+# the bench with the clock gate assertions bound in, one run per command
+BENCH_SIMULATOR = $(SIMULATOR) --top prach_analyzer_tb
+
 .PHONY: reset-check test-reset-check
 
 # no control output unknown after reset, from an unknown start
