@@ -15,7 +15,8 @@ include flow/signoff.mk
 include flow/handoff.mk
 include eco/eco.mk
 
-.PHONY: all ci cases model-test bench signoff check-slvt check-slvt-final test-slvt-check
+.PHONY: all ci cases model-test bench check-clock-gates test-clock-gate-checks signoff check-slvt check-slvt-final \
+        test-slvt-check
 
 all: place
 
@@ -30,6 +31,15 @@ model-test:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
 
+# Every bench run again under the simulator, with the clock gate assertions bound into the RTL. They stay
+# out of design.json because sign-off's design check refuses a bench that binds into the design.
+check-clock-gates:
+	$(PYTHON) checks/clock_gate_runs --simulator "$(BENCH_SIMULATOR)" --models $(CELL_MODELS) \
+	  --work $(BUILD)/checks/clock_gates
+
+test-clock-gate-checks:
+	SIMULATOR="$(BENCH_SIMULATOR)" sh tests/clock_gate_checks_narrow_enable.sh $(CELL_MODELS)
+
 # SLVT share of the placed cells
 check-slvt: $(PNR_DIR)/4_place.def
 	checks/slvt_share $<
@@ -39,7 +49,8 @@ test-slvt-check:
 
 # landing checks: the RTL's bench, then the flow through placement and scan stitching, the stitched
 # netlist against the RTL, the early sign-off and the own checks that need no routing
-ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-power-budget-check bench
+ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-power-budget-check bench \
+    check-clock-gates test-clock-gate-checks
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check
 	$(MAKE) equivalence
@@ -50,7 +61,7 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-
               check-stage-margins check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
               test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
               test-hold-paths-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget \
-              test-power-budget-check
+              test-power-budget-check check-clock-gates test-clock-gate-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: layout
