@@ -178,3 +178,70 @@ follows the same form.
      - ``saturate`` run of the patched bench, on the patched RTL and on
        both netlists of the changed layout: more than 65,536 drops, reads
        at and after the limit, and ``CONFIG`` read exactly.
+
+Release 1.4 plan
+================
+
+The changed plan of release 1.4 (the power budget, 36 new clock gates, the
+SRAM clock chains and leads, the spare flops' scan enables and the targets)
+was reviewed before its RTL and flow changes were made, by a reviewer who had
+only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - FF_LEAD_ROW
+   * - New gates fed from the root cut the common clock path of the
+       butterfly paths (work set captures through the bank mux into the
+       butterfly, butterfly pairs into the set's write data). At 5% OCV each
+       picosecond of clock path that launch and capture no longer share
+       costs 0.1 ps, while the placement margin had 1.4 ps of room on the
+       500 worst paths.
+     - major
+     - The work sets' port and capture gates sit behind their lane's work
+       set gate, and the pair gate behind the engine gate, whose enables
+       hold theirs.
+     - Stage margins and sign-off setup on the release layout; the bound
+       assertions check the nested enables.
+   * - Leaving the spare flops' scan enables out of hold repair leaves a
+       hold miss in ``shift`` that the sign-off times, and a later change
+       that links a spare into a chain would meet it for real.
+     - minor
+     - The scan enables stay in hold repair (one buffer).
+     - Sign-off hold in ``shift`` at FF and SS.
+   * - The lane work set gates would keep only 12 flops each once their
+       sets' registers move to gates of their own, less than their own
+       clock pin saves.
+     - minor
+     - With the set gates nested behind it, the work set gate feeds them and
+       keeps its 16 enable and read-flag registers.
+     - Power budget of the release layout.
+   * - The budget's tables did not add up: the free-register breakdown
+       counted the 96 ``pclk`` registers, rounded spare flops below their
+       clock pins, and the tree's gain was taken pro rata although 0.68 mW
+       of the free tree are SRAM chains.
+     - minor
+     - The tables give both clocks, the spare flops at full precision and
+       the SRAM chains' share; the tree's expected gain is about 1.1 mW.
+     - Power budget of release 1.3 and of the release layout.
+   * - The leakage target did not say what 2.935 mW covers, and the hold
+       buffer target had no baseline or estimate for the new gated
+       branches (for example a lane's record register into the record
+       merge's gated bus registers).
+     - minor
+     - The specification splits the leakage into SRAM Liberty (2.836 mW)
+       and logic (0.099 mW) and gives release 1.3's hold buffers by cause.
+     - Sign-off goals on ``power_mw`` and ``leakage_power_mw``; the hold
+       buffer check with its limits.
+   * - The ingest beat gate is enabled by ``tready`` alone, which would miss
+       an occasion field that loads while a held first beat waits with
+       ``tready`` low.
+     - none
+     - No fault: every load behind that gate is qualified by ``accept``,
+       which is ``s_axis_tvalid`` and ``tready``.
+     - Bound assertion of the ingest beat gate, every bench run.

@@ -401,7 +401,14 @@ budget is what the placement margin (below) leaves: register-to-register
 paths met 1.0 ns with 54 to 80 ps to spare with ideal clocks, so 60 ps of
 skew still closes after repair. The insertion budget bounds the OCV cost,
 since 5% on 400 ps of unshared tree is 20 ps a side. Port budgets count from
-the mean arrival at the registers, so insertion delay does not eat into them.
+the mean arrival at the registers, so insertion delay does not eat into them,
+with one exception. The core reset's paths through the port gates to
+``s_axis_tready`` and ``rec_valid`` have a maximum delay of 1.0 ns that
+ignores clock latency, while the reset pin's budget starts at the mean
+arrival and the outputs' budget takes 450 ps. About 190 ps of wire and gates
+lie between the reset pin (north) and ``rec_valid`` (east), so the tree's
+mean insertion must stay under about 360 ps at SS on the sign-off's
+parasitics.
 
 The SRAM clock pins are not balanced with the registers. Each SRAM clock
 arrives 40 to 110 ps before the mean arrival at the ``clk_core`` registers at
@@ -1036,9 +1043,19 @@ cycle behaviour: the bench passes unchanged with the same lane, interval and
 latency cycles (6,321, 2,107, 6,330 and a spread of 0), and the netlist is
 proved equal to the RTL.
 
-Clock gates. 36 new ``clock_gate`` wrappers, each fed from the ``clk_core``
+Clock gates. 33 new ``clock_gate`` wrappers, each fed from the ``clk_core``
 root, with ``scan_en`` on the test enable and the module's synchronous reset
-ORed into the enable, as for the gates of the RTL freeze. A gated register
+ORed into the enable, as for the gates of the RTL freeze. No gate sits behind
+another: the tree builder balances every register to the deepest path, so a
+gate behind a gate deepens the whole tree by a gate's delay. A first layout
+with the work sets' gates behind the work set gate and a butterfly pair gate
+behind the engine gate had 57 ps more insertion delay at SS than release
+1.2, and the core reset's path to ``rec_valid``, which loses every
+picosecond of insertion (see Clock tree), missed by 7.1 ps. The work sets'
+gates therefore split from the engine's registers at the root, as the work
+set gate did before, and the butterfly pair registers stay behind the engine
+gate, because their paths into the engine's pipeline run close to the
+period. The work set gate keeps its 16 enable and read-flag registers. A gated register
 keeps its own load condition in its code, so the gate's enable has only to
 cover the loads of its registers. Each enable is the OR of those loads and
 comes from flops through at most three levels of logic, since the ICG
@@ -1083,11 +1100,11 @@ whose enable is true most cycles, stay on the free tree.
      - 1,632
      - 0.5 and 0.28, against 0.94
      - 1.05
-   * - each engine's occasion fields (3) and butterfly pairs (3)
-     - occasion fields; ``pair_b``, ``pair_d``
-     - 360
-     - 0.0002; 0.39 against 0.78
-     - 0.25
+   * - each engine's occasion fields (3)
+     - set, length, tag, sequence, threshold
+     - 126
+     - 0.0002
+     - 0.15
    * - control registers' access (1), APB bridge core side (1)
      - access, read value, request fields; core request and answer
      - 282
@@ -1096,8 +1113,11 @@ whose enable is true most cycles, stay on the free tree.
 
 The readouts' pass fields (117 flops, loaded at the start of a pass) move
 behind the readout gates that already cover that load (0.12 mW). The
-register clock pins should lose about 3.8 mW, and the free tree's 2.38 mW
-shrinks with its 2,328 registers, against the 1.95 mW that the target asks.
+register clock pins should lose about 3.7 mW. The free tree costs about
+0.53 uW a register beyond the SRAM chains, so taking 2,328 registers off it
+should save about 1.1 mW more, less the new gates' own clock pins and
+enables. Against the 1.95 mW that the target asks, that leaves room for
+open shares above the estimates.
 ``twiddle_wdata`` copied the request data every cycle and now loads with the
 request. Its value differs only before the first request, which no write can
 precede.
@@ -1108,9 +1128,10 @@ leads are judged at FF as well as at SS where the flow sets and pads them, so
 that no SRAM's write pins need hold buffers at FF (149 today, on lane 2's
 writes, whose leads are mid-band at SS and 13 to 25 ps at FF).
 
-Spare flip-flops. Their scan enables are left out of hold repair: they are off
-the chains and their outputs are unloaded, so hold at their scan enable
-serves nothing (one buffer today).
+Spare flip-flops. Their scan enables stay in hold repair. A spare flop is off
+the chains and its output unloaded, but the sign-off times hold at its scan
+enable in ``shift`` like any other, and a later change that links it into a
+chain needs that hold met. It costs one buffer today.
 
 Register polarity. The kit's scan flop has only an inverted output, so synthesis
 keeps an inverter behind most registers (10,980 ``INVx1``). Synthesis without
@@ -1122,7 +1143,16 @@ Targets. The release is judged on its own layout with the sign-off's
 parasitics: at most 17.2 mW that is not SRAM at TT on the sustained workload
 (``power_mw`` at most 142.0 with the SRAM lines at 124.80), leakage not
 above 2.935 mW, and at most 450 hold buffers, at most 150 of them on scan
-links.
+links. The leakage figure holds the SRAMs' typical-only Liberty (2.836 mW)
+and the logic (0.099 mW), so the logic's leakage may not grow: the new gates
+and their enables must leak no more than the hold buffers and chain buffers
+that come out. Release 1.3 has 635 hold buffers: 149 on lane 2's SRAM
+writes, 128 on scan links, 1 on a spare flop's scan enable and 357 on
+register paths, about 180 of them behind the stream and APB inputs and 110
+between gated and free branches. The new branches add such boundaries (for
+example a lane's record register, behind the readout gate, into the record
+merge's bus registers behind their own), so the SRAM leads at FF must give
+back more than the new branches take.
 
 Release 1.3 change
 ==================

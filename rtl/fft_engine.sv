@@ -71,8 +71,6 @@ module fft_engine (
   logic        gclk;
   logic        occasion_enable;
   logic        occasion_clk;
-  logic        pair_enable;
-  logic        pair_clk;
   logic [3:0]  stage;
   logic [9:0]  step;
   logic [10:0] length;
@@ -249,19 +247,8 @@ module fft_engine (
     pair_a.final_stage <= (stage == FINAL_STAGE);
   end
 
-  // The pair context moves on odd steps only, so it stays for both butterflies of the pair. Its gate
-  // takes step[0] alone, which is 1 only while busy, and sits behind the engine gate so that the pair
-  // registers keep the engine's clock path.
-  assign pair_enable = step[0] | !rst_n;
-
-  clock_gate u_pair_clock_gate (
-    .clk         (gclk),
-    .enable      (pair_enable),
-    .test_enable (scan_en),
-    .gclk        (pair_clk)
-  );
-
-  always_ff @(posedge pair_clk) begin
+  // The pair context moves on odd steps only, so it stays for both butterflies of the pair.
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       pair_b.valid <= 1'b0;
       pair_d.valid <= 1'b0;

@@ -251,9 +251,9 @@ module lane #(
     end
   end
 
-  // Each set has its own gates for its port registers and its captures, behind the work set gate, whose
-  // enable holds both of theirs, so that their registers share the clock path of the set's other
-  // registers and of the engine up to that gate. At every start the engine takes the
+  // Each set has its own gates for its port registers and its captures. They take the clock from the root
+  // as the work set gate does, because a gate behind a gate deepens the whole tree by a gate's delay. At
+  // every start the engine takes the
   // fill set and fill_set toggles, so while the engine is busy its set is the other one. The port gate reads
   // that from fill_set, because a load on engine_set, which selects the engine's read data, cost about 500
   // cells of timing repair in synthesis.
@@ -270,14 +270,14 @@ module lane #(
     assign capture_enable = (|set_sampled[index]) | !rst_n;
 
     clock_gate u_port_clock_gate (
-      .clk         (set_clk),
+      .clk         (clk),
       .enable      (port_enable),
       .test_enable (scan_en),
       .gclk        (port_clk)
     );
 
     clock_gate u_capture_clock_gate (
-      .clk         (set_clk),
+      .clk         (clk),
       .enable      (capture_enable),
       .test_enable (scan_en),
       .gclk        (capture_clk)

@@ -138,8 +138,6 @@ module lane_gate_checks (
   input logic            fill_set,
   input logic            fill_bank,
   input logic [1:0][1:0] set_sampled,
-  input logic            set_gate_enable,
-  input logic            set_gate_test,
   input logic [1:0]      port_gate_enable,
   input logic [1:0]      port_gate_test,
   input logic [1:0]      capture_gate_enable,
@@ -157,10 +155,6 @@ module lane_gate_checks (
   input logic            request_gate_test
 );
 
-  logic set_open;
-
-  assign set_open = set_gate_enable | set_gate_test;
-
   // The port gate reads the engine's set from fill_set.
   engine_set_not_fill_set: assert property (@(posedge clk) engine_busy |-> engine_set != fill_set)
     else $error("engine_set equals fill_set while the engine is busy, which u_port_clock_gate relies on");
@@ -174,9 +168,8 @@ module lane_gate_checks (
     logic [1:0]      addr_load;
     logic [1:0][1:0] wdata_load;
 
-    // nested behind the work set gate
-    assign port_open = set_open & (port_gate_enable[index] | port_gate_test[index]);
-    assign capture_open = set_open & (capture_gate_enable[index] | capture_gate_test[index]);
+    assign port_open = port_gate_enable[index] | port_gate_test[index];
+    assign capture_open = capture_gate_enable[index] | capture_gate_test[index];
 
     // loads as the port registers take them
     assign engine_selected = engine_busy & (engine_set == 1'(index));
@@ -226,36 +219,14 @@ endmodule
 
 module fft_engine_gate_checks (
   input logic       clk,
-  input logic       rst_n,
   input logic       start,
-  input logic       busy,
-  input logic       odd_step,
-  input logic       engine_gate_enable,
-  input logic       engine_gate_test,
   input logic       occasion_gate_enable,
-  input logic       occasion_gate_test,
-  input logic       pair_gate_enable,
-  input logic       pair_gate_test
+  input logic       occasion_gate_test
 );
-
-  logic pair_open;
-
-  // nested behind the engine gate
-  assign pair_open = (engine_gate_enable | engine_gate_test) & (pair_gate_enable | pair_gate_test);
-
-  // The pair gate takes step[0] alone.
-  odd_step_while_busy: assert property (@(posedge clk) odd_step |-> busy)
-    else $error("step[0] is 1 while the engine is idle, which u_pair_clock_gate relies on");
 
   u_occasion_clock_gate_fields: assert property (@(posedge clk)
     start |-> occasion_gate_enable | occasion_gate_test)
     else $error("clock gate u_occasion_clock_gate closed at a load of set, length, tag, seq, threshold");
-
-  u_pair_clock_gate_valid: assert property (@(posedge clk) !rst_n | odd_step |-> pair_open)
-    else $error("clock gate u_pair_clock_gate closed at a load of pair_b.valid, pair_d.valid");
-
-  u_pair_clock_gate_pair: assert property (@(posedge clk) rst_n & odd_step |-> pair_open)
-    else $error("clock gate u_pair_clock_gate closed at a load of pair_b, pair_d");
 
 endmodule
 
@@ -380,8 +351,6 @@ bind lane lane_gate_checks u_gate_checks (
   .fill_set            (fill_set),
   .fill_bank           (fill_bank),
   .set_sampled         (set_sampled),
-  .set_gate_enable     (u_set_clock_gate.enable),
-  .set_gate_test       (u_set_clock_gate.test_enable),
   .port_gate_enable    ({g_set[1].u_port_clock_gate.enable, g_set[0].u_port_clock_gate.enable}),
   .port_gate_test      ({g_set[1].u_port_clock_gate.test_enable, g_set[0].u_port_clock_gate.test_enable}),
   .capture_gate_enable ({g_set[1].u_capture_clock_gate.enable, g_set[0].u_capture_clock_gate.enable}),
@@ -399,16 +368,9 @@ bind lane lane_gate_checks u_gate_checks (
 
 bind fft_engine fft_engine_gate_checks u_gate_checks (
   .clk                  (clk),
-  .rst_n                (rst_n),
   .start                (start),
-  .busy                 (busy),
-  .odd_step             (step[0]),
-  .engine_gate_enable   (u_clock_gate.enable),
-  .engine_gate_test     (u_clock_gate.test_enable),
   .occasion_gate_enable (u_occasion_clock_gate.enable),
-  .occasion_gate_test   (u_occasion_clock_gate.test_enable),
-  .pair_gate_enable     (u_pair_clock_gate.enable),
-  .pair_gate_test       (u_pair_clock_gate.test_enable)
+  .occasion_gate_test   (u_occasion_clock_gate.test_enable)
 );
 
 bind lane_readout lane_readout_gate_checks u_gate_checks (
