@@ -203,11 +203,15 @@ only the requirements and the plan.
        costs 0.1 ps, while the placement margin had 1.4 ps of room on the
        500 worst paths.
      - major
-     - The work sets' port and capture gates sit behind their lane's work
-       set gate, and the pair gate behind the engine gate, whose enables
-       hold theirs.
-     - Stage margins and sign-off setup on the release layout; the bound
-       assertions check the nested enables.
+     - First taken as proposed: the work sets' gates behind the work set
+       gate and the pair gate behind the engine gate. That layout's tree was
+       57 ps deeper at SS, because every register is balanced to the
+       deepest path, and the core reset's path to ``rec_valid`` missed by
+       7.1 ps. Final fix: no gate behind a gate; the work sets' gates split
+       from the engine's registers at the root as the work set gate did in
+       release 1.3, and the pair registers stay behind the engine gate (no
+       pair gate).
+     - Stage margins and sign-off setup on the release layout.
    * - Leaving the spare flops' scan enables out of hold repair leaves a
        hold miss in ``shift`` that the sign-off times, and a later change
        that links a spare into a chain would meet it for real.
