@@ -13,15 +13,22 @@ set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 set block [ord::get_db_block]
 
 # The tree builder would give the SRAMs a tree of their own. Their clock pins are taken off for the build,
-# and each then gets a short chain of buffers from the ungated register tree, from the net above its nearest
-# leaf whose arrival lets the SRAM clock come the planned lead ahead of the registers. Their inputs need
+# and each group of SRAMs (an abutted pair, or one alone) then gets a short chain of buffers from the ungated
+# register tree, from the net above its nearest leaf whose arrival lets the SRAM clock come the planned lead
+# ahead of the registers. The chain's last buffer drives the clock pins of the whole group. Their inputs need
 # 50 ps of hold and have over 600 ps of setup slack, so hold there needs few buffers.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend srams [list $pin [[$pin getNet] getName]]
-    $pin disconnect
+    lappend srams $inst
+  }
+}
+set groups [sram_groups $srams]
+set group_clocks {}
+foreach group $groups {
+  lappend group_clocks [[[[lindex $group 0] findITerm clk] getNet] getName]
+  foreach sram $group {
+    [$sram findITerm clk] disconnect
   }
 }
 
@@ -64,38 +71,62 @@ keep_spare_flops
 estimate_parasitics -placement
 read_mode_constraints 1
 
-# A chain of clock buffers from the tap's driver to the SRAM pin: pads buffers beside the driver for delay,
-# then one buffer for each span of the wire
-proc build_sram_clock {index pin tap pads} {
+# A chain of clock buffers from the tap's driver to the group's clock pins: one buffer at the end of each span
+# of the wire, the last amid the pins, and the pads for delay ahead of that last one. Each SRAM clock pin
+# loads 25 fF, so the long wires end on buffer inputs, only the last buffer drives the pins, and a pad drives
+# a buffer beside it, which keeps its delay near the 15 ps that the loop below counts on.
+proc group_center {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [iterm_center $pin] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+}
+
+proc build_sram_clock {index pins tap pads} {
   global block flow
   set dbu [$block getDbUnitsPerMicron]
   lassign [iterm_center [net_driver $tap]] from_x from_y
-  lassign [iterm_center $pin] to_x to_y
+  lassign [group_center $pins] to_x to_y
   set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
   set count [expr {max(1, int(ceil($length / $flow(sram_clock_span))))}]
   set chain_master [[ord::get_db] findMaster $flow(sram_clock_buffer)]
   set pad_master [[ord::get_db] findMaster $flow(sram_clock_pad_buffer)]
+  set stages {}
+  for {set step 1} {$step < $count} {incr step} {
+    lappend stages [list $chain_master $step]
+  }
+  for {set step 0} {$step < $pads} {incr step} {
+    lappend stages [list $pad_master $count]
+  }
+  lappend stages [list $chain_master $count]
   set net $tap
   set insts {}
-  for {set step 0} {$step < $pads + $count} {incr step} {
-    set master [expr {$step < $pads ? $pad_master : $chain_master}]
-    set buffer [odb::dbInst_create $block $master sram_clock_buffer_${index}_$step]
+  foreach stage $stages {
+    lassign $stage master along
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_${index}_[llength $insts]]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block sram_clock_${index}_$step]
+    set net [odb::dbNet_create $block sram_clock_${index}_[llength $insts]]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    set along [expr {max(0, $step - $pads)}]
     $buffer setLocation [expr {$from_x + ($to_x - $from_x) * $along / $count}] \
       [expr {$from_y + ($to_y - $from_y) * $along / $count}]
     $buffer setPlacementStatus PLACED
     lappend insts $buffer
   }
-  $pin connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
   return $insts
 }
 
-proc remove_sram_clock {pin insts} {
-  $pin disconnect
+proc remove_sram_clock {pins insts} {
+  foreach pin $pins {
+    $pin disconnect
+  }
   foreach inst $insts {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
@@ -103,18 +134,19 @@ proc remove_sram_clock {pin insts} {
   }
 }
 
-# Candidate taps of each SRAM: the nets above its nearest leaf and the leaf itself, the port's net left out
-set dbu [$block getDbUnitsPerMicron]
-set lead_arrival [expr {[mean_clock_arrival clk_core func_ss] - $flow(sram_clock_lead)}]
-set chains {}
-set index 0
-foreach sram $srams {
-  lassign $sram pin clock
+# A group's chain from the first of its candidate taps, the nets above the leaf nearest to its pins and the
+# leaf itself (the port's net left out), that is not late with a guess of 30 ps a buffer; the tap is
+# corrected below from the built chain
+proc new_sram_chain {index group clock lead_arrival} {
+  global block flow
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [lmap sram $group {$sram findITerm clk}]
+  set names [join [lmap sram $group {$sram getName}] " and "]
   set leaves [ungated_leaves [$block findNet $clock]]
   if {[llength $leaves] == 0} {
-    error "cts: no ungated leaf of $clock for [[$pin getInst] getName]"
+    error "cts: no ungated leaf of $clock for $names"
   }
-  lassign [iterm_center $pin] x y
+  lassign [group_center $pins] x y
   set best {}
   foreach leaf $leaves {
     lassign [iterm_center [lindex $leaf 1]] leaf_x leaf_y
@@ -127,9 +159,8 @@ foreach sram $srams {
   foreach net [concat [lrange [lindex $best 0 2] 1 end] [list [lindex $best 0 0]]] {
     lappend candidates [list $net [slow_arrival [net_driver $net]]]
   }
-  puts "cts: taps of [[$pin getInst] getName] at SS: [lmap candidate $candidates {
+  puts "cts: taps of $names at SS: [lmap candidate $candidates {
     format {%s %.1f} [[lindex $candidate 0] getName] [lindex $candidate 1]}]"
-  # first the latest tap that is not late with a guess of 30 ps a buffer, corrected below from the built chain
   set tap [lindex [lsort -real -index 1 $candidates] 0 0]
   foreach candidate [lsort -real -index 1 $candidates] {
     lassign [iterm_center [net_driver [lindex $candidate 0]]] tap_x tap_y
@@ -139,40 +170,81 @@ foreach sram $srams {
       set tap [lindex $candidate 0]
     }
   }
-  set insts [build_sram_clock $index $pin $tap 0]
-  lappend chains [list $index $pin $candidates $tap 0 $insts]
+  list $index $group $clock $candidates $tap 0 [build_sram_clock $index $pins $tap 0]
+}
+
+set lead_arrival [expr {[mean_clock_arrival clk_core func_ss] - $flow(sram_clock_lead)}]
+set chains {}
+set registers {}
+set index 0
+foreach group $groups clock $group_clocks {
+  lappend chains [new_sram_chain $index $group $clock $lead_arrival]
   incr index
 }
+set next_index $index
 global_connect
 detailed_placement
 estimate_parasitics -placement
+foreach group $groups {
+  foreach sram $group {
+    dict set registers [$sram getName] [write_registers $sram]
+  }
+}
 
-# An SRAM clocked too early gets padding buffers, one too late the next earlier tap. The chains load the
-# upper tree, so the registers' mean arrival is taken again in each round.
-for {set round 0} {$round < 6} {incr round} {
-  set lead_arrival [expr {[mean_clock_arrival clk_core func_ss] - $flow(sram_clock_lead)}]
+# A group clocked too early at SS gets padding buffers, one too late at SS or too late for its writes' hold at
+# FF fewer pads or the next earlier tap. Pads are added only while the FF lead keeps its bound. A pair still
+# late on its earliest tap without pads, since its last buffer drives two pins, is split into two chains of
+# one SRAM each, and a single SRAM there is left as it is. The chains load the upper tree, so the registers'
+# mean arrival is taken again in each round.
+for {set round 0} {$round < 8} {incr round} {
+  set mean [mean_clock_arrival clk_core func_ss]
+  set lead_arrival [expr {$mean - $flow(sram_clock_lead)}]
   set changed 0
   set updated {}
   foreach chain $chains {
-    lassign $chain index pin candidates tap pads insts
-    set miss [expr {[slow_arrival $pin] - $lead_arrival}]
-    if {$miss < -$flow(sram_clock_tolerance)} {
-      incr pads [expr {max(1, int(round(-$miss / $flow(sram_clock_pad_delay))))}]
-    } elseif {$miss > $flow(sram_clock_tolerance)} {
-      set sorted [lsort -real -index 1 $candidates]
-      set position [lsearch -exact -index 0 $sorted $tap]
+    lassign $chain index group clock candidates tap pads insts
+    lassign [sram_leads $group $mean $registers] least greatest fast
+    set late [expr {$flow(sram_clock_lead) - $least}]
+    set short [expr {$flow(sram_clock_fast_low) - $fast}]
+    set sorted [lsort -real -index 1 $candidates]
+    set position [lsearch -exact -index 0 $sorted $tap]
+    set pins [lmap sram $group {$sram findITerm clk}]
+    if {$late > $flow(sram_clock_tolerance) || $short > 0} {
       if {$pads > 0} {
-        set pads [expr {max(0, $pads - int(round($miss / $flow(sram_clock_pad_delay))))}]
+        set fewer [expr {max(1, round($late / $flow(sram_clock_pad_delay)),
+          int(ceil($short / $flow(sram_clock_pad_delay_fast))))}]
+        set pads [expr {max(0, $pads - $fewer)}]
       } elseif {$position > 0} {
         set tap [lindex $sorted [expr {$position - 1}] 0]
+      } elseif {[llength $group] > 1} {
+        puts [format "cts: %s split, %.1f ps ahead at SS and %.1f at FF on the earliest tap" \
+          [join [lmap sram $group {$sram getName}] " and "] $least $fast]
+        remove_sram_clock $pins $insts
+        foreach sram $group {
+          lappend updated [new_sram_chain $next_index [list $sram] $clock $lead_arrival]
+          incr next_index
+        }
+        incr changed
+        continue
+      } else {
+        lappend updated $chain
+        continue
       }
+    } elseif {-$late > $flow(sram_clock_tolerance)} {
+      set more [expr {min(round(-$late / $flow(sram_clock_pad_delay)),
+        int(floor(-$short / $flow(sram_clock_pad_delay_fast))))}]
+      if {$more <= 0} {
+        lappend updated $chain
+        continue
+      }
+      incr pads $more
     } else {
       lappend updated $chain
       continue
     }
-    remove_sram_clock $pin $insts
-    set insts [build_sram_clock $index $pin $tap $pads]
-    lappend updated [list $index $pin $candidates $tap $pads $insts]
+    remove_sram_clock $pins $insts
+    set insts [build_sram_clock $index $pins $tap $pads]
+    lappend updated [list $index $group $clock $candidates $tap $pads $insts]
     incr changed
   }
   set chains $updated
@@ -184,12 +256,13 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-set lead_arrival [expr {[mean_clock_arrival clk_core func_ss] - $flow(sram_clock_lead)}]
+set mean [mean_clock_arrival clk_core func_ss]
 foreach chain $chains {
-  lassign $chain index pin candidates tap pads insts
-  puts [format "cts: %s on %s through %d buffers, %.1f ps ahead of the registers' mean at SS" \
-    [[$pin getInst] getName] [$tap getName] [llength $insts] \
-    [expr {$lead_arrival + $flow(sram_clock_lead) - [slow_arrival $pin]}]]
+  lassign $chain index group clock candidates tap pads insts
+  lassign [sram_leads $group $mean $registers] least greatest fast
+  puts [format "cts: %s on %s through %d buffers, %.1f to %.1f ps ahead of the registers' mean at SS, %.1f ps\
+    ahead of the earliest write register at FF" [join [lmap sram $group {$sram getName}] " and "] \
+    [$tap getName] [llength $insts] $least $greatest $fast]
 }
 
 # Scan chains ordered again by clock leaf, with the shift mode's fast-corner arrivals

@@ -18,10 +18,14 @@ tee -file $reports/7_global_route_congestion.txt \
 estimate_parasitics -global_routing
 report_stage 7_global_route_first
 
-# SRAM clocks padded into their band, where the global-route estimate lies within a few ps of sign-off's
-set leads [pad_sram_clocks $flow(sram_clock_route_low) $flow(sram_clock_route_high) $flow(sram_clock_route_rounds)]
-puts [format "sram clock: leads %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}[dict values $leads]] \
-  [tcl::mathfunc::max {*}[dict values $leads]]]
+# SRAM clocks padded into their band at SS and kept above the writes' bound at FF, where the global-route
+# estimate lies within a few ps of sign-off's
+set leads [pad_sram_clocks $flow(sram_clock_route_low) $flow(sram_clock_route_high) $flow(sram_clock_fast_low) \
+  $flow(sram_clock_route_rounds)]
+puts [format "sram clock: leads %.1f to %.1f ps at SS, from %.1f ps at FF" \
+  [tcl::mathfunc::min {*}[lmap lead [dict values $leads] {lindex $lead 0}]] \
+  [tcl::mathfunc::max {*}[lmap lead [dict values $leads] {lindex $lead 1}]] \
+  [tcl::mathfunc::min {*}[lmap lead [dict values $leads] {lindex $lead 2}]]]
 
 # repair on the global routes, which are then updated where cells changed
 global_route -start_incremental

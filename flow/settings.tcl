@@ -62,6 +62,16 @@ set flow(sram_clock_tolerance) 10
 set flow(sram_clock_route_low) 60
 set flow(sram_clock_route_high) 105
 set flow(sram_clock_route_rounds) 4
+# The writes' hold is judged at FF, on the lead of each SRAM clock over the earliest register that writes into
+# it, both midway between early and late. A write pin needs 50 ps of hold, 10 ps of uncertainty and the 5 ps
+# margin. The shortest write path takes 38 ps at FF with the early derate (clock to QN 30 ps, and the 8 ps of
+# the quickest pin's inverter and wire). The 5% derates on the unshared clock paths cost about 0.05 x (160 +
+# 120) = 14 ps at FF, less the 4 ps that the shared root gives back. So the lead must be at least
+# 65 - 38 + 14 - 4 = 37 ps at FF, or hold repair pads the writes. A pad ahead of a chain's last buffer moved
+# the FF lead by 13 to 14 ps on the global routes, so a pad is only added where the FF lead keeps 15 ps above
+# the bound.
+set flow(sram_clock_fast_low) 37
+set flow(sram_clock_pad_delay_fast) 15
 # the longest wire of a chain (um), the chain's buffer, the padding buffer and its delay at SS for the first
 # correction (ps). Chains of BUFx12f took 0.7 mW more clock power than the single BUFx4 of release 1.0.
 set flow(sram_clock_span) 60
