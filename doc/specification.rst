@@ -412,18 +412,35 @@ to 70, 85, 100 and 115 ps at the tree, hold repair there placed 812, 398, 363
 and 356 buffers. Too early a clock costs hold on the read side instead, where
 the data reaches capture flops that are clocked later.
 
-Each SRAM gets a short chain of BUFx8 clock buffers from the ungated
-register tree, taken from the net above its nearest leaf whose arrival fits,
-with no wire of the chain longer than 60 um. The tree's stage aims at 85 ps
-(within 10) and times the built chains again after each change, adding a
-padding buffer (BUFx4) for about every 15 ps that an SRAM is early and moving a late
-one up the tree. Its estimate reads the leads 6 to 40 ps smaller than the
-sign-off does, while the global routes read them within 6 ps. So the
-global-route stage keeps every lead between 60 and 105 ps before its repair,
-adding or taking out one padding buffer an SRAM in each of up to four
-rounds. On the global routes a padding buffer moves a lead by 15 to 35 ps,
-so the band is wider than that. A narrower band (89 to 101 ps) let the
-leads swing by a buffer from round to round.
+Each SRAM gets its clock through a short chain of BUFx8 clock buffers from
+the ungated register tree, taken from the net above its nearest leaf whose
+arrival fits, with no wire of the chain longer than 60 um. Two SRAMs that
+are placed back to back share one chain, whose last buffer stands between
+them and drives both clock pins. The floorplan's two rows hold 10 such pairs.
+A pair that is still late on the earliest tap is split into two chains, and
+in the first layout with shared chains four pairs at the far end of the
+rows were split, which left 16 chains for 22 SRAMs. Each buffer of a
+chain ends a span of its wire, so the long wires end on buffer inputs and
+only the last buffer drives the 25 fF clock pins. Padding buffers (BUFx4)
+go ahead of that last buffer, where each moves the lead by about 15 ps at SS.
+The tree's stage aims at 85 ps (within 10) and times the built chains again
+after each change, adding a padding buffer for about every 15 ps that an
+SRAM is early and moving a late one up the tree. The global-route stage,
+whose estimate reads the leads within 6 ps of the sign-off, keeps every
+lead between 60 and 105 ps, adding or taking out one padding buffer a chain
+in each of up to four rounds.
+
+The leads are judged at FF as well, where the writes' hold binds. Every
+SRAM clock must lead the earliest register that writes into it by at least
+37 ps at FF, both taken midway between early and late. A write pin needs
+50 ps of hold, 10 ps of uncertainty and the 5 ps margin, the shortest write
+path takes 38 ps (clock to output 30 ps, and 8 ps of inverter and wire), and
+the derates on the unshared clock paths cost about 14 ps, of which the
+shared root gives back 4. A chain that falls short at FF loses a pad or
+moves up the tree, and a pad is added only where the FF lead stays 15 ps
+above the bound. Setting the leads at SS alone had left two SRAMs of lane 2
+leading their write registers by only 13 to 25 ps at FF, and their writes
+took 149 hold buffers.
 
 Clock transition is limited to 100 ps at every clock pin and clock buffer
 input, at SS and in both modes. The constraints set it with
