@@ -12,6 +12,39 @@ global_placement -timing_driven -density $flow(place_density) -random_seed $flow
 # spare cell groups at their planned places, legal with the rest and then fixed
 source [file join [file dirname [info script]] spares.tcl]
 place_spares $results/4_place_global.def $results/spare_plan.txt
+
+# The core reset reaches s_axis_tready and rec_valid through an AND after each port flop, on a maximum
+# delay that ignores clock latency, while the reset pin's budget starts at the tree's mean arrival, so
+# these paths have no picosecond to spare. The timing-driven placement once left the rec_valid AND 80 um
+# south of its pin, so the AND and the buffers between it and the pin are put at the pin before
+# legalization.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port {s_axis_tready rec_valid} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$bterm getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      error "place: no gate drives $port"
+    }
+    set inst [$driver getInst]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      puts "place: [$inst getName] ($master) put at $port"
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
 detailed_placement
 fix_spares
 estimate_parasitics -placement

@@ -51,6 +51,13 @@ set flow(spare_reach) 30
 set flow(clock_max_skew) 30
 # at the clock pins, sign-off's limit at the typical corner
 set flow(clock_max_slew) 60
+# Sink clusters at the lowest level of the tree: up to 32 sinks over 80 um. The clock gates of release 1.4
+# split the registers into many small groups, and with the builder's own clusters (16 sinks a leaf buffer on
+# average, against 31 before) the tree had 680 leaf buffers, depth 7 to 9 and 311 to 331 ps of latency at
+# the tree's estimate, which the core reset's path to the port gates could not take. On the same placed
+# database these clusters gave 563 leaf buffers, depth 6 to 7 and 289 to 303 ps.
+set flow(clock_cluster_size) 32
+set flow(clock_cluster_diameter) 80
 # SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps) at the tree, and the band
 # kept on the global routes, where padding buffers are added or taken out one a round. The tree's estimate
 # read each lead 6 to 40 ps smaller than sign-off, the global routes within 6 ps. Hold buffers after the tree
