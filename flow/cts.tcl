@@ -62,7 +62,8 @@ set spare_flops [disconnect_spare_clocks]
 
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
   -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew) \
-  -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter)
+  -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
+  -tree_buf $flow(clock_tree_buffer)
 
 # spare flops on the leaves nearest to them, kept from repair from here on
 connect_spare_clocks $spare_flops

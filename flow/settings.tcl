@@ -58,6 +58,10 @@ set flow(clock_max_slew) 60
 # database these clusters gave 563 leaf buffers, depth 6 to 7 and 289 to 303 ps.
 set flow(clock_cluster_size) 32
 set flow(clock_cluster_diameter) 80
+# The tree's own buffers above the leaves. Left to the builder, its upper levels were BUFx8 driving 40 fF of
+# long wire (67 ps a stage at sign-off), and the tree stood at 332 to 349 ps on one placed database, where
+# BUFx16f gave 267 to 286 ps. The core reset's path to rec_valid loses every picosecond of it.
+set flow(clock_tree_buffer) BUFx16f_ASAP7_75t_L
 # SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps) at the tree, and the band
 # kept on the global routes, where padding buffers are added or taken out one a round. The tree's estimate
 # read each lead 6 to 40 ps smaller than sign-off, the global routes within 6 ps. Hold buffers after the tree

@@ -23,6 +23,8 @@ SPARE_PREFIX = "spare_"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 MACRO = re.compile(r"^fakeram")
+# half a group's span along its rows (um), kept clear of a row's end when a centre is moved onto the rows
+SPARE_MARGIN = 3.0
 # nets with more loads than this (clocks, resets, scan enable, wide selects) carry no unit
 UNIT_NET_FANOUT = 16
 
@@ -89,6 +91,41 @@ def read_def(path):
         nets[match.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in
                                                   re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
     return scale, components, nets
+
+
+def read_rows(path):
+    """the placement rows of a DEF as boxes (x0, y0, x1, y1) in um"""
+    text = Path(path).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise DefError(f"{path}: no UNITS")
+    scale = float(units.group(1))
+    starts = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)",
+                             text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        starts.append((x, y, x + count * step))
+    heights = sorted({y for _, y, _ in starts})
+    if len(heights) < 2:
+        raise DefError(f"{path}: fewer than two row heights")
+    height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    return [(x0 / scale, y / scale, x1 / scale, (y + height) / scale) for x0, y, x1 in starts]
+
+
+def snap_to_rows(point, rows, margin):
+    """the point of the rows nearest to a planned centre, with room for a group's span on either side, so that
+    a centre over a macro moves to the nearest rows instead of wherever legalization would push its group"""
+    best = None
+    for x0, y0, x1, y1 in rows:
+        low, high = x0 + margin, x1 - margin
+        if low > high:
+            low = high = (x0 + x1) / 2
+        x = min(max(point[0], low), high)
+        y = min(max(point[1], y0), y1)
+        distance = abs(x - point[0]) + abs(y - point[1])
+        if best is None or distance < best[0]:
+            best = (distance, (x, y))
+    return best[1]
 
 
 def logic_cells(components):
@@ -188,6 +225,7 @@ def plan(args):
     share = float(settings["spare_plan_share"])
     reach = float(settings["spare_plan_reach"])
     _, components, nets = read_def(args.def_file)
+    rows = read_rows(args.def_file)
     unit = cell_units(components, nets)
     cells = logic_cells(components)
     counts = Counter(unit.values())
@@ -197,7 +235,7 @@ def plan(args):
     # centres over all registers, as many as the share asks for, or more until every register is within reach
     count = total
     while True:
-        centers = centers_for(points, count)
+        centers = [snap_to_rows(center, rows, SPARE_MARGIN) for center in centers_for(points, count)]
         worst = max(min(manhattan(p, c) for c in centers) for p in points)
         if worst <= reach:
             break
@@ -223,7 +261,7 @@ def plan(args):
         if left.get(name, 0) <= 0:
             continue
         own = [(x, y) for x, y, n in registers if n == name]
-        candidates = centers_for(own, seats[name])
+        candidates = [snap_to_rows(center, rows, SPARE_MARGIN) for center in centers_for(own, seats[name])]
         candidates.sort(key=lambda c: -min(manhattan(c, g[1:3]) for g in groups))
         for center in candidates[:left[name]]:
             groups.append([name, center[0], center[1], "share"])
