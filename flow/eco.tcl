@@ -23,6 +23,35 @@ repair_design
 # Only paths under the target change, so that slack counted at an earlier stage is not given away for area.
 repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 repair_hold $flow(hold_margin) -hold_missed_only
+
+# Leakage recovery. Repair takes SLVT cells wherever they gain time, and the block's leakage may not grow
+# past release 1.3's, so an SLVT cell whose outputs keep the recovery slack in every mode goes back to its
+# LVT twin, which has the same footprint and pins. Each swap costs a few ps on paths that have at least
+# that much to spare, and the repair after it mends any that does not.
+set recovered 0
+foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
+  set twin [[ord::get_db] findMaster [string map {_75t_SL _75t_L} [get_property $inst ref_name]]]
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {$twin eq "NULL" || [$db_inst isDoNotTouch]} {
+    continue
+  }
+  set worst {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst ne "" && $worst >= $flow(leakage_recovery_slack)} {
+    $db_inst swapMaster $twin
+    incr recovered
+  }
+}
+puts "eco: $recovered SLVT cells back to LVT"
+repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -25,7 +25,9 @@ foreach port {s_axis_tready rec_valid} {
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set net [$bterm getNet]
+  set port_net [$bterm getNet]
+  set net $port_net
+  set chain {}
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -42,7 +44,25 @@ foreach port {s_axis_tready rec_valid} {
       puts "place: [$inst getName] ($master) put at $port"
       break
     }
+    lappend chain $inst
     set net [[$inst findITerm A] getNet]
+  }
+  # Buffers and pairs of inverters that the placement's repair put between the gate and a pin 80 um away
+  # serve nothing at the pin, so the gate drives the pin's net again.
+  set inverters [llength [lsearch -all [lmap inst $chain {[$inst getMaster] getName}] INV*]]
+  if {[llength $chain] > 0 && $inverters % 2 == 0 && [llength [$net getITerms]] == 2} {
+    set output [driver_of $net]
+    foreach inst $chain {
+      set out_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$out_net ne $port_net && [llength [$out_net getITerms]] == 0} {
+        odb::dbNet_destroy $out_net
+      }
+    }
+    $output disconnect
+    odb::dbNet_destroy $net
+    $output connect $port_net
+    puts "place: [llength $chain] buffers and inverters taken out between [[$output getInst] getName] and $port"
   }
 }
 detailed_placement

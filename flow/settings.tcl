@@ -114,3 +114,6 @@ set flow(setup_target_eco) 30
 # routed change repairs on sign-off's parasitics, and sign-off then read 5.1 ps at FF. Every stage repairs
 # only the ends under this margin.
 set flow(hold_margin) 5
+# setup slack (ps) that an SLVT cell's outputs must keep in every mode for it to go back to LVT in the
+# change stage; a path of 1.0 ns holds about ten such cells at 5 to 10 ps each
+set flow(leakage_recovery_slack) 100

@@ -153,6 +153,7 @@ proc disconnect_spare_clocks {} {
 }
 
 proc connect_spare_clocks {flops} {
+  global flow
   set groups {}
   foreach flop $flops {
     lassign $flop pin clock
@@ -177,6 +178,10 @@ proc connect_spare_clocks {flops} {
     set best {}
     foreach leaf [dict get $leaves_of $clock] {
       set net [lindex $leaf 0]
+      # a leaf keeps the tree's cluster limit with the group's flops on it, or its slew grows past the aim
+      if {[llength [$net getITerms]] - 1 + [llength $members] > $flow(clock_cluster_size)} {
+        continue
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
@@ -187,6 +192,9 @@ proc connect_spare_clocks {flops} {
           set best [list $net $distance]
         }
       }
+    }
+    if {$best eq ""} {
+      error "spares: no leaf of $clock has room for group $group"
     }
     foreach member $members {
       [lindex $member 0] connect [lindex $best 0]
