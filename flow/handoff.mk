@@ -10,7 +10,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_TIMER ?= sta -no_splash -threads 1 -exit
 
-.PHONY: handoff handoff-views check-handoff check-handoff-timing check-handoff-views test-handoff-check
+.PHONY: handoff handoff-views check-handoff check-handoff-timing check-handoff-views test-handoff-check \
+        handoff-compare test-handoff-compare
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory check-handoff
@@ -74,3 +75,13 @@ test-handoff-check:
 	TIMER="$(HANDOFF_TIMER)" sh tests/handoff_timing_budget.sh $(HANDOFF_DIR) $(HANDOFF_SIGNOFF_DIR)/timing $(TECH_DIR) || status=1; \
 	sh tests/handoff_views_moved_pin.sh $(HANDOFF_DIR) $(TECH_DIR) || status=1; \
 	exit $$status
+
+# The views of this spin against an earlier release's (HANDOFF_BEFORE, its hand-off folder): the abstract
+# must be equal but for the order of its pins, and the chains keep their ports and clocks.
+handoff-compare:
+	@test -n "$(HANDOFF_BEFORE)" || { echo "handoff-compare: set HANDOFF_BEFORE to the earlier release's views"; exit 1; }
+	$(PYTHON) eco/compare_views.py --spin --release $(HANDOFF_BEFORE) --change $(HANDOFF_DIR) \
+	  --out $(HANDOFF_DIR)/views_against_release.txt
+
+test-handoff-compare:
+	sh tests/compare_views_spin_chain_clock.sh
