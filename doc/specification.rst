@@ -408,7 +408,21 @@ ignores clock latency, while the reset pin's budget starts at the mean
 arrival and the outputs' budget takes 450 ps. About 190 ps of wire and gates
 lie between the reset pin (north) and ``rec_valid`` (east), so the tree's
 mean insertion must stay under about 360 ps at SS on the sign-off's
-parasitics.
+parasitics, and under about 320 ps for the release's 25 ps of setup margin.
+The placement therefore puts each port gate (the AND after the port flop)
+at its pin and takes out the buffers and inverter pairs that the
+timing-driven placement had put in front of it, since on one layout that
+placement left the ``rec_valid`` gate 80 um south of its pin.
+
+The clock gates of release 1.4 split the registers into many small groups.
+With the tree builder's own clusters the tree had 680 leaf buffers (16
+sinks each on average, against 31 in release 1.3) and two more levels, and
+its upper levels were BUFx8 cells driving 40 fF of long wire. The tree is
+now built with clusters of up to 32 sinks over 80 um and with BUFx16f above
+the leaves, which took its latency on one placed database from 332 to 349
+ps to 267 to 286 ps at the builder's estimate. Spare flops join a leaf only
+where it keeps that cluster limit, since four spare flops on a full leaf
+took its slew to 61.7 ps at TT.
 
 The SRAM clock pins are not balanced with the registers. Each SRAM clock
 arrives 40 to 110 ps before the mean arrival at the ``clk_core`` registers at

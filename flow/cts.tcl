@@ -60,10 +60,13 @@ proc ungated_leaves {net} {
 
 set spare_flops [disconnect_spare_clocks]
 
+# The technology's root buffer also builds the tree's levels above the leaves. Left to the builder, those
+# were BUFx8 driving 40 fF of long wire (67 ps a stage at sign-off); the core reset's path to rec_valid
+# loses every picosecond of the tree's latency.
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) \
   -max_skew $flow(clock_max_skew) -max_slew $flow(clock_max_slew) \
   -sink_clustering_size $flow(clock_cluster_size) -sink_clustering_max_diameter $flow(clock_cluster_diameter) \
-  -tree_buf $flow(clock_tree_buffer)
+  -tree_buf $tech(clock_root_buffer)
 
 # spare flops on the leaves nearest to them, kept from repair from here on
 connect_spare_clocks $spare_flops
@@ -270,7 +273,7 @@ foreach chain $chains {
 # Scan chains ordered again by clock leaf, with the shift mode's fast-corner arrivals
 source [file join [file dirname [info script]] scan_order.tcl]
 reorder_scan_chains $results/scan_chains.txt $results/6_cts_scan_chains.txt shift_ff \
-  $flow(scan_leaf_tolerance) $flow(scan_long_link) $flow(scan_exit_slack)
+  $flow(scan_leaf_tolerance) $flow(scan_long_link) $flow(scan_exit_slack) $flow(scan_branch_margin)
 estimate_parasitics -placement
 
 set reports $results/reports

@@ -45,6 +45,30 @@ proc scan_exit_flop {flops next_x next_y long_link exit_slack} {
   return [lindex [lsort -real -decreasing -index 1 $ranked] 0 0]
 }
 
+# The clock gate that a leaf net hangs under, through the tree's buffers, or the clock port for a free leaf
+proc scan_leaf_branch {net} {
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc scan_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -76,7 +100,7 @@ proc scan_nearest_path {members x y} {
 # Reorders the chains of the stitch listing and writes the new listing. Chain k keeps its scan_in and
 # scan_out ports and its clock; the flops of a clock are shared among its chains in equal counts by leaf,
 # from west to east.
-proc reorder_scan_chains {old_listing new_listing scene tolerance long_link exit_slack} {
+proc reorder_scan_chains {old_listing new_listing scene tolerance long_link exit_slack branch_margin} {
   set block [ord::get_db_block]
 
   # the listing gives names without the database's escapes
@@ -118,6 +142,7 @@ proc reorder_scan_chains {old_listing new_listing scene tolerance long_link exit
 
   # leaves of each clock with their flops, and each leaf's mean arrival and centre
   set leaves [dict create]
+  set leaf_branch [dict create]
   foreach chain [dict keys $chains] {
     set clock [dict get $chain_clock $chain]
     foreach inst [dict get $chains $chain] {
@@ -126,6 +151,9 @@ proc reorder_scan_chains {old_listing new_listing scene tolerance long_link exit
       set pin [get_pins [$inst getName]/CLK]
       dict lappend leaves $leaf [list $inst $x $y [scan_clock_arrival $pin $scene $clock]]
       dict set leaf_clock $leaf $clock
+      if {![dict exists $leaf_branch $leaf]} {
+        dict set leaf_branch $leaf [scan_leaf_branch [[$inst findITerm CLK] getNet]]
+      }
     }
   }
 
@@ -163,8 +191,10 @@ proc reorder_scan_chains {old_listing new_listing scene tolerance long_link exit
       set members [lrange $pool $start [expr {$end - 1}]]
       set start $end
 
-      # Leaves by nearest centre among those clocked no later than the current one, within the tolerance;
-      # where none is left, the latest of the rest.
+      # Leaves by nearest centre among those clocked no later than the current one, within the tolerance,
+      # those under the current leaf's clock gate first; where none is left, the latest of the rest. A link
+      # into another gate's branch shares less of the tree, and the derates on the rest cost hold, so such a
+      # leaf counts as clocked later by the branch margin.
       set by_leaf [dict create]
       foreach member $members {
         dict lappend by_leaf [lindex $member 4] [lrange $member 0 2]
@@ -187,16 +217,19 @@ proc reorder_scan_chains {old_listing new_listing scene tolerance long_link exit
       lassign [scan_net_driver_center [dict get $entries $chain]] x y
       set leaf_order {}
       set limit {}
+      set branch {}
       while {[llength $remaining] > 0} {
         set best {}
         set index_best -1
         set position 0
         foreach leaf $remaining {
           lassign $leaf name leaf_x leaf_y arrival
-          if {$limit eq "" || $arrival <= $limit} {
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best} {
-              set best $distance
+          set other [expr {$branch ne "" && [dict get $leaf_branch $name] ne $branch}]
+          if {$limit eq "" || $arrival + ($other ? $branch_margin : 0) <= $limit} {
+            set rank [list $other [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+            if {$best eq "" || [lindex $rank 0] < [lindex $best 0]
+                || ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
+              set best $rank
               set index_best $position
             }
           }
@@ -216,6 +249,7 @@ proc reorder_scan_chains {old_listing new_listing scene tolerance long_link exit
         lappend leaf_order $leaf
         lassign [lrange $leaf 1 3] x y arrival
         set limit [expr {$arrival + $tolerance}]
+        set branch [dict get $leaf_branch [lindex $leaf 0]]
       }
 
       # Flops of a leaf by nearest neighbour. A long link out of a leaf loads its launch flop, so the leaf

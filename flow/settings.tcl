@@ -32,6 +32,10 @@ set flow(scan_strip_rows) 12
 # order after the tree: the arrival by which a chain may climb from leaf to leaf (ps), the link length above
 # which a leaf ends on a flop with setup slack to spare (um), and that slack (ps)
 set flow(scan_leaf_tolerance) 2
+# A scan link between two clock gates' branches loses the 5% derates on the clock paths that they do not
+# share, about 10% of 100 to 150 ps below the split at FF, so the next leaf there must be clocked that
+# much earlier (ps).
+set flow(scan_branch_margin) 12
 set flow(scan_long_link) 15
 set flow(scan_exit_slack) 150
 
@@ -55,13 +59,11 @@ set flow(clock_max_slew) 60
 # split the registers into many small groups, and with the builder's own clusters (16 sinks a leaf buffer on
 # average, against 31 before) the tree had 680 leaf buffers, depth 7 to 9 and 311 to 331 ps of latency at
 # the tree's estimate, which the core reset's path to the port gates could not take. On the same placed
-# database these clusters gave 563 leaf buffers, depth 6 to 7 and 289 to 303 ps.
-set flow(clock_cluster_size) 32
+# database clusters of 32 gave 563 leaf buffers, depth 6 to 7 and 289 to 303 ps. A full leaf of 32 with a
+# spare group's four flops added went to 61.7 ps at TT, over the 60 ps aim, so clusters take 28 and leave
+# room for a group.
+set flow(clock_cluster_size) 28
 set flow(clock_cluster_diameter) 80
-# The tree's own buffers above the leaves. Left to the builder, its upper levels were BUFx8 driving 40 fF of
-# long wire (67 ps a stage at sign-off), and the tree stood at 332 to 349 ps on one placed database, where
-# BUFx16f gave 267 to 286 ps. The core reset's path to rec_valid loses every picosecond of it.
-set flow(clock_tree_buffer) BUFx16f_ASAP7_75t_L
 # SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps) at the tree, and the band
 # kept on the global routes, where padding buffers are added or taken out one a round. The tree's estimate
 # read each lead 6 to 40 ps smaller than sign-off, the global routes within 6 ps. Hold buffers after the tree

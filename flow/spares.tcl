@@ -178,8 +178,8 @@ proc connect_spare_clocks {flops} {
     set best {}
     foreach leaf [dict get $leaves_of $clock] {
       set net [lindex $leaf 0]
-      # a leaf keeps the tree's cluster limit with the group's flops on it, or its slew grows past the aim
-      if {[llength [$net getITerms]] - 1 + [llength $members] > $flow(clock_cluster_size)} {
+      # a leaf takes a group's four flops only within the cluster limit and the room that it leaves for them
+      if {[llength [$net getITerms]] - 1 + [llength $members] > $flow(clock_cluster_size) + 4} {
         continue
       }
       foreach iterm [$net getITerms] {

@@ -37,7 +37,10 @@ OWN_DONT_USE = [
 
 CLOCK_BUFFERS = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L",
                  "BUFx16f_ASAP7_75t_L"]
-CLOCK_ROOT_BUFFER = "BUFx16f_ASAP7_75t_L"
+# The root and the tree's own buffers above the leaves (clock-tree stage, -root_buf and -tree_buf). In SLVT
+# they took the tree's latency from 267-286 to 250-275 ps on one placed database, for about a hundred
+# cells; the leaves stay LVT.
+CLOCK_ROOT_BUFFER = "BUFx16f_ASAP7_75t_SL"
 CLOCK_INVERTERS = ["INVx4_ASAP7_75t_L", "INVx8_ASAP7_75t_L"]
 HOLD_BUFFERS = ["BUFx2_ASAP7_75t_L"]
 TIE_HIGH = ("TIEHIx1_ASAP7_75t_L", "H")
