@@ -173,3 +173,4 @@ test-floorplan-check: $(PNR_DIR)/4_place.odb
 	sh tests/floorplan_check_rotated_macro.sh $(PNR_DIR)/4_place.def
 	sh tests/floorplan_check_removed_spare_group.sh $(PNR_DIR)/4_place.def $(PNR_DIR)/spare_plan.txt
 	sh tests/floorplan_check_loaded_spare.sh $(PNR_DIR)/4_place.def $(PNR_DIR)/spare_plan.txt
+	sh tests/floorplan_check_inverted_scan_enable.sh
