@@ -22,7 +22,6 @@ global_route -start_incremental
 repair_design
 # Only paths under the target change, so that slack counted at an earlier stage is not given away for area.
 repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
-repair_hold $flow(hold_margin) -hold_missed_only
 
 # Leakage recovery. Repair takes SLVT cells wherever they gain time, and the block's leakage may not grow
 # past release 1.3's, so an SLVT cell whose outputs keep the recovery slack in every mode goes back to its
@@ -33,6 +32,16 @@ foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
   set twin [[ord::get_db] findMaster [string map {_75t_SL _75t_L} [get_property $inst ref_name]]]
   set db_inst [sta::sta_to_db_inst $inst]
   if {$twin eq "NULL" || [$db_inst isDoNotTouch]} {
+    continue
+  }
+  # the clock tree keeps its cells
+  set clock_cell 0
+  foreach iterm [$db_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {$clock_cell} {
     continue
   }
   set worst {}
@@ -52,6 +61,8 @@ foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
 }
 puts "eco: $recovered SLVT cells back to LVT"
 repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
+# hold last, since setup repair after the recovery may speed a path up again
+repair_hold $flow(hold_margin) -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
