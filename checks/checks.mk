@@ -165,3 +165,14 @@ spare-picture: $(PNR_DIR)/final.odb $(TECH_DIR)/technology.tcl
 # the picture must refuse a layout that lacks a planned group
 test-spare-picture: $(PNR_DIR)/final.odb
 	PYTHON=$(PYTHON) sh tests/spare_picture_missing_group.sh $(PNR_DIR)/final.def $(PNR_DIR)/spare_plan.txt
+
+# every register coloured by the clock gate whose branch it sits on, with the gates, the die and the SRAMs
+.PHONY: gate-picture test-gate-picture
+
+gate-picture: $(PNR_DIR)/final.def $(TECH_DIR)/technology.tcl
+	$(PYTHON) checks/gate_picture --def $(PNR_DIR)/final.def --tech $(TECH_DIR)/technology.tcl \
+	  --out $(CHECKS_DIR)/gate_picture.png
+
+# the picture must refuse a layout whose clock has lost its port or reaches a logic gate
+test-gate-picture: $(PNR_DIR)/final.def $(TECH_DIR)/technology.tcl
+	PYTHON=$(PYTHON) sh tests/gate_picture_missing_clock.sh $(PNR_DIR)/final.def $(TECH_DIR)/technology.tcl
