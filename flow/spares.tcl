@@ -178,10 +178,6 @@ proc connect_spare_clocks {flops} {
     set best {}
     foreach leaf [dict get $leaves_of $clock] {
       set net [lindex $leaf 0]
-      # a leaf takes a group's four flops only within the cluster limit and the room that it leaves for them
-      if {[llength [$net getITerms]] - 1 + [llength $members] > $flow(clock_cluster_size) + 4} {
-        continue
-      }
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
@@ -194,10 +190,20 @@ proc connect_spare_clocks {flops} {
       }
     }
     if {$best eq ""} {
-      error "spares: no leaf of $clock has room for group $group"
+      error "spares: no leaf of $clock for group $group"
     }
+    # The group's flops hang on a clock buffer of their own at the group, so that the leaf takes one pin
+    # and not four: four spare flops on a full leaf of the tree took its slew past the aim at TT.
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(spare_clock_buffer)] clkbuf_spare_$group]
+    [$buffer findITerm A] connect [lindex $best 0]
+    set group_net [odb::dbNet_create $block clknet_spare_$group]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     foreach member $members {
-      [lindex $member 0] connect [lindex $best 0]
+      [lindex $member 0] connect $group_net
     }
     puts [format "spares: group %s on leaf %s, %.1f um from its nearest register" $group \
       [[lindex $best 0] getName] [expr {[lindex $best 1] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
