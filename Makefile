@@ -61,7 +61,7 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-
               check-stage-margins check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
               test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
               test-hold-paths-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget \
-              test-power-budget-check check-clock-gates test-clock-gate-checks
+              test-power-budget-check check-clock-gates test-clock-gate-checks test-gate-picture test-handoff-compare
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: layout

@@ -79,4 +79,34 @@ foreach clock [all_clocks] {
   }
 }
 close $out
+
+# The registers that write into each SRAM, back from its input pins through buffers and inverters:
+# sram_clock_pin register_clock_pin
+set out [open $::env(WRITERS) w]
+foreach sram [get_cells -filter "ref_name =~ fakeram*"] {
+  set clock_pin [get_full_name [get_pins -of_objects $sram -filter "name == clk"]]
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[get_name $pin] eq "clk"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne ""} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        continue
+      }
+      if {[get_property [get_lib_cells -of_objects $cell] is_sequential] == 1} {
+        puts $out "$clock_pin\t[get_full_name [get_pins -of_objects $cell -filter "name == CLK"]]"
+      }
+      break
+    }
+  }
+}
+close $out
 puts "clock tree: $corner $mode written to $::env(OUT)"

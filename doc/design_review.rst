@@ -195,7 +195,21 @@ only the requirements and the plan.
      - severity
      - fix
      - covered by
-   * - FF_LEAD_ROW
+   * - The FF floor on the SRAM leads was not stated, and with leads set at
+       SS alone lane 2's write SRAMs led their data flops by 13 to 25 ps at
+       FF (149 hold buffers). A shared chain's far pin also lies about 34 um
+       past its last buffer, and a padding buffer moves a lead by 15 to 35
+       ps, so a narrow window between an FF floor and the SS band could not
+       be hit.
+     - major
+     - The specification derives the FF floor (37 ps over the earliest write
+       register); the tree and global-route stages judge every lead at FF
+       as well as at SS, a pad is added only where the FF lead keeps 15 ps
+       above the floor, a shared chain's last buffer stands between its two
+       pins, and pads go ahead of that buffer, where one moves a lead by
+       about 15 ps.
+     - SRAM leads at SS and FF in the clock tree check; hold buffers by cause
+       (none at SRAM pins on the release layout).
    * - New gates fed from the root cut the common clock path of the
        butterfly paths (work set captures through the bank mux into the
        butterfly, butterfly pairs into the set's write data). At 5% OCV each

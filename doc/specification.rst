@@ -420,9 +420,12 @@ sinks each on average, against 31 in release 1.3) and two more levels, and
 its upper levels were BUFx8 cells driving 40 fF of long wire. The tree is
 now built with clusters of up to 32 sinks over 80 um and with BUFx16f above
 the leaves, which took its latency on one placed database from 332 to 349
-ps to 267 to 286 ps at the builder's estimate. Spare flops join a leaf only
-where it keeps that cluster limit, since four spare flops on a full leaf
-took its slew to 61.7 ps at TT.
+ps to 267 to 286 ps at the builder's estimate. With SLVT BUFx16f at the
+root and above the leaves it stood at 250 to 275 ps on the same database,
+for about a hundred cells and 10 uW of leakage. Clusters take 28 sinks, and
+each spare group's flops hang on a BUFx4 of their own from the nearest leaf,
+since four spare flops on a full leaf of 32 took its slew to 61.7 ps at TT,
+over the 60 ps aim.
 
 The SRAM clock pins are not balanced with the registers. Each SRAM clock
 arrives 40 to 110 ps before the mean arrival at the ``clk_core`` registers at
@@ -501,7 +504,10 @@ into a leaf that is clocked later than the launching leaf does. Each chain
 keeps its ports and its count, and takes its flops leaf by leaf from west to
 east. Within a chain the flops of a leaf are linked nearest first, and the
 chain goes on to the nearest leaf that is clocked no more than 2 ps later at
-FF. It climbs to a later leaf only where none is left. A link to the next leaf
+FF. A leaf under another clock gate counts as 12 ps later, since such a link
+shares less of the tree and loses the 5% derates on the rest (about 10% of
+100 to 150 ps below the split at FF), and the chain stays under one gate
+while it can. It climbs to a later leaf only where none is left. A link to the next leaf
 that is longer than 15 um loads the launching flop's output, so such a leaf
 ends on a flop with at least 150 ps of setup slack. Clock gates are
 ``clock_gate`` wrappers on the kit's ICG cell, with ``scan_en`` on the test
@@ -733,9 +739,10 @@ keeps the group small, and the tie net is metal only, so that a change
 frees any input by routing the tie net again without that pin. Outputs are
 left unconnected.
 
-The spare flip-flops are on the clock tree, each group on the leaf of the
-free-running tree with a register nearest to it, so a change needs no clock
-wire. Until the tree is built they take the clock port of their nearest
+The spare flip-flops are on the clock tree, each group on a BUFx4 of its
+own driven from the leaf of the free-running tree with a register nearest
+to it (from release 1.4; before, the flops sat on that leaf), so a change
+needs no clock wire. Until the tree is built they take the clock port of their nearest
 register. The tree is then built without them, and each group joins its
 leaf afterwards. In a first layout the tree was built with them, and it
 stretched to reach the groups far out: insertion grew by 16 ps at SS, and
@@ -1211,3 +1218,10 @@ block stands at 55.5%.
 
 A later change to the RTL needs a reason from a report, a review or a
 failing test.
+
+Release 1.4 freezes the RTL again at commit 8477113. It takes release 1.3's
+change (``DROPPED`` holds at 0xFFFF, ``CONFIG`` reads revision 1) and the 33
+clock gates of the power budget (see Power), each with the budget's reason
+and the bound assertions that check its enable. The synthesized netlist has
+51,656 cells, 11,270 registers and 45 clock gates. The outline, pins, pin
+order, pin layers and scan ports stay those of release 1.3.

@@ -1,6 +1,7 @@
 #!/bin/sh
 # The clock tree check must fail when the SRAM clock chain net with the most resistance has a hundred times
-# its extracted resistance, so that its SRAM is clocked too late.
+# its extracted resistance, so that its SRAM is clocked too late, at SS against the registers' mean and at
+# FF against its earliest write register.
 # Usage: LAYOUT="..." tests/clock_tree_late_sram.sh DATABASE SPEF_DIR
 set -u
 database=$1
@@ -81,7 +82,8 @@ done
 python3 checks/clock_tree --database "$database" --spef-dir "$work" --layout "$LAYOUT" --work "$work/run" \
     > "$work/bad.log" 2>&1
 status=$?
-if [ $status -ne 1 ] || ! grep -q "FAIL func SS clk_core: .* SRAM clocks lead" "$work/bad.log"; then
+if [ $status -ne 1 ] || ! grep -q "FAIL func SS clk_core: .* SRAM clocks lead the registers" "$work/bad.log" \
+    || ! grep -q "FAIL func FF clk_core: .* SRAM clocks lead their earliest write register" "$work/bad.log"; then
     cat "$work/bad.log"
     echo "FAIL: the clock tree check did not refuse a late SRAM clock (exit $status)"
     exit 1
