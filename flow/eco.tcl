@@ -62,7 +62,7 @@ foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
 puts "eco: $recovered SLVT cells back to LVT"
 repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 # hold last, since setup repair after the recovery may speed a path up again
-repair_hold $flow(hold_margin) -hold_missed_only
+repair_hold $flow(hold_margin_eco) -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -89,7 +89,10 @@ set flow(sram_clock_pad_delay_fast) 15
 # the longest wire of a chain (um), the chain's buffer, the padding buffer and its delay at SS for the first
 # correction (ps). Chains of BUFx12f took 0.7 mW more clock power than the single BUFx4 of release 1.0.
 set flow(sram_clock_span) 60
-set flow(sram_clock_buffer) BUFx8_ASAP7_75t_L
+# The chains are built from the technology's root buffer (SLVT BUFx16f): with the tree itself in SLVT above
+# its leaves, BUFx8 chains left the far SRAMs (lane 2's twiddle table, 4 buffers from the root) 32 ps ahead
+# of their earliest write register at FF, under the floor below.
+set flow(sram_clock_buffer) BUFx16f_ASAP7_75t_SL
 set flow(sram_clock_pad_buffer) BUFx4_ASAP7_75t_L
 set flow(sram_clock_pad_delay) 15
 
@@ -117,6 +120,11 @@ set flow(setup_target_eco) 30
 # routed change repairs on sign-off's parasitics, and sign-off then read 5.1 ps at FF. Every stage repairs
 # only the ends under this margin.
 set flow(hold_margin) 5
+# The change stage repairs hold 1 ps further, since its own routing of the repaired nets moved hold at FF
+# by up to 0.6 ps after the repair (+4.5 ps at sign-off against the 5 ps of the target).
+set flow(hold_margin_eco) 6
 # setup slack (ps) that an SLVT cell's outputs must keep in every mode for it to go back to LVT in the
-# change stage; a path of 1.0 ns holds about ten such cells at 5 to 10 ps each
-set flow(leakage_recovery_slack) 100
+# change stage. A path of 1.0 ns holds about ten such cells at 5 to 10 ps each, so a path that had 250 ps
+# stays well above the 500 worst paths (the 500th had 135 ps), on which the wire model and the stage
+# margins are judged; at 100 ps the recovery took up to 150 ps from paths of that set.
+set flow(leakage_recovery_slack) 250
