@@ -422,10 +422,12 @@ now built with clusters of up to 32 sinks over 80 um and with BUFx16f above
 the leaves, which took its latency on one placed database from 332 to 349
 ps to 267 to 286 ps at the builder's estimate. With SLVT BUFx16f at the
 root and above the leaves it stood at 250 to 275 ps on the same database,
-for about a hundred cells and 10 uW of leakage. Clusters take 28 sinks, and
-each spare group's flops hang on a BUFx4 of their own from the nearest leaf,
-since four spare flops on a full leaf of 32 took its slew to 61.7 ps at TT,
-over the 60 ps aim.
+for about a hundred cells and 10 uW of leakage. Clusters take 28 sinks, so
+that a leaf keeps room for a spare group's four flops: on a full leaf of 32
+they took its slew to 61.7 ps at TT, over the 60 ps aim. A clock buffer of
+the group's own was tried too: below the leaf it clocked the spares 60 ps
+late (73.9 ps of register skew), and above it, at the end of a long wire,
+its input saw 116 ps of slew at SS.
 
 The SRAM clock pins are not balanced with the registers. Each SRAM clock
 arrives 40 to 110 ps before the mean arrival at the ``clk_core`` registers at
@@ -739,10 +741,9 @@ keeps the group small, and the tie net is metal only, so that a change
 frees any input by routing the tie net again without that pin. Outputs are
 left unconnected.
 
-The spare flip-flops are on the clock tree, each group on a BUFx4 of its
-own driven from the leaf of the free-running tree with a register nearest
-to it (from release 1.4; before, the flops sat on that leaf), so a change
-needs no clock wire. Until the tree is built they take the clock port of their nearest
+The spare flip-flops are on the clock tree, each group on the leaf of the
+free-running tree with a register nearest to it, so a change needs no clock
+wire. Until the tree is built they take the clock port of their nearest
 register. The tree is then built without them, and each group joins its
 leaf afterwards. In a first layout the tree was built with them, and it
 stretched to reach the groups far out: insertion grew by 16 ps at SS, and

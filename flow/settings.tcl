@@ -50,8 +50,6 @@ set flow(spare_plan_share) 0.012
 set flow(spare_min_share) 0.010
 set flow(spare_plan_reach) 24
 set flow(spare_reach) 30
-# the clock buffer of each group's flops, one of the tree's leaf cells
-set flow(spare_clock_buffer) BUFx4_ASAP7_75t_L
 
 # clock tree (ps)
 set flow(clock_max_skew) 30
@@ -62,7 +60,9 @@ set flow(clock_max_slew) 60
 # average, against 31 before) the tree had 680 leaf buffers, depth 7 to 9 and 311 to 331 ps of latency at
 # the tree's estimate, which the core reset's path to the port gates could not take. On the same placed
 # database clusters of 32 gave 563 leaf buffers, depth 6 to 7 and 289 to 303 ps. A full leaf of 32 with a
-# spare group's four flops added went to 61.7 ps at TT, over the 60 ps aim, so clusters take 28.
+# spare group's four flops added went to 61.7 ps at TT, over the 60 ps aim, so clusters take 28 and leave
+# room for a group on its nearest leaf. A clock buffer of the group's own, below the leaf, clocked the
+# spares 60 ps late (73.9 ps of register skew), and above it, on the long wire, took 116 ps of slew.
 set flow(clock_cluster_size) 28
 set flow(clock_cluster_diameter) 80
 # SRAM clocks: lead over the registers' mean arrival at SS and its tolerance (ps) at the tree, and the band

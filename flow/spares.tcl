@@ -185,27 +185,15 @@ proc connect_spare_clocks {flops} {
         lassign [[$iterm getInst] getLocation] sink_x sink_y
         set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
-          set best [list $net $distance [lindex $leaf 2]]
+          set best [list $net $distance]
         }
       }
     }
     if {$best eq ""} {
       error "spares: no leaf of $clock for group $group"
     }
-    # The group's flops hang on a clock buffer of their own at the group, driven from the net above the
-    # leaf, so that the buffer stands level with the leaf's own and the leaf keeps its load: four spare flops
-    # on a full leaf took its slew past the aim at TT, and a buffer below the leaf clocked them 60 ps late.
-    set block [ord::get_db_block]
-    set tap [expr {[llength [lindex $best 2]] > 0 ? [lindex $best 2 end] : [lindex $best 0]}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(spare_clock_buffer)] clkbuf_spare_$group]
-    [$buffer findITerm A] connect $tap
-    set group_net [odb::dbNet_create $block clknet_spare_$group]
-    $group_net setSigType CLOCK
-    [$buffer findITerm Y] connect $group_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     foreach member $members {
-      [lindex $member 0] connect $group_net
+      [lindex $member 0] connect [lindex $best 0]
     }
     puts [format "spares: group %s on leaf %s, %.1f um from its nearest register" $group \
       [[lindex $best 0] getName] [expr {[lindex $best 1] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
