@@ -84,7 +84,9 @@ set flow(sram_clock_route_rounds) 4
 # 65 - 38 + 14 - 4 = 37 ps at FF, or hold repair pads the writes. A pad ahead of a chain's last buffer moved
 # the FF lead by 13 to 14 ps on the global routes, so a pad is only added where the FF lead keeps 15 ps above
 # the bound.
-set flow(sram_clock_fast_low) 37
+# The stages aim 6 ps above the bound, since the global routes read the FF leads up to 4.6 ps above the
+# routed layout's.
+set flow(sram_clock_fast_low) 43
 set flow(sram_clock_pad_delay_fast) 15
 # the longest wire of a chain (um), the chain's buffer, the padding buffer and its delay at SS for the first
 # correction (ps). Chains of BUFx12f took 0.7 mW more clock power than the single BUFx4 of release 1.0.

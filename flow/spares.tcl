@@ -175,18 +175,15 @@ proc connect_spare_clocks {flops} {
     }
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
+    # The leaf whose buffer is nearest, so that the group adds the least wire to it. A leaf spans up to
+    # 80 um, and the leaf of the nearest register had left one group at the far end of a long wire, with
+    # 101 ps of slew at SS; the clock gates of release 1.4 leave fewer free leaves to choose from.
     set best {}
     foreach leaf [dict get $leaves_of $clock] {
-      set net [lindex $leaf 0]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-          set best [list $net $distance]
-        }
+      lassign [[[lindex $leaf 1] getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lindex $leaf 0] $distance]
       }
     }
     if {$best eq ""} {
@@ -195,7 +192,7 @@ proc connect_spare_clocks {flops} {
     foreach member $members {
       [lindex $member 0] connect [lindex $best 0]
     }
-    puts [format "spares: group %s on leaf %s, %.1f um from its nearest register" $group \
+    puts [format "spares: group %s on leaf %s, %.1f um from its buffer" $group \
       [[lindex $best 0] getName] [expr {[lindex $best 1] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
   }
 }
