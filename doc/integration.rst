@@ -38,10 +38,12 @@ hands on.
      - ``prach_analyzer_func_SS.lib`` to ``prach_analyzer_shift_FF.lib``
 
 The folder ``work`` beside them holds the logs and the read-back.
-``make eco-handoff`` builds release 1.3's views the same way from the
-changed layout into ``build/handoff_eco``, reads them back, and writes
-``views_against_1_2.txt``, which says for each view whether it differs from
-release 1.2's and fails if the abstract or the chain order does.
+``make handoff-compare HANDOFF_BEFORE=FOLDER`` compares the views with an
+earlier release's hand-off folder and writes ``views_against_release.txt``.
+For a new spin it fails unless the abstract is equal but for the order of its
+pins and the scan chains keep their ports and clocks; every other view is
+listed as equal or changed. A metal-only change (below) also keeps the chain
+order.
 
 The parasitics are sign-off's own extraction. The layout tool's extraction
 has no coupling capacitance, and on this block it gives about 8% more net
@@ -321,30 +323,45 @@ base layers. The chip integrator receives new GDS, netlist, SPEF, timing
 views and constraints, and the chain order where it changed. The LEF stays
 the same unless a pin moves, which a metal-only change never needs.
 
-Release 1.3 is the first such change (``DROPPED`` holds at 0xFFFF,
-``CONFIG`` 7:4 reads revision 1). It took four spare gates, a ``NAND2`` and
-an ``AO22`` from group 20 (ingest) and the same from group 33 (control),
-and routed 12 nets again on M2 to M4: four new, two whose load moved, four
-that gained an input, and the two groups' tie nets. No cell was added, removed, moved or
-resized, and V4 and every layer above it keep release 1.2's masks, so the
-change needs new masks for M1 to M4 and V1 to V3 only. Its hand-off differs
-from release 1.2's in the GDS, netlist, SPEF, timing views, constraints
-(the reference pin of the port budgets moved with the new parasitics, not
-the budgets) and spare list; the LEF (pins in another order, same shapes)
-and the scan chain order are the same. The spare list marks the four spares
-as used, with the nets on their pins. Groups 20 and 33 keep 13 free cells
-each but are no longer complete, so 137 registers near them no longer have
-a complete group within 30 um (the farthest 35.9 um); a later change there
-can still use the free cells of those groups.
+A change on release 1.4 starts from release 1.4's final layout as make
+rebuilds it and connects spare gates on M2 to M4. The scripts in ``eco/``
+serve every such change, which adds these files:
+
+* ``eco/rtl.patch`` and ``eco/bench.patch`` against the sources of record,
+  which make applies to a copy in ``build/eco/src``.
+* A plan script in ``eco/`` built on ``eco/spare_logic.py``. It finds the
+  nets to tap by simulating the layout's netlist from the cells' Liberty
+  functions, picks the nearest complete spare groups and checks the changed
+  netlist against the new behaviour, and a test shows that check refusing a
+  wrong tap.
+* A sign-off configuration that includes the same limits and common
+  settings as ``signoff/prach_analyzer.toml``, freezes V4 and the layers
+  above it in a ``[frozen]`` table, and sets its own goals (no cell added,
+  removed, moved or resized, and the number of nets routed again).
+* ``eco/change.mk``, which names them in ``ECO_PATCHES``,
+  ``ECO_PLAN_SCRIPT``, ``ECO_PLAN_TEST`` and ``ECO_CONFIG``, and any new
+  bench runs in ``ECO_RUNS``.
+
+We run ``make eco-bench`` on the patched sources, then ``make signoff`` for
+the release, then ``make eco-signoff``, which builds the change, signs it
+off and runs its own checks. ``make eco-handoff`` writes its views and
+compares them with those of ``make handoff``. Without ``eco/change.mk``
+every ``eco-`` target stops with a message.
+
+Release 1.3 was such a change on release 1.2 (``DROPPED`` holds at 0xFFFF,
+``CONFIG`` 7:4 reads revision 1): four spare gates of groups 20 and 33 and
+12 nets routed again on M2 to M4, with new masks for M1 to M4 and V1 to V3
+only. Release 1.4 holds that change in its RTL and places its spares afresh,
+so every group is complete again.
 
 Open items
 ==========
 
 * Six mutants of the sign-off's draw survive the testbench, listed in
-  tb/README.rst with the test tried.
+  tb/README.rst with the test tried; three of them are load conditions
+  behind the clock gates of release 1.4 that only add loads while a gate
+  is open.
 * The SRAM figures (timing, 124.8 mW, IR drop) rest on typical-only views.
-* The metal-only change of release 1.3 used groups 20 and 33, so 137
-  registers near them have no complete spare group within 30 um.
 
 Software
 ========

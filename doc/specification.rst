@@ -742,8 +742,8 @@ frees any input by routing the tie net again without that pin. Outputs are
 left unconnected.
 
 The spare flip-flops are on the clock tree, each group on the leaf of the
-free-running tree with a register nearest to it, so a change needs no clock
-wire. Until the tree is built they take the clock port of their nearest
+free-running tree whose buffer is nearest to it (the leaf with the nearest
+register until release 1.3), so a change needs no clock wire. Until the tree is built they take the clock port of their nearest
 register. The tree is then built without them, and each group joins its
 leaf afterwards. In a first layout the tree was built with them, and it
 stretched to reach the groups far out: insertion grew by 16 ps at SS, and

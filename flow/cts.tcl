@@ -44,6 +44,8 @@ proc ungated_leaves {net} {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {[string match clkbuf_spare_* [[$iterm getInst] getName]]} {
+        continue
       } elseif {[string match BUF* [$master getName]]} {
         lappend nets [list [[[$iterm getInst] findITerm Y] getNet] [concat $above [list $net]]]
       } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {

@@ -50,6 +50,8 @@ set flow(spare_plan_share) 0.012
 set flow(spare_min_share) 0.010
 set flow(spare_plan_reach) 24
 set flow(spare_reach) 30
+# the clock buffer of each group's flops, one of the tree's leaf cells
+set flow(spare_clock_buffer) BUFx4_ASAP7_75t_L
 
 # clock tree (ps)
 set flow(clock_max_skew) 30

@@ -189,8 +189,20 @@ proc connect_spare_clocks {flops} {
     if {$best eq ""} {
       error "spares: no leaf of $clock for group $group"
     }
+    # The group's flops hang on a clock buffer of their own at the group, so that the leaf takes one pin and
+    # a short wire, not four pins at the end of a long one: with the clock gates of release 1.4 fewer free
+    # leaves are near a group, and a group on its leaf saw up to 109 ps of slew at SS. The buffer clocks the
+    # spares later than the leaf's registers, which the clock tree check reports apart.
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(spare_clock_buffer)] clkbuf_spare_$group]
+    [$buffer findITerm A] connect [lindex $best 0]
+    set group_net [odb::dbNet_create $block clknet_spare_$group]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     foreach member $members {
-      [lindex $member 0] connect [lindex $best 0]
+      [lindex $member 0] connect $group_net
     }
     puts [format "spares: group %s on leaf %s, %.1f um from its buffer" $group \
       [[lindex $best 0] getName] [expr {[lindex $best 1] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
