@@ -422,12 +422,16 @@ now built with clusters of up to 32 sinks over 80 um and with BUFx16f above
 the leaves, which took its latency on one placed database from 332 to 349
 ps to 267 to 286 ps at the builder's estimate. With SLVT BUFx16f at the
 root and above the leaves it stood at 250 to 275 ps on the same database,
-for about a hundred cells and 10 uW of leakage. Clusters take 28 sinks, so
-that a leaf keeps room for a spare group's four flops: on a full leaf of 32
-they took its slew to 61.7 ps at TT, over the 60 ps aim. A clock buffer of
-the group's own was tried too: below the leaf it clocked the spares 60 ps
-late (73.9 ps of register skew), and above it, at the end of a long wire,
-its input saw 116 ps of slew at SS.
+for about a hundred cells and 10 uW of leakage. Clusters take 28 sinks.
+The gates leave fewer free leaves near a spare group, and spare flops on a
+leaf saw up to 109 ps of slew at SS at the end of its wire (61.7 ps at TT on
+a full leaf of 32, over the 60 ps aim). Each group's flops therefore hang
+on a BUFx4 of their own at the group, driven from the free leaf whose buffer
+is nearest. The buffer clocks them up to 60 ps later than that leaf's
+registers; they join no path until a change uses them, so the clock tree
+check judges skew on the other registers and shows the spares apart. A
+buffer driven from the net above the leaf was tried as well, and its input
+saw 116 ps of slew at SS.
 
 The SRAM clock pins are not balanced with the registers. Each SRAM clock
 arrives 40 to 110 ps before the mean arrival at the ``clk_core`` registers at
@@ -741,9 +745,10 @@ keeps the group small, and the tie net is metal only, so that a change
 frees any input by routing the tie net again without that pin. Outputs are
 left unconnected.
 
-The spare flip-flops are on the clock tree, each group on the leaf of the
-free-running tree whose buffer is nearest to it (the leaf with the nearest
-register until release 1.3), so a change needs no clock wire. Until the tree is built they take the clock port of their nearest
+The spare flip-flops are on the clock tree, each group on a BUFx4 of its
+own driven from the leaf of the free-running tree whose buffer is nearest
+(until release 1.3 the flops sat on the leaf with the nearest register), so
+a change needs no clock wire. Until the tree is built they take the clock port of their nearest
 register. The tree is then built without them, and each group joins its
 leaf afterwards. In a first layout the tree was built with them, and it
 stretched to reach the groups far out: insertion grew by 16 ps at SS, and
