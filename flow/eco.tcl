@@ -28,6 +28,7 @@ repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 # LVT twin, which has the same footprint and pins. Each swap costs a few ps on paths that have at least
 # that much to spare, and the repair after it mends any that does not.
 set recovered 0
+set swapped_insts [dict create]
 foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
   set twin [[ord::get_db] findMaster [string map {_75t_SL _75t_L} [get_property $inst ref_name]]]
   set db_inst [sta::sta_to_db_inst $inst]
@@ -55,11 +56,31 @@ foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
     }
   }
   if {$worst ne "" && $worst >= $flow(leakage_recovery_slack)} {
+    dict set swapped_insts [$db_inst getName] [$db_inst getMaster]
     $db_inst swapMaster $twin
     incr recovered
   }
 }
-puts "eco: $recovered SLVT cells back to LVT"
+# A path that the swaps bring under the guard slack, where the 500 worst paths of the wire model and the
+# stage margins lie, gets its SLVT cells back, so that the recovery leaves those paths as they were.
+set restored 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $flow(leakage_recovery_guard)] {
+  foreach point [get_property $path points] {
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$inst eq ""} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || ![dict exists $swapped_insts [$db_inst getName]]} {
+      continue
+    }
+    $db_inst swapMaster [dict get $swapped_insts [$db_inst getName]]
+    dict unset swapped_insts [$db_inst getName]
+    incr restored
+  }
+}
+puts "eco: $recovered SLVT cells back to LVT, $restored of them restored on paths under the guard"
 repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 # hold last, since setup repair after the recovery may speed a path up again
 repair_hold $flow(hold_margin_eco) -hold_missed_only

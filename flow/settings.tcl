@@ -127,8 +127,9 @@ set flow(hold_margin) 5
 # The change stage repairs hold 1 ps further, since its own routing of the repaired nets moved hold at FF
 # by up to 0.6 ps after the repair (+4.5 ps at sign-off against the 5 ps of the target).
 set flow(hold_margin_eco) 6
-# setup slack (ps) that an SLVT cell's outputs must keep in every mode for it to go back to LVT in the
-# change stage. A path of 1.0 ns holds about ten such cells at 5 to 10 ps each, so a path that had 250 ps
-# stays well above the 500 worst paths (the 500th had 135 ps), on which the wire model and the stage
-# margins are judged; at 100 ps the recovery took up to 150 ps from paths of that set.
-set flow(leakage_recovery_slack) 250
+# Leakage recovery in the change stage: setup slack (ps) that an SLVT cell's outputs must keep in every mode
+# for it to go back to LVT, and the guard under which a path gets its SLVT cells back. The 500 worst paths,
+# on which the wire model and the stage margins are judged, end at about 135 ps; at 100 ps without a guard
+# the recovery took up to 150 ps from paths of that set, and at 250 ps it left 2.9402 mW of leakage.
+set flow(leakage_recovery_slack) 120
+set flow(leakage_recovery_guard) 160
