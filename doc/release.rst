@@ -2,12 +2,13 @@
 Release notes
 =============
 
-Release 1.3 of ``prach_analyzer`` is commit 85f3d3e. It is
-a metal-only change of release 1.2 (8734f68): the analyzer of the
+Release 1.4 of ``prach_analyzer`` is commit RELEASE_COMMIT. It is a
+full-mask spin with the outline, pins, pin order, pin layers and scan ports
+of release 1.3, so the chip can take it in unchanged: the analyzer of the
 specification at full size, three lanes and 22 SRAMs on ASAP7 at 1.0 GHz,
-laid out flat in a die of 334.80 x 133.92 um, with ``DROPPED`` holding at
-0xFFFF and a revision field in ``CONFIG``. Only the M1 to M4 and V1 to V3
-masks differ from release 1.2's.
+laid out flat in a die of 334.80 x 133.92 um. Its RTL holds release 1.3's
+change and 33 more clock gates, and the logic and clock take POWER_REST mW
+at TT against release 1.3's 19.14 mW.
 
 What it is
 ==========
@@ -18,11 +19,9 @@ What it is
    * - item
      - commit or value
    * - RTL
-     - frozen at f6e2554, with ``eco/rtl.patch`` applied to a copy for
-       release 1.3
+     - frozen again at 8477113 (specification, *RTL freeze*)
    * - layout
-     - release 1.2's (8734f68), rebuilt by ``make layout``, with the change
-       of ``eco/`` on its final database (``make eco-layout``)
+     - ``make layout`` from the RTL, byte for byte at the pinned thread count
    * - modes signed off
      - ``func`` (``clk_core`` 1.0 GHz, ``pclk`` 100 MHz) and ``shift`` (both
        clocks at 100 MHz)
@@ -30,11 +29,8 @@ What it is
      - SS (0.63 V, 100 C) for setup, FF and SS for hold, TT for power and IR
        drop, with 5% OCV and 10% on the SRAMs
    * - sign-off
-     - SIGNOFF PASS of ``signoff/prach_analyzer_eco.toml`` (the change,
-       with its frozen table and goals) and of
-       ``signoff/prach_analyzer.toml`` (release 1.2, unchanged), and
-       ``--release`` on both on the release run (README); every own check
-       of ``make signoff`` passed on both layouts
+     - SIGNOFF PASS of ``signoff/prach_analyzer.toml`` with ``--release`` on
+       the release run (README), and every own check of ``make signoff``
 
 Behaviour by release
 ====================
@@ -48,15 +44,59 @@ Behaviour by release
    * - 1.0, 1.1, 1.2
      - 0x03 (revision 0)
      - wraps from 0xFFFF to 0
-   * - 1.3
+   * - 1.3, 1.4
      - 0x13 (revision 1)
      - holds at 0xFFFF until a core reset
 
-Software that reads ``CONFIG`` 7:4 as 0 must take a ``DROPPED`` read as a
-count modulo 65,536.
+Releases 1.3 and 1.4 behave alike at every port and register; release 1.4
+only takes less power. Software that reads ``CONFIG`` 7:4 as 0 must take a
+``DROPPED`` read as a count modulo 65,536.
 
-Changes since release 1.2
+Changes since release 1.3
 =========================
+
+The power budget of the specification (*Power*) showed two thirds of the
+logic's power in the clock: 3,198 registers on the free-running tree loaded
+in a few percent of cycles at most, and the lanes' work set gates were open
+94% of the time. Release 1.4 therefore changes:
+
+* the RTL: release 1.3's change taken in, and 33 clock gates for groups of
+  registers that share a load enable (root captures, record bus, correlator
+  buses, ingest beats, each lane's APB requests and occasion values, each
+  work set's ports and captures, control and bridge accesses), each checked
+  by an assertion that no gated register would have loaded while its gate
+  was closed;
+* the clock tree: clusters of up to 28 sinks over 80 um and SLVT BUFx16f at
+  the root and above the leaves, since the gates had doubled the leaf
+  buffers and two levels of BUFx8 had pushed the core reset's path to
+  ``rec_valid`` past its budget;
+* the SRAM clocks: one chain for each abutted pair where both leads fit, of
+  SLVT BUFx16f, with every lead judged at FF against the earliest write
+  register as well as at SS;
+* hold and scan: scan links into another gate's branch only to leaves 12 ps
+  earlier, hold in the change stage repaired to 6 ps;
+* leakage: the change stage sets SLVT cells with 120 ps of slack back to
+  LVT, except on paths that this would bring under 160 ps;
+* the spares: placed afresh, every group complete, each group's flops on a
+  clock buffer of their own; the port gates of ``s_axis_tready`` and
+  ``rec_valid`` at their pins.
+
+Dropping the same-polarity rule of synthesis, to lose the inverters behind
+the registers, kept 10,866 of 10,980 inverters and was not taken.
+
+FIGURES_TABLE
+
+Release 1.3
+===========
+
+Release 1.3 (85f3d3e) was a metal-only change of release 1.2: ``DROPPED``
+holds at 0xFFFF and ``CONFIG`` 7:4 reads revision 1, wired from four spare
+gates of groups 20 and 33 with 12 nets routed again on M2 to M4, so only
+the M1 to M4 and V1 to V3 masks differed from release 1.2's. Its run record
+gives the change.
+
+Release 1.3 against release 1.2
+-------------------------------
 
 The RTL of record, the flow that builds release 1.2, the constraints and the
 targets are unchanged.
@@ -171,14 +211,16 @@ None of the built files is committed; each is built from a clean checkout.
        spare cells
      - ``flow/handoff.mk`` and the scripts it runs
      - ``make handoff`` after ``make signoff``, ``build/handoff``
-   * - release 1.3: patched RTL and bench, change, hand-off 1.3
-     - ``eco/``, ``signoff/prach_analyzer_eco.toml``
-     - ``make eco-layout``, ``build/eco``; ``make eco-handoff``,
-       ``build/handoff_eco``
+   * - comparison of the hand-off views with an earlier release's
+     - ``eco/compare_views.py``
+     - ``make handoff-compare HANDOFF_BEFORE=FOLDER``
+   * - scripts of the next metal-only change on this release
+     - ``eco/``
+     - ``make eco-signoff`` once a change adds ``eco/change.mk``
+       (integration notes, *Metal-only changes*)
    * - sign-off and own checks
      - ``signoff/``, ``checks/``, ``tests/``
-     - ``make signoff`` (both releases), ``build/signoff``, ``build/checks``,
-       ``build/eco/checks``
+     - ``make signoff``, ``build/signoff``, ``build/checks``
    * - documents and run records
      - ``doc/``, ``runs/``
      - committed
@@ -186,42 +228,39 @@ None of the built files is committed; each is built from a clean checkout.
 Earlier releases
 ================
 
-Releases 1.0, 1.1 and 1.2 stay buildable from their commits: check out
-ce7ffa9, a71a83c or 8734f68 into a clean folder with an empty ``build``,
-then run ``make layout``, ``make signoff`` and ``make handoff``. Release
-1.2's layout also comes from ``make layout`` on this release, byte for byte,
-since the change leaves its flow as it was. Release
-1.1 took the hold buffers from 3,565 to 444 by ordering the scan chains
-again on the built tree, gave each SRAM a chain of clock buffers set to its
-lead, limited clock transition to 100 ps and repaired hold on the sign-off's
-own parasitics. Their figures are in the run records
-`Release 1.0 <../runs/release_1_0.rst>`_ and
-`Release 1.1 <../runs/release_1_1.rst>`_.
+Each earlier release builds from its own commit: check out the commit into a
+clean folder beside the locked files, with an empty ``build``, and run the
+targets below. Each rebuilt its final DEF and GDS byte for byte on its
+release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - targets
+   * - 1.0
+     - ce7ffa9
+     - ``make layout``, ``make signoff``, ``make handoff``
+   * - 1.1
+     - a71a83c
+     - the same
+   * - 1.2
+     - 8734f68
+     - the same
+   * - 1.3
+     - 85f3d3e
+     - ``make layout`` (release 1.2's layout), then ``make signoff``, which
+       builds the change (``make eco-layout``) and signs off both, then
+       ``make handoff`` and ``make eco-handoff`` (views of 1.3 in
+       ``build/handoff_eco``)
+
+Their figures are in the run records `Release 1.0 <../runs/release_1_0.rst>`_,
+`Release 1.1 <../runs/release_1_1.rst>`_,
+`Release 1.2 <../runs/release_1_2.rst>`_ and
+`Release 1.3 <../runs/release_1_3.rst>`_.
 
 Known limits
 ============
 
-* The SRAMs' Liberty is typical-only. Their timing carries a 10% derate,
-  and every figure that rests on them (SRAM paths, 124.8 mW of the 143.9 mW,
-  the IR drop) is an estimate.
-* The power figure counts the SRAMs twice, once from their Liberty and once
-  from the specification's analysis figures, so power and IR drop are
-  pessimistic.
-* The power at TT is 0.31 mW above release 1.1, from the spare flip-flops
-  on the clock tree, and 0.48 mW above release 1.0.
-* 178 hold buffers pad stream and APB inputs, whose minimum input delay is 0
-  against the mean clock arrival; 117 pad register paths between the
-  correlator clock gate's branch and free ones; 149 pad lane 2's writes into
-  two SRAMs, whose clocks lead their data's flops by only 13 to 25 ps at FF.
-* The change used spare groups 20 and 33, so 137 registers near them have
-  no complete group within 30 um (the farthest 35.9 um); 26 free cells stay
-  in those two groups.
-* The frozen check does not judge M1 to M4 and V1 to V3, which the change
-  may alter; no figure counts the shapes that changed there.
-* The sign-off's mutant draw on the patched RTL did not hit the two changed
-  lines; the unpatched RTL fails the patched bench.
-* Six mutants of the sign-off's draw survive the testbench
-  (tb/README.rst); each is listed with the test that was tried.
-* An APB access within four ``pclk`` cycles after ``core_rst_n`` rises may
-  end with PSLVERR (interface specification, *APB*).
-* ``tb/pending`` holds only the locked row that admits any item.
+KNOWN_LIMITS
