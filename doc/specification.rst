@@ -1198,6 +1198,22 @@ example a lane's record register, behind the readout gate, into the record
 merge's bus registers behind their own), so the SRAM leads at FF must give
 back more than the new branches take.
 
+Gate enables. Each gated register keeps its own load condition, and the
+check ``make check-clock-gates`` binds assertions beside the bench into
+every module with a release 1.4 gate: at each edge of the ungated clock, a
+register behind a gate may load only while that gate's enable or test
+enable is high. It runs all twelve bench runs, and a test shows it failing
+on a gate whose enable lost a term.
+
+Result. On the release layout the block takes 14.47 mW that is not SRAM
+(``power_mw`` 139.33), 4.67 mW less than release 1.3: the register clock
+pins take 4.37 mW and the tree 3.26 mW. Leakage is 2.93575 mW, 0.75 uW
+over release 1.3's: the 33 gates and the SLVT cells that the tree and the
+SRAM chains need leak more than the hold buffers that came out, and the
+change stage's leakage recovery gives back only what it can take off paths
+that stay clear of the 500 worst. The run record of release 1.4 gives the
+budget by unit and gate.
+
 Release 1.3 change
 ==================
 
