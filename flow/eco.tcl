@@ -27,21 +27,7 @@ repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 # past release 1.3's, so an SLVT cell whose outputs keep the recovery slack in every mode goes back to its
 # LVT twin, which has the same footprint and pins. Each swap costs a few ps on paths that have at least
 # that much to spare, and the repair after it mends any that does not.
-# The guard stands above the slack of the worst paths, so that the 500 on which the wire model and the
-# stage margins are judged keep their cells: the thousandth smallest slack over the worst path of each
-# endpoint, in every mode, plus the gap.
-set slacks {}
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
-  set slack [get_property $path slack]
-  if {$slack ne "" && $slack ne "INF"} {
-    lappend slacks $slack
-  }
-}
-set slacks [lsort -real $slacks]
-set boundary [lindex $slacks [expr {min(999, [llength $slacks] - 1)}]]
-set guard [expr {max($flow(leakage_recovery_guard), $boundary + $flow(leakage_recovery_gap))}]
 set recovered 0
-set swapped_insts [dict create]
 foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
   set twin [[ord::get_db] findMaster [string map {_75t_SL _75t_L} [get_property $inst ref_name]]]
   set db_inst [sta::sta_to_db_inst $inst]
@@ -69,32 +55,11 @@ foreach inst [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
     }
   }
   if {$worst ne "" && $worst >= $flow(leakage_recovery_slack)} {
-    dict set swapped_insts [$db_inst getName] [$db_inst getMaster]
     $db_inst swapMaster $twin
     incr recovered
   }
 }
-# A path that the swaps bring under the guard slack, where the 500 worst paths of the wire model and the
-# stage margins lie, gets its SLVT cells back, so that the recovery leaves those paths as they were.
-set restored 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $guard] {
-  foreach point [get_property $path points] {
-    set inst [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$inst eq ""} {
-      continue
-    }
-    set db_inst [sta::sta_to_db_inst $inst]
-    if {$db_inst eq "NULL" || ![dict exists $swapped_insts [$db_inst getName]]} {
-      continue
-    }
-    $db_inst swapMaster [dict get $swapped_insts [$db_inst getName]]
-    dict unset swapped_insts [$db_inst getName]
-    incr restored
-  }
-}
-puts [format "eco: %d SLVT cells back to LVT, %d of them restored on paths under the guard of %.1f ps" \
-  $recovered $restored $guard]
+puts "eco: $recovered SLVT cells back to LVT"
 repair_timing -setup -few_cells -setup_margin $flow(setup_target_eco)
 # hold last, since setup repair after the recovery may speed a path up again
 repair_hold $flow(hold_margin_eco) -hold_missed_only

@@ -128,11 +128,10 @@ set flow(hold_margin) 5
 # by up to 0.6 ps after the repair (+4.5 ps at sign-off against the 5 ps of the target).
 set flow(hold_margin_eco) 6
 # Leakage recovery in the change stage: setup slack (ps) that an SLVT cell's outputs must keep in every mode
-# for it to go back to LVT, and the guard under which a path gets its SLVT cells back: at least the given
-# figure, and the thousandth smallest slack over the endpoints plus the gap. The 500 worst paths, on which
-# the wire model and the stage margins are judged, ended at 135 to 169 ps. At 100 ps without a guard the
-# recovery took up to 150 ps from paths of that set, at 250 ps it left 2.9402 mW of leakage, and with a
-# fixed guard of 160 ps it slowed paths that ended at 140 to 165 ps, in that set, past the stage margins.
-set flow(leakage_recovery_slack) 120
-set flow(leakage_recovery_guard) 160
-set flow(leakage_recovery_gap) 10
+# for it to go back to LVT. The 500 worst paths, on which the wire model and the stage margins are judged,
+# end at 135 to 169 ps. A path of 1.0 ns holds about ten such cells at 5 to 10 ps each, so a path that had
+# 250 ps stays clear of that set. Lower settings gave back more leakage but broke the stage margins: at
+# 100 ps the recovery took up to 150 ps from paths of the set, and from 120 ps, with the SLVT cells put
+# back on every path that the swaps brought under 160 ps or under the thousandth smallest slack plus 10 ps,
+# paths of the set still lost up to 30 ps past a margin.
+set flow(leakage_recovery_slack) 250
