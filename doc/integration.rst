@@ -270,38 +270,42 @@ Power
 
 The block is one supply domain at the kit's nominal voltage, fed over the
 M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
-143.9 mW:
+POWER mW:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power
-   * - standard cells (registers, logic, clock tree, spare cells)
-     - 19.1 mW
+   * - standard cells (registers, logic, clock tree with its 45 gates,
+       spare cells)
+     - POWER_REST mW, of which leakage LEAKCELLS mW
    * - SRAMs, from their Liberty
-     - 62.4 mW
+     - SRAMLIB mW, of which leakage 2.84 mW
    * - SRAMs, the specification's analysis figures (3.0 mW each 256x64,
        1.8 mW each 256x32), added on top
      - 62.4 mW
 
 The SRAMs are counted twice, by two estimates that agree, so the total and
-the IR drop are pessimistic. The static IR drop inside the block is 1.95%
-(13.7 mV) against the 2.5% limit; a top-level grid adds its own drop.
+the IR drop are pessimistic. The static IR drop inside the block is IR%
+(IRMV mV) against the 2.5% limit; a top-level grid adds its own drop.
+The clock gates stop most registers while the block is idle, so the chip's
+budget for an idle block is lower than this workload's; it was not
+measured.
 
 Hold buffers
 ============
 
-The final netlist holds 635 hold buffers, all BUFx2: 128 on scan links, 473
-on register paths in function (178 of them behind the stream and APB
-inputs, whose minimum input delay is 0), 29 at SRAM input pins and 5 on scan
-enables. None is on a crossing. The run record of release 1.2 gives them by
-cause.
+The final netlist holds HOLD_TOTAL hold buffers, all BUFx2: HOLD_SCAN on scan links
+and the rest on register paths in function, most of them behind the stream
+and APB inputs, whose minimum input delay is 0, and between clock gates'
+branches and free ones. None is on a crossing. The run record of release
+1.4 gives them by cause.
 
 Metal-only changes
 ==================
 
-The block carries 47 groups of spare cells (705 cells and a tie cell a
+The block carries 48 groups of spare cells (720 cells and a tie cell a
 group), so that a late fix of a few gates and up to four flip-flops can be
 made in metal only, on the routed database of a release, without a new
 placement or new base masks. Every register has a complete group within
@@ -313,7 +317,8 @@ group, unit and placed location (lower left corner, um).
 
 Every input of a spare is held low by its group's tie cell, and no output
 is connected. The spare flip-flops are scan flops on the free-running clock
-tree, each group on the leaf nearest to it, with ``scan_en`` on their scan
+tree, each group on a clock buffer of its own below the nearest leaf (up to
+60 ps later than that leaf's registers), with ``scan_en`` on their scan
 enable. They are on no scan chain, so the hand-off's chain order does not
 list them. A change that uses one links it into a chain and delivers a new
 chain order.

@@ -84,7 +84,46 @@ in a few percent of cycles at most, and the lanes' work set gates were open
 Dropping the same-polarity rule of synthesis, to lose the inverters behind
 the registers, kept 10,866 of 10,980 inverters and was not taken.
 
-FIGURES_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power at TT that is not SRAM (``power_mw``)
+     - 19.14 mW (143.95)
+     - POWER_REST mW (POWER)
+   * - of which clock tree and register clock pins
+     - 12.40 mW
+     - CLOCK14 mW
+   * - leakage at TT
+     - 2.935 mW
+     - LEAK mW
+   * - setup, SS, func / shift
+     - +30.6 / +52.1 ps
+     - SETUP_FUNC / SETUP_SHIFT ps
+   * - hold, FF / SS
+     - +5.2 / +20.4 ps
+     - HOLD_FF / HOLD_SS ps
+   * - hold buffers (on scan links)
+     - 635 (128)
+     - HOLD_TOTAL (HOLD_SCAN)
+   * - clock gates
+     - 12
+     - 45
+   * - registers on the free ``clk_core`` tree
+     - 3,198
+     - 875
+   * - SLVT share
+     - 6.7%
+     - SLVT_SHARE
+   * - static IR drop
+     - 1.95%
+     - IR%
+   * - spare cells
+     - 705 in 47 groups, 137 registers beyond 30 um after the change
+     - SPARE_TEXT
+
 
 Release 1.3
 ===========
@@ -263,4 +302,24 @@ Their figures are in the run records `Release 1.0 <../runs/release_1_0.rst>`_,
 Known limits
 ============
 
-KNOWN_LIMITS
+* Leakage at TT is LEAK mW, LEAK_OVER uW above release 1.3's 2.935 mW, the
+  release's target. Giving back more SLVT cells slowed paths among the 500
+  worst past their stage margins (README, run record).
+* The spare flops are clocked up to 60 ps later than the registers of their
+  leaf, behind their group's clock buffer; the sign-off's skew figure, which
+  counts them, reads SIGNOFF_SKEW ps. A change that uses one must time it
+  with that clock.
+* The SRAMs' Liberty is typical-only. Their timing carries a 10% derate,
+  and every figure that rests on them (SRAM paths, 124.9 mW of the
+  POWER mW, the IR drop) is an estimate.
+* The power figure counts the SRAMs twice, once from their Liberty and once
+  from the specification's analysis figures, so power and IR drop are
+  pessimistic.
+* Six mutants of the sign-off's draw survive the testbench
+  (tb/README.rst); three are load conditions behind the new gates, which
+  only add loads while a gate is open.
+* No metal-only change has been run on release 1.4; the ``eco/`` scripts
+  were tried on release 1.3's outputs.
+* An APB access within four ``pclk`` cycles after ``core_rst_n`` rises may
+  end with PSLVERR (interface specification, *APB*).
+* ``tb/pending`` holds only the locked row that admits any item.

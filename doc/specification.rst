@@ -1205,14 +1205,16 @@ register behind a gate may load only while that gate's enable or test
 enable is high. It runs all twelve bench runs, and a test shows it failing
 on a gate whose enable lost a term.
 
-Result. On the release layout the block takes 14.47 mW that is not SRAM
-(``power_mw`` 139.33), 4.67 mW less than release 1.3: the register clock
-pins take 4.37 mW and the tree 3.26 mW. Leakage is 2.93575 mW, 0.75 uW
-over release 1.3's: the 33 gates and the SLVT cells that the tree and the
-SRAM chains need leak more than the hold buffers that came out, and the
-change stage's leakage recovery gives back only what it can take off paths
-that stay clear of the 500 worst. The run record of release 1.4 gives the
-budget by unit and gate.
+Result. On the release layout the block takes POWER_REST mW that is not
+SRAM (``power_mw`` POWER), against release 1.3's 19.14 mW: the register
+clock pins take PINS14 mW instead of 8.15 and the tree TREE14 mW instead of
+4.25. Leakage is LEAK mW, LEAK_OVER uW over release 1.3's: the 33 gates and
+the SLVT cells that the tree and the SRAM chains need leak more than the
+hold buffers that came out. The change stage gives an SLVT cell back to
+LVT where its outputs keep 250 ps of setup slack. Lower settings gave back
+more leakage (down to 2.9297 mW) but slowed paths among the 500 worst past
+their stage margins, so the leakage target stays open. The run record of
+release 1.4 gives the budget by unit and gate.
 
 Release 1.3 change
 ==================

@@ -167,28 +167,26 @@ tapcell -distance $tech(tap_distance) -tapcell_master $tech(tap_cell) -endcap_ma
   -halo_width_x $flow(macro_halo_x) -halo_width_y $flow(macro_halo_y)
 
 # Pins: the stream west and the records east, both within the central channel; the rest north, around
-# the middle slice where the control registers and the APB half stand.
-set channel_low [expr {$core_ly + 42.0 + 2.0}]
-set channel_high [expr {$core_uy - 42.0 - 2.0}]
-set west_pins {}
-set east_pins {}
-set north_pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match s_axis_* $name]} {
-    lappend west_pins $name
-  } elseif {[string match rec_* $name]} {
-    lappend east_pins $name
-  } else {
-    lappend north_pins $name
+# the middle slice where the control registers and the APB half stand. Every release keeps the pins of
+# release 1.0, which the pin placer set within those regions; flow/pins.tsv holds them, so that a new RTL,
+# with which the placer would move them, leaves the chip's view of the block as it was.
+set pin_file [file join [file dirname [info script]] pins.tsv]
+set placed_pins 0
+set file [open $pin_file]
+while {[gets $file line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
   }
+  lassign [split $line \t] name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: $pin_file names $name, which the netlist lacks"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed_pins
 }
-set span [expr {$flow(north_pin_span) * ($core_ux - $core_lx)}]
-set north_low [expr {($core_lx + $core_ux - $span) / 2.0}]
-set north_high [expr {$north_low + $span}]
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.3f-%.3f" $channel_low $channel_high]
-set_io_pin_constraint -pin_names $east_pins -region [format "right:%.3f-%.3f" $channel_low $channel_high]
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" $north_low $north_high]
-place_pins -hor_layers $tech(pin_layer_horizontal) -ver_layers $tech(pin_layer_vertical)
+close $file
+if {$placed_pins != [llength [$block getBTerms]]} {
+  error "floorplan: $pin_file places $placed_pins of [llength [$block getBTerms]] pins"
+}
 
 save_stage 1_floorplan

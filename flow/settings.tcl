@@ -14,7 +14,6 @@ set flow(channel_share) 0.55
 set flow(west_share) 0.65
 set flow(macro_halo_x) 0.4
 set flow(macro_halo_y) 1.0
-set flow(north_pin_span) 0.5
 set flow(top_signal_layer) M7
 
 # power grid

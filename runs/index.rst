@@ -220,3 +220,33 @@ reach the stage that gives the figure.
      - 0
      - release 1.2's layout with 4 spare gates connected and 12 nets routed again on M2 to M4
      - `Release 1.3 <release_1_3.rst>`_
+   * - release 1.4, first layouts of the gated RTL (layouts 1 to 10 of its record)
+     - working trees from 387c0c2 to fe76bae
+     - sign-off timing or full sign-off, each run judged on its own checks
+     - -79 to +61
+     - -
+     - +3.6 to +6.2
+     - 0
+     - 0
+     - 375 to 930 hold buffers; the tree's depth, the port gates, the spares' clocks and leakage recovery in turn
+     - `Release 1.4 <release_1_4.rst>`_
+   * - release 1.4, recovery from 120 ps with guards (layouts 12 and 13)
+     - 1b6b64e, 102cca8
+     - release runs, SIGNOFF PASS, stage margins over on paths of the 500 worst
+     - +39.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - leakage 2.93575 and 2.93712 mW, 411 hold buffers
+     - `Release 1.4 <release_1_4.rst>`_
+   * - release 1.4
+     - RELEASE_COMMIT
+     - sign-off, SIGNOFF PASS with the lock item and --release, own checks as the record says, hand-off read back
+     - SETUP_MIN
+     - 0
+     - HOLD_FF (FF)
+     - 0
+     - 0
+     - CELLAREA um2 of cells, UTIL% utilization, HOLD_TOTAL hold buffers, 45 clock gates, 48 spare groups
+     - `Release 1.4 <release_1_4.rst>`_

@@ -13,7 +13,7 @@ gds = "$layout.gds"
 
 # Release 1.4 power (specification, Power): at most 17.2 mW that is not SRAM at TT on the sustained
 # workload, with the SRAM lines at 124.80 mW. The release's other power target, no more leakage than
-# release 1.3's 2.935 mW, was missed by 0.8 uW after three attempts and stands open in the README.
+# release 1.3's 2.935 mW, was missed after three attempts and stands open in the README with its figure.
 [[goal]]
 figure = "power_mw"
 max = 142.0
