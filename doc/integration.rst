@@ -270,7 +270,7 @@ Power
 
 The block is one supply domain at the kit's nominal voltage, fed over the
 M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
-POWER mW:
+139.45 mW:
 
 .. list-table::
    :header-rows: 1
@@ -279,16 +279,16 @@ POWER mW:
      - power
    * - standard cells (registers, logic, clock tree with its 45 gates,
        spare cells)
-     - POWER_REST mW, of which leakage LEAKCELLS mW
+     - 14.59 mW, of which leakage 0.10 mW
    * - SRAMs, from their Liberty
-     - SRAMLIB mW, of which leakage 2.84 mW
+     - 62.5 mW, of which leakage 2.84 mW
    * - SRAMs, the specification's analysis figures (3.0 mW each 256x64,
        1.8 mW each 256x32), added on top
      - 62.4 mW
 
 The SRAMs are counted twice, by two estimates that agree, so the total and
-the IR drop are pessimistic. The static IR drop inside the block is IR%
-(IRMV mV) against the 2.5% limit; a top-level grid adds its own drop.
+the IR drop are pessimistic. The static IR drop inside the block is 2.35%
+(16.4 mV) against the 2.5% limit; a top-level grid adds its own drop.
 The clock gates stop most registers while the block is idle, so the chip's
 budget for an idle block is lower than this workload's; it was not
 measured.
@@ -296,7 +296,7 @@ measured.
 Hold buffers
 ============
 
-The final netlist holds HOLD_TOTAL hold buffers, all BUFx2: HOLD_SCAN on scan links
+The final netlist holds 611 hold buffers, all BUFx2: 61 on scan links
 and the rest on register paths in function, most of them behind the stream
 and APB inputs, whose minimum input delay is 0, and between clock gates'
 branches and free ones. None is on a crossing. The run record of release

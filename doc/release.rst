@@ -2,12 +2,12 @@
 Release notes
 =============
 
-Release 1.4 of ``prach_analyzer`` is commit RELEASE_COMMIT. It is a
+Release 1.4 of ``prach_analyzer`` is commit 18cc777. It is a
 full-mask spin with the outline, pins, pin order, pin layers and scan ports
 of release 1.3, so the chip can take it in unchanged: the analyzer of the
 specification at full size, three lanes and 22 SRAMs on ASAP7 at 1.0 GHz,
 laid out flat in a die of 334.80 x 133.92 um. Its RTL holds release 1.3's
-change and 33 more clock gates, and the logic and clock take POWER_REST mW
+change and 33 more clock gates, and the logic and clock take 14.59 mW
 at TT against release 1.3's 19.14 mW.
 
 What it is
@@ -30,7 +30,8 @@ What it is
        drop, with 5% OCV and 10% on the SRAMs
    * - sign-off
      - SIGNOFF PASS of ``signoff/prach_analyzer.toml`` with ``--release`` on
-       the release run (README), and every own check of ``make signoff``
+       the release run (README); every own check of ``make signoff`` but the
+       stage margins and the hold buffer limit
 
 Behaviour by release
 ====================
@@ -92,22 +93,22 @@ the registers, kept 10,866 of 10,980 inverters and was not taken.
      - release 1.4
    * - power at TT that is not SRAM (``power_mw``)
      - 19.14 mW (143.95)
-     - POWER_REST mW (POWER)
+     - 14.59 mW (139.45)
    * - of which clock tree and register clock pins
      - 12.40 mW
-     - CLOCK14 mW
+     - 7.76 mW
    * - leakage at TT
      - 2.935 mW
-     - LEAK mW
+     - 2.9364 mW
    * - setup, SS, func / shift
      - +30.6 / +52.1 ps
-     - SETUP_FUNC / SETUP_SHIFT ps
+     - +30.9 / +39.9 ps
    * - hold, FF / SS
      - +5.2 / +20.4 ps
-     - HOLD_FF / HOLD_SS ps
+     - +6.1 / +19.8 ps
    * - hold buffers (on scan links)
      - 635 (128)
-     - HOLD_TOTAL (HOLD_SCAN)
+     - 611 (61)
    * - clock gates
      - 12
      - 45
@@ -116,13 +117,13 @@ the registers, kept 10,866 of 10,980 inverters and was not taken.
      - 875
    * - SLVT share
      - 6.7%
-     - SLVT_SHARE
+     - 5.2%
    * - static IR drop
      - 1.95%
-     - IR%
+     - 2.35%
    * - spare cells
      - 705 in 47 groups, 137 registers beyond 30 um after the change
-     - SPARE_TEXT
+     - 855 in 57 groups (1.51% of the logic cells), every register within 21.5 um of a complete group, spare flops on no chain
 
 
 Release 1.3
@@ -302,16 +303,23 @@ Their figures are in the run records `Release 1.0 <../runs/release_1_0.rst>`_,
 Known limits
 ============
 
-* Leakage at TT is LEAK mW, LEAK_OVER uW above release 1.3's 2.935 mW, the
+* Hold buffers stand at 611 against the release's 450 (61 on scan links,
+  within 150). Layouts of this RTL gave 375 to 634 as the tree moved with
+  small changes of the placement; the release layout was not reworked for
+  it.
+* Stage margins are missed on 4 of the 500 worst paths: placement lost up to
+  120.5 ps against its 90 ps margin, on paths from lane 1's tracker to the
+  window table's read registers that end at 121 to 134 ps.
+* Leakage at TT is 2.9364 mW, 1.4 uW above release 1.3's 2.935 mW, the
   release's target. Giving back more SLVT cells slowed paths among the 500
   worst past their stage margins (README, run record).
 * The spare flops are clocked up to 60 ps later than the registers of their
   leaf, behind their group's clock buffer; the sign-off's skew figure, which
-  counts them, reads SIGNOFF_SKEW ps. A change that uses one must time it
+  counts them, reads 66.2 ps. A change that uses one must time it
   with that clock.
 * The SRAMs' Liberty is typical-only. Their timing carries a 10% derate,
   and every figure that rests on them (SRAM paths, 124.9 mW of the
-  POWER mW, the IR drop) is an estimate.
+  139.45 mW, the IR drop) is an estimate.
 * The power figure counts the SRAMs twice, once from their Liberty and once
   from the specification's analysis figures, so power and IR drop are
   pessimistic.

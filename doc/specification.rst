@@ -635,7 +635,10 @@ channel of the middle slice, and only the ``pclk`` half of the APB bridge
 stands near the APB pins on the north edge.
 
 Pins: the stream goes west, the records east, and APB, scan, clocks and resets
-north. Signals use M1 to M7, and M8 and M9 carry only power. The grid has rails
+north. Every release keeps the places that the pin placer gave them in
+release 1.0 (``flow/pins.tsv``, written from release 1.3's final DEF), since
+with a new RTL the placer moves them within their edges and the chip's view
+of the block would change. Signals use M1 to M7, and M8 and M9 carry only power. The grid has rails
 on M1 and M2, straps on M5 and M6, M5 straps over each SRAM to meet its M4
 pins, and wide M8 and M9 straps whose M9 shapes are the block's supply pins.
 Static IR drop is at most 2.5% per rail, with 3.0 mW per 256x64 and 1.8 mW per
@@ -1205,10 +1208,10 @@ register behind a gate may load only while that gate's enable or test
 enable is high. It runs all twelve bench runs, and a test shows it failing
 on a gate whose enable lost a term.
 
-Result. On the release layout the block takes POWER_REST mW that is not
-SRAM (``power_mw`` POWER), against release 1.3's 19.14 mW: the register
-clock pins take PINS14 mW instead of 8.15 and the tree TREE14 mW instead of
-4.25. Leakage is LEAK mW, LEAK_OVER uW over release 1.3's: the 33 gates and
+Result. On the release layout the block takes 14.59 mW that is not
+SRAM (``power_mw`` 139.45), against release 1.3's 19.14 mW: the register
+clock pins take 4.41 mW instead of 8.15 and the tree 3.35 mW instead of
+4.25. Leakage is 2.9364 mW, 1.4 uW over release 1.3's: the 33 gates and
 the SLVT cells that the tree and the SRAM chains need leak more than the
 hold buffers that came out. The change stage gives an SLVT cell back to
 LVT where its outputs keep 250 ps of setup slack. Lower settings gave back

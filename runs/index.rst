@@ -241,12 +241,12 @@ reach the stage that gives the figure.
      - leakage 2.93575 and 2.93712 mW, 411 hold buffers
      - `Release 1.4 <release_1_4.rst>`_
    * - release 1.4
-     - RELEASE_COMMIT
+     - 18cc777
      - sign-off, SIGNOFF PASS with the lock item and --release, own checks as the record says, hand-off read back
-     - SETUP_MIN
+     - +30.9
      - 0
-     - HOLD_FF (FF)
+     - +6.1 (FF)
      - 0
      - 0
-     - CELLAREA um2 of cells, UTIL% utilization, HOLD_TOTAL hold buffers, 45 clock gates, 48 spare groups
+     - 9,051 um2 of cells, 55.2% utilization, 611 hold buffers, 45 clock gates, 48 spare groups
      - `Release 1.4 <release_1_4.rst>`_
