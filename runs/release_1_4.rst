@@ -493,6 +493,44 @@ them, then ``signoff run signoff/prach_analyzer.toml --release``. The
 development run made the same final DEF (SHA-256 47c09584) and GDS
 (42011706). Sign-off's record item wrote ``runs/signoff.csv``.
 
+The ``--release`` run, as printed::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  bench        16 of 16 items passed, 70 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 86 s
+    PASS  macros       11 of 11 items passed, 140 s
+    PASS  coverage     3 of 3 items passed, 163 s
+    PASS  crossings    10 of 10 items passed, 181 s
+    PASS  equiv        6 of 6 items passed, 197 s
+    PASS  electrical   13 of 13 items passed, 267 s
+    PASS  parasitics   3 of 3 items passed, 267 s
+    PASS  slack        42 of 42 items passed, 282 s
+    PASS  corners      11 of 11 items passed, 282 s
+    PASS  lvs          7 of 7 items passed, 351 s
+    PASS  exceptions   3 of 3 items passed, 665 s
+    PASS  constrained  19 of 19 items passed, 665 s
+    PASS  clocks       16 of 16 items passed, 665 s
+    PASS  sdc          21 of 21 items passed, 665 s
+    PASS  gatesim      24 of 24 items passed, 667 s
+    PASS  routing      6 of 6 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 819 s
+    PASS  drc          3 of 3 items passed, 820 s
+    PASS  power        4 of 4 items passed, 844 s
+    PASS  rtl          7 of 7 items passed, 895 s
+    PASS  ir           2 of 2 items passed, 990 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS prach_analyzer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks of ``make signoff`` on the release layout, as printed; a FAIL line
 just before a PASS line is a check refusing its own bad input::
 
