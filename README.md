@@ -114,8 +114,8 @@ freeze*).
 
 ## Use
 
-The test command, which CI runs (not timed on this release; release 1.3's,
-with steps that this release dropped, took 13.1 minutes):
+The test command, which CI runs (9.8 minutes on a clean clone of 6cc6d87
+with an empty HOME, by `.ci/run`):
 
     make ci
 
