@@ -1,7 +1,8 @@
 # prach_analyzer, function mode (ps, fF)
 
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+source [file join [file dirname [info script]] prach_analyzer.grade.sdc]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

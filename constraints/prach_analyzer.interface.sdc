@@ -76,9 +76,9 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # The resets are asynchronous at the pins. Assertion must reach every flop that it clears, and the port gates
-# behind the first synchronizer pair, within one cycle of the clock that it resets; release is synchronized
+# behind the first synchronizer pair, within one cycle of the clock that it resets (one core cycle of the grade); release is synchronized
 # inside, so hold does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # APB reset, bounded by one pclk cycle as above.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 # Release of both resets is synchronized by reset_sync, see the maximum delays above.
@@ -86,9 +86,9 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # Every signal between pclk and clk_core passes a two-flop synchronizer or is held stable by a four-phase
 # handshake through one. The bound keeps the bits of a word within one core cycle of each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # Core to APB half, bounded as above.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Hold between the clocks is meaningless for the handshake above.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Hold between the clocks, as above.

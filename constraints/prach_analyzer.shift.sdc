@@ -1,6 +1,7 @@
 # prach_analyzer, scan shift mode (ps, fF)
 
 # clocks
+source [file join [file dirname [info script]] prach_analyzer.grade.sdc]
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -124,9 +124,11 @@ proc repair_setup {margin {reset_first 1}} {
   set file [open $sdc]
   set text [read $file]
   close $file
-  if {![regexp {set_max_delay\s+(\d+)\s+-ignore_clock_latency\s+-from\s+\[get_ports core_rst_n\]} $text -> budget]} {
-    error "repair_setup: no maximum delay from core_rst_n in $sdc"
+  if {![regexp {set_max_delay\s+\$core_period\s+-ignore_clock_latency\s+-from\s+\[get_ports core_rst_n\]} $text]} {
+    error "repair_setup: no maximum delay of one core cycle from core_rst_n in $sdc"
   }
+  source [file join $::env(SDC_DIR) prach_analyzer.grade.sdc]
+  set budget $core_period
   set ends [get_ports {s_axis_tready rec_valid}]
   set kept {}
   foreach cell [reset_path_cells] {

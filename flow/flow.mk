@@ -10,7 +10,7 @@ PYTHON ?= python3
 OPENROAD ?= openroad -exit
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FILES := constraints/prach_analyzer.func.sdc constraints/prach_analyzer.shift.sdc \
+SDC_FILES := constraints/prach_analyzer.func.sdc constraints/prach_analyzer.shift.sdc constraints/prach_analyzer.grade.sdc \
              constraints/prach_analyzer.interface.sdc
 TECH_FILES := $(TECH_DIR)/technology.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/parasitics.tcl
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl

@@ -1,13 +1,5 @@
-# Sign-off settings that the block shares with the configuration of a metal-only change on it: modes,
-# SRAM models, port budgets in the other mode, crossings, inserted scan and the power workload.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/prach_analyzer.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/prach_analyzer.shift.sdc"]
+# Sign-off settings that the block's two speed grades share with the configuration of a metal-only change
+# on it: SRAM models, port budgets in the other mode, crossings, inserted scan and the power workload.
 
 [[macro]]
 name = "fakeram_256x64"

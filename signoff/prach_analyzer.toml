@@ -11,6 +11,17 @@ synth = "build/syn/prach_analyzer.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The 1.0 GHz grade: the layout built for 1.1 GHz, timed at a 1,000 ps core period.
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_analyzer.func.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_analyzer.shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
 # Power (specification, Power): at most 17.2 mW that is not SRAM at TT on the sustained workload, with
 # the SRAM lines at 124.80 mW, and no more leakage than release 1.3's 2.935 mW (missed by release 1.4,
 # met from release 1.5).

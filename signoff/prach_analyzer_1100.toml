@@ -1,0 +1,27 @@
+include = ["signoff/prach_analyzer_1100.limits.toml", "signoff/prach_analyzer.common.toml"]
+design = "design_1100.json"
+patience = 3
+
+[vars]
+layout = "build/pnr/final"
+
+[files]
+synth = "build/syn/prach_analyzer.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# The 1.1 GHz grade, which the layout is built for.
+[[mode]]
+name = "func"
+sdc = ["constraints/prach_analyzer.func.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prach_analyzer.shift.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+# Leakage (specification, Power): at most 3.0 mW at TT.
+[[goal]]
+figure = "leakage_power_mw"
+max = 3.0
