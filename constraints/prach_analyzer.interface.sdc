@@ -27,9 +27,11 @@ set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4500 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
-# resets, each against the clock that it resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+# Resets, each against the ideal edge of the clock that it resets. Their maximum delays below ignore clock
+# latency, which also takes the tree's mean arrival off the outputs' budgets, so the reset pins count from
+# the same ideal edge and each bound runs from pin to pin.
+set_input_delay -clock clk_core 0 [get_ports core_rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # planned clock arrivals, before the tree is built (SS)
 if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
@@ -52,11 +54,6 @@ if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
   # clock to output and setup times follow.
   set_clock_uncertainty -setup 80 [get_clocks clk_core]
   set_clock_transition 37 [get_clocks clk_core]
-  # The maximum delays from the resets ignore clock latency, but the port budgets count from the built tree's
-  # mean arrival, so the reset paths to the port gates lose every ps of insertion delay. Ahead of the tree
-  # the core reset arrives at the insertion budget, so that placement leaves room for any tree within it.
-  set_input_delay -clock clk_core 400 [get_ports core_rst_n]
-  set_input_delay -clock pclk 75 [get_ports presetn]
   # Hold repair after the tree pads the stream inputs, whose minimum delay is 0 against the mean arrival, by
   # 100 to 220 ps at SS. Placement counts 150 ps of it as input delay.
   set_input_delay -clock clk_core -max 550 $stream_in
@@ -75,9 +72,11 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
-# The resets are asynchronous at the pins. Assertion must reach every flop that it clears, and the port gates
-# behind the first synchronizer pair, within one cycle of the clock that it resets (one core cycle of the grade); release is synchronized
-# inside, so hold does not apply.
+# The resets are asynchronous at the pins. Assertion must reach every flop that it clears within one cycle of
+# the clock that it resets (one core cycle of the grade), and the port gates behind the first synchronizer
+# pair within that cycle less the outputs' budgets; release is synchronized inside, so hold does not apply.
+# The port gates' paths run through the synchronizer's clear arc, which the timer leaves out unless
+# sta_preset_clear_arcs_enabled is set: the layout stages and checks/reset_arcs set it.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # APB reset, bounded by one pclk cycle as above.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]

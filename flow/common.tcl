@@ -7,6 +7,10 @@ set results $::env(RESULTS_DIR)
 file mkdir $results
 set_thread_count $flow(threads)
 
+# The core reset reaches the port gates through the synchronizer's clear arc, which the timer leaves out by
+# default. Without it, repair sees only the arc of the test-mode mux, which cannot pass an edge in function.
+set ::sta_preset_clear_arcs_enabled 1
+
 proc read_libraries {} {
   global tech
   foreach file [concat $tech(lib_ss) $tech(lib_macros)] {
