@@ -20,6 +20,7 @@ module apb_bridge (
   // core half
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_first,
   input  logic        scan_en,
   output logic        access,
   output logic [13:0] access_addr,
@@ -71,9 +72,11 @@ module apb_bridge (
     .q   (ack_seen)
   );
 
+  // The APB half watches the core reset's first pair, which falls with the pin. Behind the second pair the
+  // reset came up to two core cycles later, and a cut access could end a pclk cycle after the fourth.
   sync_2ff #(.WIDTH(1)) u_reset_sync (
     .clk (pclk),
-    .d   (rst_n),
+    .d   (rst_n_first),
     .q   (core_running)
   );
 

@@ -38,6 +38,7 @@ module prach_analyzer #(
 );
 
   // resets
+  logic                        core_rst_n_first;
   logic                        core_rst_n_port;
   logic                        rst_n;
   logic                        presetn_port;
@@ -127,19 +128,21 @@ module prach_analyzer #(
   logic                        unused_inputs;
 
   reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_n_in   (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_port (core_rst_n_port),
-    .rst_n      (rst_n)
+    .clk         (clk_core),
+    .rst_n_in    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_first (core_rst_n_first),
+    .rst_n_port  (core_rst_n_port),
+    .rst_n       (rst_n)
   );
 
   reset_sync u_apb_reset (
-    .clk        (pclk),
-    .rst_n_in   (presetn),
-    .test_mode  (test_mode),
-    .rst_n_port (presetn_port),
-    .rst_n      (presetn_sync)
+    .clk         (pclk),
+    .rst_n_in    (presetn),
+    .test_mode   (test_mode),
+    .rst_n_first (),
+    .rst_n_port  (presetn_port),
+    .rst_n       (presetn_sync)
   );
 
   // slot counter
@@ -305,6 +308,7 @@ module prach_analyzer #(
     .apb_pslverr  (apb_pslverr),
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .rst_n_first  (core_rst_n_first),
     .scan_en      (scan_en),
     .access       (access),
     .access_addr  (access_addr),

@@ -89,8 +89,8 @@ reason = "levels of the four-phase APB handshake, each into a two-flop synchroni
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.pipe_q[1]"]
-reason = "the core's synchronized reset, seen by the APB half through a two-flop synchronizer"
+from = ["u_core_reset.sync_q[1]"]
+reason = "the core reset's first synchronizer pair, asserted with the pin and released on clk_core, seen by the APB half through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
