@@ -29,9 +29,12 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # Resets, each against the ideal edge of the clock that it resets. Their maximum delays below ignore clock
 # latency, which also takes the tree's mean arrival off the outputs' budgets, so the reset pins count from
-# the same ideal edge and each bound runs from pin to pin.
-set_input_delay -clock clk_core 0 [get_ports core_rst_n]
-set_input_delay -clock pclk 0 [get_ports presetn]
+# the same ideal edge. The core reset's generator gets 100 ps outside the block and the APB reset the APB
+# inputs' 4.5 ns (specification, Resets).
+set_input_delay -clock clk_core -max 100 [get_ports core_rst_n]
+set_input_delay -clock clk_core -min 0 [get_ports core_rst_n]
+set_input_delay -clock pclk -max 4500 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 
 # planned clock arrivals, before the tree is built (SS)
 if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
@@ -74,7 +77,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # The resets are asynchronous at the pins. Assertion must reach every flop that it clears within one cycle of
 # the clock that it resets (one core cycle of the grade), and the port gates behind the first synchronizer
-# pair within that cycle less the outputs' budgets; release is synchronized inside, so hold does not apply.
+# pair within that cycle less the outside budgets of the reset and the port; release is synchronized inside,
+# so hold does not apply.
 # The port gates' paths run through the synchronizer's clear arc, which the timer leaves out unless
 # sta_preset_clear_arcs_enabled is set: the layout stages and checks/reset_arcs set it.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
