@@ -3,7 +3,9 @@
 BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/prach_analyzer.toml
+# one layout, signed off at each speed grade: 1.1 GHz, which it is built for, and 1.0 GHz
+CONFIG := signoff/prach_analyzer_1100.toml
+CONFIG_1000 := signoff/prach_analyzer.toml
 
 include tools/tools.mk
 include flow/flow.mk
@@ -15,7 +17,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 include eco/eco.mk
 
-.PHONY: all ci cases model-test bench check-clock-gates test-clock-gate-checks signoff check-slvt check-slvt-final \
+.PHONY: all ci cases model-test bench bench-1000 check-clock-gates test-clock-gate-checks signoff check-slvt check-slvt-final \
         test-slvt-check
 
 all: place
@@ -27,9 +29,12 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# bench, coverage and mutants on the RTL
+# bench, coverage and mutants on the RTL at the 1.1 GHz grade's clock, and the bench at 1.0 GHz
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
+
+bench-1000:
+	$(SIGNOFF) run $(CONFIG_1000) --only lock,design,bench -j 6 --out $(BUILD)/signoff/bench_1000
 
 # Every bench run again under the simulator, with the clock gate assertions bound into the RTL. They stay
 # out of design.json because sign-off's design check refuses a bench that binds into the design.
@@ -50,23 +55,25 @@ test-slvt-check:
 # landing checks: the RTL's bench, then the flow through placement and scan stitching, the stitched
 # netlist against the RTL, the early sign-off and the own checks that need no routing
 ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-power-budget-check bench \
-    check-clock-gates test-clock-gate-checks
+    bench-1000 check-clock-gates test-clock-gate-checks
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check
 	$(MAKE) equivalence
 	$(MAKE) early
 
 # whole sign-off of the routed block, then every own check; each runs even if an earlier one failed
-OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-shift check-clock-tree check-rc-correlation \
+OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-shift check-clock-tree check-reset-arcs \
+              test-reset-arcs-check check-rc-correlation \
               check-stage-margins stage-loss hold-paths check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
               test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
               test-hold-paths-check test-hold-compare-check test-stage-loss-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget \
               test-power-budget-check check-clock-gates test-clock-gate-checks test-gate-picture test-handoff-compare
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; each grade's run keeps its own folder
 signoff: layout
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG_1000) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; done; \
 	exit $$status
 

@@ -109,8 +109,8 @@ check-hold-buffers: $(PNR_DIR)/final.v
 	  --max-scan-links $(HOLD_SCAN_LINKS_MAX) --out $(CHECKS_DIR)/paths/hold_buffers.txt
 
 # Power by unit and class, clock gates and free-running registers, from the last sign-off's power by
-# instance and activity
-POWER_BUDGET_SIGNOFF ?= $(BUILD)/signoff/prach_analyzer
+# instance and activity at the 1.1 GHz grade's clock
+POWER_BUDGET_SIGNOFF ?= $(BUILD)/signoff/prach_analyzer_1100
 
 .PHONY: power-budget test-power-budget-check
 
@@ -200,3 +200,22 @@ gate-picture: $(PNR_DIR)/final.def $(TECH_DIR)/technology.tcl
 # the picture must refuse a layout whose clock has lost its port or reaches a logic gate
 test-gate-picture: $(PNR_DIR)/final.def $(TECH_DIR)/technology.tcl
 	PYTHON=$(PYTHON) sh tests/gate_picture_missing_clock.sh $(PNR_DIR)/final.def $(TECH_DIR)/technology.tcl
+
+# Core reset assertion through the synchronizers' clear arcs, at SS in both modes on sign-off's parasitics, at
+# the layout's grade
+.PHONY: check-reset-arcs test-reset-arcs-check
+
+check-reset-arcs: parasitics
+	@mkdir -p $(CHECKS_DIR)/reset_arcs
+	@status=0; for mode in func shift; do \
+	  env TECH_DIR=$(TECH_DIR) SDC_DIR=constraints MODE=$$mode DATABASE=$(ROUTED_DB) PARASITICS=$(PARASITICS_DIR)/SS.spef \
+	    OUT=$(CHECKS_DIR)/reset_arcs/$$mode.txt $(LAYOUT) checks/reset_arcs.tcl > $(CHECKS_DIR)/reset_arcs/$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -q "^reset arcs: pass in $$mode" $(CHECKS_DIR)/reset_arcs/$$mode.log || { tail -5 $(CHECKS_DIR)/reset_arcs/$$mode.log; status=1; }; \
+	  grep -v "^ \|^$$\|^-\|^Startpoint\|^Endpoint\|^Path" $(CHECKS_DIR)/reset_arcs/$$mode.txt; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "reset arcs: pass"; else echo "reset arcs: FAIL"; fi; exit $$status
+
+# the same check must fail with a core cycle too short for the port gates
+test-reset-arcs-check: parasitics
+	LAYOUT="$(LAYOUT)" sh tests/reset_arcs_short_cycle.sh $(ROUTED_DB) $(PARASITICS_DIR)/SS.spef $(TECH_DIR)

@@ -126,7 +126,7 @@ SIGNOFF ?= signoff
 ROUTE_PARASITICS := $(BUILD)/signoff/route/parasitics
 
 $(ROUTE_PARASITICS)/SS.spef $(ROUTE_PARASITICS)/FF.spef &: $(PNR_DIR)/8_route.odb
-	$(call logged,$(SIGNOFF) run signoff/prach_analyzer.toml --only parasitics -D layout=$(PNR_DIR)/8_route --out $(BUILD)/signoff/route,$(PNR_DIR)/logs/8_route_parasitics.log)
+	$(call logged,$(SIGNOFF) run signoff/prach_analyzer_1100.toml --only parasitics -D layout=$(PNR_DIR)/8_route --out $(BUILD)/signoff/route,$(PNR_DIR)/logs/8_route_parasitics.log)
 
 # change on the routed layout
 $(BUILD)/stamps/eco: $(PNR_DIR)/8_route.odb $(ROUTE_PARASITICS)/SS.spef $(ROUTE_PARASITICS)/FF.spef $(SDC_FILES) \

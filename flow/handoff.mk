@@ -4,7 +4,11 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 # the routed layout of the views; the scan chains and the spare plan are the release's in any case
 HANDOFF_PNR_DIR ?= $(PNR_DIR)
-HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff/prach_analyzer
+# The 1.1 GHz grade's constraints and timing views stand in the folder itself, the 1.0 GHz grade's in
+# grade_1000 below it, each resolved and read back against its own sign-off run.
+HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff/prach_analyzer_1100
+HANDOFF_1000_DIR = $(HANDOFF_DIR)/grade_1000
+HANDOFF_1000_SIGNOFF_DIR ?= $(BUILD)/signoff/prach_analyzer
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -26,28 +30,38 @@ handoff-views:
 	  test -f $$file || { echo "handoff: no $$file, run make layout and make signoff first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_1000_DIR)
 	$(PYTHON) checks/handoff_parasitics --def $(HANDOFF_PNR_DIR)/final.def --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
 	  --out $(HANDOFF_DIR)
-	jobs=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  env TECH_DIR=$(TECH_DIR) DEF=$(HANDOFF_PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) SDC_DIR=constraints MODE=$$mode \
-	    CORNER=$$corner OUT=$(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc $(OPENROAD) flow/handoff_sdc.tcl \
-	    > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; done; \
+	jobs=; for grade in 909:$(HANDOFF_DIR) 1000:$(HANDOFF_1000_DIR); do \
+	  period=$${grade%%:*}; folder=$${grade#*:}; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    env TECH_DIR=$(TECH_DIR) DEF=$(HANDOFF_PNR_DIR)/final.def HANDOFF_DIR=$(HANDOFF_DIR) SDC_DIR=constraints \
+	      CORE_PERIOD=$$period MODE=$$mode CORNER=$$corner OUT=$$folder/prach_analyzer_$${mode}_$$corner.sdc \
+	      $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${period}_$${mode}_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; done; \
+	done; \
 	status=0; for job in $$jobs; do wait $$job || status=1; done; \
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  test -s $(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc \
-	    || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; status=1; }; \
-	done; done; exit $$status
-	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/prach_analyzer_$${mode}_$$corner.sdc \
-	    > $(HANDOFF_WORK)/prach_analyzer_$${mode}_$$corner.view.sdc; \
-	  views=timing; [ $$corner$$mode = SSfunc ] && views=all; \
-	  env $(LAYOUT_ENV) RESULTS_DIR=$(HANDOFF_PNR_DIR) CORNER=$$corner MODE=$$mode VIEWS=$$views HANDOFF_DIR=$(HANDOFF_DIR) \
-	    VIEW_SDC=$(HANDOFF_WORK)/prach_analyzer_$${mode}_$$corner.view.sdc $(LAYOUT) flow/handoff.tcl \
-	    > $(HANDOFF_WORK)/views_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
-	done; done
+	for grade in 909:$(HANDOFF_DIR) 1000:$(HANDOFF_1000_DIR); do \
+	  period=$${grade%%:*}; folder=$${grade#*:}; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    test -s $$folder/prach_analyzer_$${mode}_$$corner.sdc \
+	      || { tail -20 $(HANDOFF_WORK)/sdc_$${period}_$${mode}_$$corner.log; status=1; }; \
+	  done; done; \
+	done; exit $$status
+	for grade in 909:$(HANDOFF_DIR) 1000:$(HANDOFF_1000_DIR); do \
+	  period=$${grade%%:*}; folder=$${grade#*:}; \
+	  for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	    grep -v '^set_driving_cell' $$folder/prach_analyzer_$${mode}_$$corner.sdc \
+	      > $(HANDOFF_WORK)/prach_analyzer_$${period}_$${mode}_$$corner.view.sdc; \
+	    views=timing; [ $$period$$corner$$mode = 909SSfunc ] && views=all; \
+	    env $(LAYOUT_ENV) RESULTS_DIR=$(HANDOFF_PNR_DIR) CORNER=$$corner MODE=$$mode VIEWS=$$views HANDOFF_DIR=$(HANDOFF_DIR) \
+	      VIEW_DIR=$$folder VIEW_SDC=$(HANDOFF_WORK)/prach_analyzer_$${period}_$${mode}_$$corner.view.sdc \
+	      $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/views_$${period}_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/views_$${period}_$${mode}_$$corner.log; exit 1; }; \
+	  done; done; \
+	done
 	cp $(HANDOFF_PNR_DIR)/final.gds $(HANDOFF_DIR)/prach_analyzer.gds
 	cp $(PNR_DIR)/6_cts_scan_chains.txt $(HANDOFF_DIR)/prach_analyzer.scan_chains.txt
 	$(PYTHON) flow/spares.py list --def $(HANDOFF_PNR_DIR)/final.def --plan $(PNR_DIR)/spare_plan.txt \
@@ -62,8 +76,13 @@ check-handoff:
 	exit $$status
 
 check-handoff-timing:
+	@status=0; \
 	$(PYTHON) checks/handoff_timing --handoff-dir $(HANDOFF_DIR) --signoff-timing $(HANDOFF_SIGNOFF_DIR)/timing \
-	  --tech-dir $(TECH_DIR) --timer "$(HANDOFF_TIMER)" --work $(HANDOFF_WORK)/timing
+	  --tech-dir $(TECH_DIR) --timer "$(HANDOFF_TIMER)" --work $(HANDOFF_WORK)/timing || status=1; \
+	$(PYTHON) checks/handoff_timing --handoff-dir $(HANDOFF_DIR) --sdc-dir $(HANDOFF_1000_DIR) \
+	  --signoff-timing $(HANDOFF_1000_SIGNOFF_DIR)/timing --tech-dir $(TECH_DIR) --timer "$(HANDOFF_TIMER)" \
+	  --work $(HANDOFF_WORK)/timing_1000 || status=1; \
+	exit $$status
 
 check-handoff-views:
 	$(PYTHON) checks/handoff_views --lef $(HANDOFF_DIR)/prach_analyzer.lef --gds $(HANDOFF_DIR)/prach_analyzer.gds \

@@ -17,7 +17,7 @@ read_spef $out/prach_analyzer_$corner.spef
 # The hand-off constraints are read without their driving cells, which write_timing_model would otherwise
 # count into every arc of the view.
 read_sdc $::env(VIEW_SDC)
-write_timing_model -library_name prach_analyzer_${mode}_$corner $out/prach_analyzer_${mode}_$corner.lib
+write_timing_model -library_name prach_analyzer_${mode}_$corner $::env(VIEW_DIR)/prach_analyzer_${mode}_$corner.lib
 
 # with VIEWS=all: the abstract, in which every layer in use is blocked over the whole block and the supply
 # pins are the M9 straps, and the netlist without taps, fill and decaps

@@ -1,14 +1,22 @@
 # Early sign-off and a summary of the placed layout for the CI log; included after flow/flow.mk
 
 SIGNOFF ?= signoff
-CONFIG ?= signoff/prach_analyzer.toml
+CONFIG ?= signoff/prach_analyzer_1100.toml
+CONFIG_1000 ?= signoff/prach_analyzer.toml
 EARLY_DIR := $(BUILD)/signoff/early
 
-.PHONY: early place-summary
+.PHONY: early early-1100 early-1000 place-summary
 
-# constraints and taps of the placed and stitched layout, in every mode and corner
+# constraints and taps of the placed and stitched layout, in every mode and corner, at each grade; the two
+# runs go side by side
 early: $(PNR_DIR)/5_stitch.odb
+	$(MAKE) --no-print-directory -j 2 early-1100 early-1000
+
+early-1100:
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/5_stitch.def --out $(EARLY_DIR)
+
+early-1000:
+	$(SIGNOFF) run $(CONFIG_1000) --early $(PNR_DIR)/5_stitch.def --out $(EARLY_DIR)_1000
 
 # Cells leave out taps and SRAMs. Timing is that of placement, at the slow corner with estimated wires (ps).
 place-summary: $(PNR_DIR)/4_place.odb
