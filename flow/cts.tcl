@@ -74,10 +74,12 @@ keep_spare_flops
 estimate_parasitics -placement
 read_mode_constraints 1
 
-# A chain of clock buffers from the tap's driver to the group's clock pins: one buffer at the end of each span
-# of the wire, the last amid the pins, and the pads for delay ahead of that last one. Each SRAM clock pin
-# loads 25 fF, so the long wires end on buffer inputs, only the last buffer drives the pins, and a pad drives
-# a buffer beside it, which keeps its delay near the 15 ps that the loop below counts on.
+# A chain of clock buffers from the tap's driver to the group's clock pins: one buffer beside the tap's driver,
+# one at the end of each span of the wire, the last amid the pins, and the pads for delay ahead of that last
+# one. Each SRAM clock pin loads 25 fF, so the long wires end on buffer inputs, only the last buffer drives the
+# pins, and a pad drives a buffer beside it, which keeps its delay near the 15 ps that the loop below counts
+# on. The first buffer keeps the chain's wire off the tree's net: on release 1.5's layout two chains hung 25
+# and 36 um of wire on a first-level net of the free tree, whose far end then saw 99.6 ps of slew at SS.
 proc group_center {pins} {
   set x 0
   set y 0
@@ -98,7 +100,7 @@ proc build_sram_clock {index pins tap pads} {
   set count [expr {max(1, int(ceil($length / $flow(sram_clock_span))))}]
   set chain_master [[ord::get_db] findMaster $flow(sram_clock_buffer)]
   set pad_master [[ord::get_db] findMaster $flow(sram_clock_pad_buffer)]
-  set stages {}
+  set stages [list [list $chain_master 0]]
   for {set step 1} {$step < $count} {incr step} {
     lappend stages [list $chain_master $step]
   }
@@ -169,7 +171,7 @@ proc new_sram_chain {index group clock lead_arrival} {
     lassign [iterm_center [net_driver [lindex $candidate 0]]] tap_x tap_y
     set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     set count [expr {max(1, int(ceil($length / $flow(sram_clock_span))))}]
-    if {[lindex $candidate 1] + 30 * $count <= $lead_arrival + $flow(sram_clock_tolerance)} {
+    if {[lindex $candidate 1] + 30 * ($count + 1) <= $lead_arrival + $flow(sram_clock_tolerance)} {
       set tap [lindex $candidate 0]
     }
   }
