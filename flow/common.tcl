@@ -76,9 +76,9 @@ proc read_mode_constraints {{tree_built 1}} {
 }
 
 # The cells on the core reset's paths to the port gates. These are maximum delays that ignore clock latency,
-# with no room to give (specification, Clock tree), and neither the clock uncertainty nor hold repair's setup
-# guard reaches them: hold repair once slowed them by downsizing a buffer that they share with the reset
-# synchronizer's input, which needs hold padding against the port's minimum delay.
+# with little room to give (specification, Resets at the pins), and neither the clock uncertainty nor hold
+# repair's setup guard reaches them: hold repair once slowed them by downsizing a buffer that they share with
+# the reset synchronizer's input, which needs hold padding against the port's minimum delay.
 proc reset_path_cells {} {
   set cells {}
   foreach path_end [find_timing_paths -to [get_ports {s_axis_tready rec_valid}] -path_delay max \
@@ -95,16 +95,16 @@ proc reset_path_cells {} {
   return $cells
 }
 
-# Setup repair of the paths under the margin in two passes. The core reset's paths to the port gates lose
-# every ps of insertion delay after the tree, and the repair, which takes the worst end first, stops on them
-# once it can win no more there and repairs nothing else: on the global routes of one layout the repair that
-# changes a few cells a path resized 19 cells on the reset path, left rec_valid at 3.0 ps in shift and the
-# butterfly paths under the margin. The first pass repairs in full, which on the same database took rec_valid
-# to 37.6 ps; the second changes a few cells a path with the reset paths held out, their maximum delay
-# loosened for the repair and set back to the interface's after it, and their cells kept. With reset_first 0
-# only the second pass runs: the routed change may not slow one reset path to speed the other, since both
-# lie among the paths that the routed stage's margin judges (on one layout it downsized a buffer that they
-# share and took 28 ps from s_axis_tready for 1 ps of rec_valid).
+# Setup repair of the paths under the margin in two passes. The core reset's paths to the port gates were the
+# worst ends of release 1.5, whose constraints counted the tree's insertion against them, and the repair,
+# which takes the worst end first, stopped on them once it could win no more there and repaired nothing else:
+# on the global routes of one layout the repair that changes a few cells a path resized 19 cells on the reset
+# path, left rec_valid at 3.0 ps in shift and the butterfly paths under the margin. The first pass repairs in
+# full, which on the same database took rec_valid to 37.6 ps; the second changes a few cells a path with the
+# reset paths held out, their maximum delay loosened for the repair and set back to the interface's after it,
+# and their cells kept. With reset_first 0 only the second pass runs: the routed change may not slow one reset
+# path to speed the other, since both lie among the paths that the routed stage's margin judges (on one layout
+# it downsized a buffer that they share and took 28 ps from s_axis_tready for 1 ps of rec_valid).
 proc repair_setup {margin {reset_first 1}} {
   if {$reset_first} {
     # Every other cell is kept meanwhile: in full, the repair also rebuilt other paths of the set and took up
