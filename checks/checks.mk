@@ -63,7 +63,7 @@ test-stage-loss-check: $(WORST_PATHS)
 	  $(PARASITICS_DIR)/SS.spef
 
 test-stage-margins-check: $(WORST_PATHS)
-	LAYOUT="$(LAYOUT)" sh tests/stage_margins_unplanned_reset.sh $(WORST_PATHS) $(PNR_DIR)
+	LAYOUT="$(LAYOUT)" sh tests/stage_margins_zero_margin.sh $(WORST_PATHS) $(PNR_DIR)
 
 # layer resistance and capacitance fitted to the extraction, for the technology set-up
 # The signal and clock rows, which placement and the tree builder use, keep their values unless

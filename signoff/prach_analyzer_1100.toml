@@ -21,7 +21,13 @@ name = "shift"
 sdc = ["constraints/prach_analyzer.shift.sdc"]
 vars = { CORE_PERIOD = "909" }
 
-# Leakage (specification, Power): at most 3.0 mW at TT.
+# Power (specification, Power): at most 18.9 mW that is not SRAM at TT on the sustained workload at 1.1 GHz,
+# with the SRAM lines at 130.74 mW (their Liberty at the 909 ps workload, 68.34 mW, and the analysis figures,
+# 62.40 mW), and at most 3.0 mW of leakage at TT.
+[[goal]]
+figure = "power_mw"
+max = 149.6
+
 [[goal]]
 figure = "leakage_power_mw"
 max = 3.0
