@@ -106,22 +106,24 @@ set flow(groute_adjustment) 0.25
 # Setup margins by stage and the hold margin (ps), each the slack that the stage's repair aims at. Each setup
 # margin covers what the 500 worst setup paths of the final layout lose from that stage to sign-off, from the
 # parts that checks/stage_loss splits the loss into (runs/release_1_5.rst).
+# At 909 ps the set's data paths run up to 793 ps from the launching clock pin (release 1.5: 700 ps at 1.0 ns),
+# so the parts that scale with them were derived again for the 1.1 GHz grade.
 # placement: the constraints model the tree's skew, the derates on the clock paths that launch and capture do
 # not share and the clock pins' slew ahead of the tree, and long scan links are buffered, so the margin covers
-# the placement estimate's error on the set's wires, 9% of a data path of up to 700 ps (63 ps), hold buffers
+# the placement estimate's error on the set's wires, 6% of a data path of up to 793 ps (48 ps), hold buffers
 # that repair after the tree puts on a path (none of the set had one in releases 1.4 and 1.5) and the paths that
 # repair after the tree takes through other cells (up to 20 ps)
 set flow(setup_margin_place) 90
 # clock tree: the stage times on placement estimates, whose error on the set's data paths is up to 6% with the
-# placement capacitance of flow/technology.py (42 ps of a 700 ps path), the tree's arrivals and pessimism move
+# placement capacitance of flow/technology.py (48 ps of a 793 ps path), the tree's arrivals and pessimism move
 # by up to 8 ps from its estimate to extraction, and a hold buffer that global-route repair puts on a path
 # takes up to 20 ps at SS
-set flow(setup_margin_cts) 70
+set flow(setup_margin_cts) 75
 # global route: the global-route estimate is held within 5% of extraction on every path of the set (the RC
-# correlation check), 35 ps of a 700 ps data path, and the tree's arrivals and pessimism moved by up to 8 ps
+# correlation check), 40 ps of a 793 ps data path, and the tree's arrivals and pessimism moved by up to 8 ps
 # from the global-route estimate to extraction on release 1.5's layouts (a free capture register clocked
 # earlier, its gated launch register less so)
-set flow(setup_margin_groute) 45
+set flow(setup_margin_groute) 50
 # detailed route: sign-off read 3 to 7 ps more than the flow's own extraction on register paths, but the
 # reset arcs to the port gates lost 4.4 and 5.5 ps in two runs
 set flow(setup_margin_route) 10
