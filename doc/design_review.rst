@@ -270,3 +270,94 @@ only the requirements and the plan.
      - No fault: every load behind that gate is qualified by ``accept``,
        which is ``s_axis_tvalid`` and ``tready``.
      - Bound assertion of the ingest beat gate, every bench run.
+
+Release 2.0 plan
+================
+
+The plan of release 2.0 (the 1.1 GHz grade: the classes that fail at
+909 ps on release 1.5's layout, the constraints of the core reset, repair
+with SLVT, and the RTL change of the APB half's reset) was reviewed twice
+before it was built into a release layout, each time by a reviewer who had
+only the requirements and the plan: once the plan of fixes, and once the
+RTL change, which a bench run at 909 ps called for after the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - With the reset pin counted from the ideal edge, the pin-to-pin bound
+       leaves nothing for the reset generator's own delay outside the
+       block: on the first 909 ps layout a launch of over 115 ps would miss
+       at ``rec_valid``, and the integrator is not told.
+     - serious
+     - ``core_rst_n`` gets an outside budget of 100 ps, ``presetn`` the APB
+       inputs' 4.5 ns, both from the ideal edge and stated in the
+       integration notes (359 and 409 ps left to ``rec_valid`` and
+       ``s_axis_tready`` at 1.1 GHz).
+     - ``check-reset-arcs`` on the release layout, and sign-off's maximum
+       delays, in both modes.
+   * - Taken from the ideal edge, the reset's minimum input delay would fail
+       removal at the synchronizer by about the tree's insertion at FF, and
+       hold repair would pad the reset path.
+     - none
+     - No fault: both reset pins carry ``set_false_path -hold``, which
+       takes removal too, since release is synchronized inside.
+     - Sign-off hold at FF and SS, and the hold buffer check (no buffer on
+       a reset net).
+   * - The hand-off timing view could give the consensus arc's delay from
+       ``core_rst_n`` to the port gates, 131.5 ps less than the path
+       through the clear arc, if it is written with the clear arcs off.
+     - serious
+     - The views are written by the layout's own set-up, which turns the
+       clear arcs on.
+     - The view's arcs from ``core_rst_n`` against the reset check's
+       figures, in the release record.
+   * - The reset from ``presetn`` to the APB port gates was timed nowhere
+       with its clear arc, and its input delay was not stated.
+     - minor
+     - The reset check times every end of both pins; ``presetn`` takes
+       the APB inputs' 4.5 ns.
+     - ``check-reset-arcs``.
+   * - The IR-drop analysis at 1.1 GHz keeps the SRAM figures of 1.0 GHz.
+     - minor
+     - None: the figures are the locked limits' (3.0 and 1.8 mW). The
+       sign-off's power also holds the SRAMs' own Liberty power at the
+       1.1 GHz workload, so the analysis already carries more SRAM current
+       than the scaled figures would.
+     - Static IR drop of the 1.1 GHz configuration.
+   * - The 18.9 mW power budget scales release 1.4's leakage with the
+       clock, and a layout at the 3.0 mW leakage goal with the same
+       activity would read 18.99 mW.
+     - minor
+     - The budget stands as set for the grade; the run record splits the
+       logic's power into dynamic and leakage.
+     - Power goal of the 1.1 GHz configuration.
+   * - The APB half can still answer a cut access after 40 ns when the pin
+       falls within the synchronizer's sampling window of a ``pclk`` edge
+       (the clear arc, the wire and setup, a few hundred ps).
+     - minor
+     - The interface states the window. It is bounded by the core reset's
+       one-cycle bound, which ``check-reset-arcs`` times to the APB
+       synchronizer's first flop with the clear arcs on.
+     - ``check-reset-arcs``; the locked bench's ``resets`` runs at both
+       periods.
+   * - A core reset shorter than about 27 ns plus that window releases the
+       core while a cut request is still high, so a write may land and be
+       answered with PSLVERR.
+     - none
+     - No fault: every reset must stay low for at least 80 ns
+       (specification, *Reset lengths*), and a cut write may or may not
+       have been done (interface).
+     - The bench's ``resets`` runs, which hold each reset at its minimum
+       length.
+   * - In test mode the APB half follows a ``clk_core`` flop of the reset
+       synchronizer rather than the pin.
+     - none
+     - No fault of the change: up to release 1.5 it followed the second
+       pair, also a ``clk_core`` flop, and the synchronizer flops are kept
+       out of the chains.
+     - Scan shift check through every chain.

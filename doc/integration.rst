@@ -37,7 +37,12 @@ hands on.
    * - timing, one file a mode and corner
      - ``prach_analyzer_func_SS.lib`` to ``prach_analyzer_shift_FF.lib``
 
-The folder ``work`` beside them holds the logs and the read-back.
+The constraints and timing views in the folder are those of the 1.1 GHz
+grade (``clk_core`` at 909 ps). Those of the 1.0 GHz grade, under the same
+names, stand in ``grade_1000`` below it; every other view serves both
+grades, since the layout is one. Each grade's set is read back against its
+own sign-off run. The folder ``work`` beside them holds the logs and the
+read-back.
 ``make handoff-compare HANDOFF_BEFORE=FOLDER`` compares the views with an
 earlier release's hand-off folder and writes ``views_against_release.txt``.
 For a new spin it fails unless the abstract is equal but for the order of its
@@ -162,8 +167,8 @@ wires go around it.
 Clocks
 ======
 
-``clk_core`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous and need no
-phase relation. In shift both run at 100 MHz. The insertion delay below is
+``clk_core`` (1.1 GHz, or 1.0 GHz in that grade) and ``pclk`` (100 MHz) are
+asynchronous and need no phase relation. In shift both run at 100 MHz. The insertion delay below is
 the mean arrival at the registers' clock pins with the late derate, from the
 clock tree check of the release run:
 
@@ -217,6 +222,34 @@ leaves the APB half running, and ``presetn`` alone resets the APB half while
 the core finishes any access already handed to it. An APB access within
 four ``pclk`` cycles after ``core_rst_n`` rises may end with PSLVERR.
 
+The top must bring each reset's assertion to the pin within an outside
+budget counted from the ideal edge of the clock that it resets: 100 ps
+for ``core_rst_n`` and 4.5 ns for ``presetn``. From pin to pin the block
+then lowers the port gates within one clock period less that budget and the
+port's own budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 1.1 GHz
+     - 1.0 GHz
+   * - ``core_rst_n`` to ``rec_valid``
+     - 359 ps
+     - 450 ps
+   * - ``core_rst_n`` to ``s_axis_tready``
+     - 409 ps
+     - 500 ps
+   * - ``presetn`` to ``apb_pready`` and ``apb_pslverr``
+     - 1,000 ps
+     - 1,000 ps
+
+These paths run through the first synchronizer flop's clear arc, which a
+timer leaves out unless it is told otherwise (in OpenSTA,
+``sta_preset_clear_arcs_enabled``); without it a top-level timer reads
+only the test-mode mux's shorter arc. The hand-off Liberty views are
+written with the clear arcs on.
+
 Scan
 ====
 
@@ -264,7 +297,8 @@ constraints write this reference as ``-reference_pin`` on one register clock
 pin near the mean. The top must deliver each clock with the same insertion
 at the block's pins as it assumes for its own registers, or add the
 difference to these budgets. The resets are timed by a maximum delay of one
-clock period from the pin, counted from the same reference.
+clock period from the pin that ignores clock latency, with the outside
+budgets of *Resets* counted from the ideal clock edge.
 
 Power
 =====

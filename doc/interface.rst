@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 1.0 GHz
+     - core clock, 1.1 GHz (909 ps) or 1.0 GHz by speed grade
    * - ``core_rst_n``
      - in
      - 1
@@ -432,8 +432,10 @@ Where requests meet
      - accepted; those occasions keep the length and threshold taken at their
        first beats
    * - ``core_rst_n`` low during an APB access
-     - the access ends with PSLVERR within four ``pclk`` cycles; a root or
-       twiddle write in it may or may not have been done
+     - the access ends with PSLVERR within four ``pclk`` cycles of the fall
+       (five if the fall comes within the bridge's sampling window, under
+       0.5 ns, before a ``pclk`` edge); a root or twiddle write in it may
+       or may not have been done
    * - ``presetn`` low during an access
      - ``apb_pready`` and ``apb_pslverr`` go low at once; the core completes
        any access already handed to it, and a repeat of that access has the
@@ -447,7 +449,8 @@ Resets
 Each reset must stay low for at least 80 ns.
 
 ``core_rst_n`` low: ``s_axis_tready`` and ``rec_valid`` go low at once
-(asynchronously) and stay low until the core has left reset. Every occasion
+(asynchronously, within the pin-to-pin bounds of the integration notes) and
+stay low until the core has left reset. Every occasion
 in flight is lost without a record, all core registers return to their reset
 values (``CTRL.stream_en`` is 0, bank 0 is active, no swap is pending), and
 APB accesses end with PSLVERR. SRAM contents (roots, twiddles, profiles) are

@@ -9,8 +9,9 @@ delay profile of the received preamble or sounding sequence. A peak tracker
 walks that profile through a table of cyclic-shift windows and sends one 64-bit
 record per window to the results processor. ``NUM_LANES`` lanes (3) run in
 parallel, so one occasion can be filled while up to three are transformed.
-Everything runs on ``clk_core`` at 1.0 GHz, except the APB side, which runs on
-``pclk`` at 100 MHz.
+Everything runs on ``clk_core`` except the APB side, which runs on ``pclk`` at
+100 MHz. ``clk_core`` runs at 1.1 GHz in the speed grade that the layout is
+built for, and at 1.0 GHz in the other (*Speed grades*).
 
 The block is laid out flat as one level, ``prach_analyzer``, which is also the
 top module. The lane stays a module in the RTL and a slice in the floorplan,
@@ -20,6 +21,48 @@ levels does not apply, and the static IR-drop limit of 2.5% is not shared out.
 What is seen at the ports and registers is given in the interface
 specification (*PRACH and SRS correlation analyzer: interface*). This document
 covers how the block produces it.
+
+Speed grades
+============
+
+One layout serves two speed grades. The 1.1 GHz grade runs ``clk_core`` at
+909 ps, and the layout is built, repaired and closed against it. The 1.0 GHz
+grade runs it at 1,000 ps, as releases 1.0 to 1.5 did. Both grades have the
+same ports, pins, outline, SRAMs, port budgets and cycle figures, so either
+is a drop-in for the other, and each is signed off with its own
+configuration against its own locked limits: ``prach_analyzer_1100`` at
+909 ps and ``prach_analyzer`` at 1,000 ps. ``pclk`` and scan shift stay at
+100 MHz in both.
+
+The period is written once, in ``constraints/prach_analyzer.grade.sdc``
+(909 ps unless ``CORE_PERIOD`` gives another), and every bound that stands
+for one core cycle follows it: the reset bounds (*Resets*) and the bounds
+on the signals between ``pclk`` and ``clk_core``. The bench runs at each
+grade's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - 1.1 GHz
+     - 1.0 GHz
+     - limit
+   * - latency, beat ``L - 1`` to the last record
+     - 6,330
+     - 5.75 us
+     - 6.33 us
+     - 6,600 cycles
+   * - interval of three lanes
+     - 2,107
+     - 1.92 us
+     - 2.11 us
+     - 2,200 cycles
+   * - one correlation in one lane
+     - 6,321
+     - 5.75 us
+     - 6.32 us
+     - 6,400 cycles
 
 Units
 =====
@@ -368,7 +411,7 @@ Clocks, resets and test
      - shift
      - domain
    * - ``clk_core``
-     - 1.0 ns
+     - 0.909 ns (1.1 GHz grade) or 1.0 ns
      - 10 ns
      - everything but the APB half of the bridge
    * - ``pclk``
@@ -383,11 +426,79 @@ both modes. Timing is signed off at SS (0.63 V, 100 C) and FF, with 5% OCV.
 Each goes through its own ``reset_sync``: two flops with asynchronous assertion
 and synchronous release, then two plain flops. The output of the first pair is
 used only to gate ports (``s_axis_tready`` and ``rec_valid`` are ANDed with it
-after their port flops, and the APB answer is masked by it). Every other flop
+after their port flops, and the APB answer is masked by it) and, from release
+2.0, to tell the APB half that the core is in reset. Every other flop
 takes its synchronous reset from the second pair, and so does the reset term
 ORed into every clock gate's enable. Using the asynchronously asserted output
 deeper would let distribution skew reset some flops of a request and not
 others for a whole cycle, or cut a gated clock into a runt pulse.
+
+The APB half sees the core reset through a two-flop synchronizer on
+``pclk``. Up to release 1.5 its input was the second pair, which falls at
+the second ``clk_core`` edge after the pin. The APB half answers a cut
+access three ``pclk`` edges after the edge that first samples the reset, so
+a pin that fell less than two core cycles before a ``pclk`` edge missed that
+edge, and the answer came up to two core cycles after the fourth ``pclk``
+cycle. At 1,000 ps the core edges keep one phase to ``pclk`` and the bench
+never fell in that window, but at 909 ps the phase drifts, and its
+``resets`` run (seed 2) saw an answer 40.8 ns after the pin fell. From
+release 2.0 the synchronizer takes the first pair's output, which falls
+with the pin, so the answer comes within four ``pclk`` cycles of the fall
+unless the fall lies within the synchronizer's sampling window of a
+``pclk`` edge (the clear arc, the wire and the setup time, which
+``check-reset-arcs`` bounds). On release the first pair rises two core
+edges before the second, and the APB half raises no request until two
+``pclk`` edges after that, so the core is out of reset before any request
+reaches it.
+
+Resets at the pins
+------------------
+
+Each reset pin is bounded by one cycle of the clock that it resets, with
+``set_max_delay -ignore_clock_latency``: every flop that it clears, and the
+port gates behind the first pair. The pins count from the ideal clock edge,
+since the bound ignores clock latency and so also leaves the tree's mean
+arrival out of the outputs' budgets. The generator of ``core_rst_n`` gets
+100 ps outside the block, and ``presetn`` the APB inputs' 4.5 ns. A reset
+launched by a register of the chip clock reaches the pin at the registers'
+mean arrival plus its own delay, and the port's receiver captures one cycle
+after that mean arrival, so the insertion delay counts on both sides and
+drops out. The port gates therefore have, from pin to pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 1.1 GHz
+     - 1.0 GHz
+   * - ``core_rst_n`` to ``rec_valid`` (450 ps outside)
+     - 909 - 100 - 450 = 359 ps
+     - 450 ps
+   * - ``core_rst_n`` to ``s_axis_tready`` (400 ps outside)
+     - 409 ps
+     - 500 ps
+   * - ``presetn`` to ``apb_pready`` and ``apb_pslverr``
+     - 10,000 - 4,500 - 4,500 = 1,000 ps
+     - 1,000 ps
+
+In function mode the path runs from the pin through the first flop pair's
+clear arc, an inverter and the test-mode mux. The timer leaves preset and
+clear arcs out unless ``sta_preset_clear_arcs_enabled`` is set, and
+sign-off does not set it, so sign-off times only the mux's consensus input,
+which cannot pass an edge while ``test_mode`` is 0 and is shorter by the
+clear arc. The layout stages set it, and ``checks/reset_arcs.tcl`` (``make
+check-reset-arcs``) times every end of both reset pins with the clear arcs
+on, in both modes at SS on sign-off's parasitics, and fails if the path
+through the first pair's clear arc to either port gate is missing or
+short. It is seen failing on a 600 ps core cycle.
+
+Up to release 1.5 the reset pins counted from the registers' mean arrival
+while the outputs' budgets, under ``-ignore_clock_latency``, did not, so
+every ps of the tree's insertion came off the pin-to-pin bound, and the
+outside delay of the reset was taken as 0. On release 1.5's layout at
+909 ps that counting read -46.9 ps at ``rec_valid`` on the consensus arc;
+on the first layout built at 909 ps it read -28.4 ps there and -159.9 ps
+through the clear arc, against +115.0 ps from pin to pin.
 
 ASAP7's scan flops have no reset pin, so every flop but the synchronizers uses
 a synchronous reset or none.
@@ -401,18 +512,19 @@ budget is what the placement margin (below) leaves: register-to-register
 paths met 1.0 ns with 54 to 80 ps to spare with ideal clocks, so 60 ps of
 skew still closes after repair. The insertion budget bounds the OCV cost,
 since 5% on 400 ps of unshared tree is 20 ps a side. Port budgets count from
-the mean arrival at the registers, so insertion delay does not eat into them,
-with one exception. The core reset's paths through the port gates to
-``s_axis_tready`` and ``rec_valid`` have a maximum delay of 1.0 ns that
-ignores clock latency, while the reset pin's budget starts at the mean
-arrival and the outputs' budget takes 450 ps. About 190 ps of wire and gates
-lie between the reset pin (north) and ``rec_valid`` (east), so the tree's
-mean insertion must stay under about 360 ps at SS on the sign-off's
-parasitics, and under about 320 ps for the release's 25 ps of setup margin.
-The placement therefore puts each port gate (the AND after the port flop)
-at its pin and takes out the buffers and inverter pairs that the
-timing-driven placement had put in front of it, since on one layout that
-placement left the ``rec_valid`` gate 80 um south of its pin.
+the mean arrival at the registers, so insertion delay does not eat into them.
+Up to release 1.5 the core reset's paths to the port gates were the
+exception, and the tree's mean insertion had to stay under about 320 ps at
+SS for them (*Resets at the pins*). From release 2.0 they run from pin to
+pin. The reset pin (north) and ``rec_valid`` (east) lie 262 um apart, and
+the path through the clear arc took 344 ps on the first layout built at
+909 ps, whose repair did not see the arc, against 359 ps at 1.1 GHz. With
+the arc timed, repair takes it to about 270 ps (run record, *Release 2.0*).
+The placement
+therefore puts each port gate (the AND after the port flop) at its pin and
+takes out the buffers and inverter pairs that the timing-driven placement
+had put in front of it, since on one layout that placement left the
+``rec_valid`` gate 80 um south of its pin.
 
 The clock gates of release 1.4 split the registers into many small groups.
 With the tree builder's own clusters the tree had 680 leaf buffers (16
@@ -447,7 +559,13 @@ are placed back to back share one chain, whose last buffer stands between
 them and drives both clock pins. The floorplan's two rows hold 10 such pairs.
 A pair that is still late on the earliest tap is split into two chains, and
 in the first layout with shared chains four pairs at the far end of the
-rows were split, which left 16 chains for 22 SRAMs. Each buffer of a
+rows were split, which left 16 chains for 22 SRAMs. From release 2.0 a
+chain's first buffer stands beside its tap's driver, so that the tree's net
+above carries one more input pin and none of the chain's wire: on the first
+layouts at 909 ps, six chains had hung their first wire on one first-level
+net of the free tree, whose far leaf then saw 106.3 ps of slew at SS, and
+release 1.5's 99.6 ps had the same cause (two chains, 25 and 36 um of wire,
+on a 92 um net). Each further buffer of a
 chain ends a span of its wire, so the long wires end on buffer inputs and
 only the last buffer drives the 25 fF clock pins. Padding buffers (BUFx4)
 go ahead of that last buffer, where each moves the lead by about 15 ps at SS.
@@ -571,10 +689,11 @@ on the path. Each part is met at its cause:
   capacitance is therefore 15% over the fitted value (worst 42 ps, 6%;
   mean 5 ps slower than extraction); global-route estimates keep the
   fitted layer values.
-* The core reset arrives at the 400 ps insertion budget, because its
-  maximum delay to the port gates ignores clock latency while its input
-  delay counts from the tree's mean arrival, so every ps of insertion comes
-  off that path. The stream inputs arrive 150 ps later than their budget,
+* The reset pins count from the ideal clock edge before and after the tree
+  (*Resets at the pins*), so placement times the port gates' paths as
+  sign-off does. Up to release 1.5 the core reset arrived at the 400 ps
+  insertion budget ahead of the tree, since each ps of insertion came off
+  that path. The stream inputs arrive 150 ps later than their budget,
   the hold padding that repair after the tree gives them (their minimum
   delay is 0 against the mean arrival, and their capture flops are clocked
   later than that at FF).
@@ -588,6 +707,13 @@ on the path. Each part is met at its cause:
   routed change pads a path of the set only within the slack that the
   routed margin leaves it.
 
+The margins were derived again for the 1.1 GHz grade. At 909 ps the
+set's data paths run up to 793 ps from the launching clock pin, against
+700 ps in release 1.5, so the parts that scale with a path grew, and the
+clock-tree and global-route margins went from 70 and 45 ps to 75 and 50.
+The layout built with the old margins lost at most 14.5, 35.9, 22.9 and
+0.6 ps on its set, and its second seed 49.4, 44.6, 26.3 and 1.1 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -597,19 +723,19 @@ on the path. Each part is met at its cause:
    * - placement
      - 90 ps
      - the placement estimate's error on the set's wires after the
-       capacitance above, up to 6% of a data path of 700 ps (42 ps); hold
+       capacitance above, up to 6% of a data path of 793 ps (48 ps); hold
        buffers that repair after the tree puts on a path (up to 20 ps at SS
        each); and paths that repair after the tree takes through other
        cells (up to 20 ps)
    * - clock tree
-     - 70 ps
-     - the same placement estimate (42 ps), the tree's arrivals and
+     - 75 ps
+     - the same placement estimate (48 ps), the tree's arrivals and
        pessimism moving by up to 8 ps from its estimate to extraction, and a
        hold buffer that global-route repair puts on a path (20 ps)
    * - global route
-     - 45 ps
+     - 50 ps
      - the RC correlation check holds the global-route estimate within 5%
-       of extraction on every path of the set, 35 ps of 700 ps, and the
+       of extraction on every path of the set, 40 ps of 793 ps, and the
        tree's arrivals and pessimism moved by up to 8 ps from the
        global-route estimate to extraction (a free capturing register
        clocked earlier, its gated launching register less so)
@@ -619,13 +745,16 @@ on the path. Each part is met at its cause:
        register paths, and the reset arcs to the port gates lost up to 5.5 ps
 
 Setup repair after the tree holds the core reset's paths to the port gates
-out: they lose every ps of insertion delay, none of their cells can win it
-back, and the repair, which takes the worst end first, had stopped on them
-and repaired nothing else (on one layout 92 failing ends at the tree were
-left as they were). Their maximum delay is loosened for the repair and set
-back after it, and their cells keep their size meanwhile; hold repair keeps
-them too, since it once downsized a buffer that they share with the reset
-synchronizer's input.
+out. Up to release 1.5 they lost every ps of insertion delay, none of their
+cells could win it back, and the repair, which takes the worst end first,
+had stopped on them and repaired nothing else (on one layout 92 failing
+ends at the tree were left as they were). Their maximum delay is loosened
+for the repair and set back after it, and their cells keep their size
+meanwhile; hold repair keeps them too, since it once downsized a buffer
+that they share with the reset synchronizer's input. From release 2.0 the
+first pass of the repair on the global routes works on these paths alone,
+with their clear arcs timed, and the rest of the repair leaves them as
+they are.
 
 Hold is repaired to 0 ps at FF after the tree and on the global routes, and
 to 6 ps in the routed change, which reads the sign-off's own extraction of
@@ -870,6 +999,18 @@ release 1.3's layout, so a register on an always-running ``clk_core`` costs
 1.21 uW before it loads anything). Registers belong to units by name, and any
 other cell takes the unit of the register that the fewest cells separate it
 from, as in the spare plan, so a lane's work-set logic counts with its engine.
+
+Budget of release 2.0
+---------------------
+
+The 1.1 GHz grade keeps release 1.4's energy a cycle: at most 18.9 mW that
+is not SRAM at TT on the sustained workload at 909 ps (17.2 mW at 1.0 GHz
+times 1,000/909), with at most 3.0 mW of leakage. The SRAM lines grow with
+the clock to 130.74 mW (68.34 mW of Liberty and the 62.40 mW of analysis
+figures), so the goal of ``prach_analyzer_1100`` is ``power_mw`` at most
+149.6. The 1.0 GHz grade keeps 142.0. The budget scales release 1.4's
+leakage with the clock too, which costs it about 0.01 mW, and the run
+records split the figure into dynamic power and leakage.
 
 Budget of release 1.3
 ---------------------
@@ -1323,3 +1464,13 @@ clock gates of the power budget (see Power), each with the budget's reason
 and the bound assertions that check its enable. The synthesized netlist has
 51,656 cells, 11,270 registers and 45 clock gates. The outline, pins, pin
 order, pin layers and scan ports stay those of release 1.3.
+
+Release 2.0 freezes the RTL again at commit 150b79b, for both speed grades.
+Its one change since release 1.4 is the APB half's view of the core reset
+(*Clocks, resets and test*), which the locked bench called for at 909 ps.
+Synthesized against the 909 ps constraints, the netlist has 52,483 cells,
+11,270 registers and 45 clock gates. The floorplan measures it at
+7,680 um2 of cells and 14,396 um2 of SRAM, 22,076 um2 in release 1.5's
+core of 42,830 um2, or 51.5% against the 52% of the specification (release
+1.5: 22,024 um2, 51.4%). The outline, pins, pin order, pin layers and scan
+ports stay those of release 1.3.
