@@ -181,36 +181,36 @@ clock tree check of the release run:
      - register skew
    * - ``clk_core``
      - SS
-     - 289.2 ps (266.5 to 301.6)
-     - 35.0 ps
+     - 263.0 ps (244.4 to 276.5)
+     - 32.1 ps
    * - ``clk_core``
      - TT
-     - 226.1 ps (209.8 to 238.5)
-     - 28.7 ps
+     - 204.1 ps (192.1 to 215.7)
+     - 23.6 ps
    * - ``clk_core``
      - FF
-     - 192.7 ps (179.7 to 206.1)
-     - 26.4 ps
+     - 172.9 ps (160.9 to 185.0)
+     - 24.0 ps
    * - ``pclk``
      - SS
-     - 64.9 ps
-     - 2.0 ps
+     - 62.3 ps
+     - 1.3 ps
    * - ``pclk``
      - TT
-     - 48.5 ps
-     - 1.4 ps
+     - 46.5 ps
+     - 1.5 ps
    * - ``pclk``
      - FF
-     - 39.3 ps
-     - 1.5 ps
+     - 37.6 ps
+     - 1.7 ps
 
 The registers include the spare flip-flops. The input capacitance of the
 clock pins, from the hand-off Liberty, is 3.39, 3.58 and 3.88 fF for
 ``clk_core`` and 3.77, 3.97 and 4.26 fF for ``pclk`` at SS, TT and FF. Each
-SRAM is clocked 67.2 to 101.9 ps before the registers' mean arrival at SS,
+SRAM is clocked 65.8 to 97.1 ps before the registers' mean arrival at SS,
 from a chain of buffers of its own off the register tree. Clock transition
-stays under 100 ps at every clock pin and clock buffer input at SS (99.6 ps
-worst, on an upper buffer of the free-running tree).
+stays under 100 ps at every clock pin and clock buffer input at SS (88.2 ps
+worst, at a leaf buffer's input on the free-running tree).
 
 Resets
 ======
@@ -305,25 +305,30 @@ Power
 
 The block is one supply domain at the kit's nominal voltage, fed over the
 M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
-139.74 mW:
+147.04 mW at 1.1 GHz and 139.67 mW at 1.0 GHz:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power
+     - 1.1 GHz
+     - 1.0 GHz
    * - standard cells (registers, logic, clock tree with its 45 gates,
-       spare cells)
-     - 14.89 mW, of which leakage 0.09 mW
-   * - SRAMs, from their Liberty
-     - 62.5 mW, of which leakage 2.84 mW
+       spare cells), of which leakage 0.09 mW
+     - 16.30 mW
+     - 14.83 mW
+   * - SRAMs, from their Liberty, of which leakage 2.84 mW
+     - 68.3 mW
+     - 62.4 mW
    * - SRAMs, the specification's analysis figures (3.0 mW each 256x64,
        1.8 mW each 256x32), added on top
      - 62.4 mW
+     - 62.4 mW
 
-The SRAMs are counted twice, by two estimates that agree, so the total and
-the IR drop are pessimistic. The static IR drop inside the block is 2.39%
-(16.7 mV) against the 2.5% limit; a top-level grid adds its own drop.
+The SRAMs are counted twice, by two estimates, so the total and the IR drop
+are pessimistic. The static IR drop inside the block is 2.36% (16.5 mV) at
+1.1 GHz and 2.21% at 1.0 GHz, against the 2.5% limit; a top-level grid adds
+its own drop.
 The clock gates stop most registers while the block is idle, so the chip's
 budget for an idle block is lower than this workload's; it was not
 measured.
@@ -331,17 +336,16 @@ measured.
 Hold buffers
 ============
 
-The final netlist holds 402 hold buffers, all BUFx2: 41 on scan links
-and the rest on register paths in function, 186 of them behind the stream
-and APB inputs, whose minimum input delay is 0, and most others between
-each lane's readout registers and the record merge's pad registers, behind
-their own clock gates. None is on a crossing. The run record of release
-1.5 gives them by cause.
+The final netlist holds 344 hold buffers, all BUFx2: 28 on scan links, 38
+behind the stream and APB inputs, whose minimum input delay is 0, and 278
+on register paths in function, most of them into registers behind clock
+gates. None is on a crossing or a reset net. The run record of release 2.0
+gives them by cause.
 
 Metal-only changes
 ==================
 
-The block carries 64 groups of spare cells (960 cells and a tie cell a
+The block carries 49 groups of spare cells (735 cells and a tie cell a
 group), so that a late fix of a few gates and up to four flip-flops can be
 made in metal only, on the routed database of a release, without a new
 placement or new base masks. Every register has a complete group within
@@ -353,7 +357,7 @@ group, unit and placed location (lower left corner, um).
 
 Every input of a spare is held low by its group's tie cell, and no output
 is connected. The spare flip-flops are scan flops on the free-running clock
-tree, sinks of the tree like any register (within the registers' 35 ps of
+tree, sinks of the tree like any register (within the registers' 32.1 ps of
 skew at SS), with ``scan_en`` on their scan enable. They are on no scan chain, so the hand-off's chain order does not
 list them. A change that uses one links it into a chain and delivers a new
 chain order.
@@ -363,8 +367,8 @@ base layers. The chip integrator receives new GDS, netlist, SPEF, timing
 views and constraints, and the chain order where it changed. The LEF stays
 the same unless a pin moves, which a metal-only change never needs.
 
-A change on release 1.5 starts from release 1.5's final layout as make
-rebuilds it and connects spare gates on M2 to M4. The scripts in ``eco/``
+A change on release 2.0 starts from its final layout as make rebuilds it
+and connects spare gates on M2 to M4. The scripts in ``eco/``
 serve every such change, which adds these files:
 
 * ``eco/rtl.patch`` and ``eco/bench.patch`` against the sources of record,
@@ -374,10 +378,12 @@ serve every such change, which adds these files:
   functions, picks the nearest complete spare groups and checks the changed
   netlist against the new behaviour, and a test shows that check refusing a
   wrong tap.
-* A sign-off configuration that includes the same limits and common
-  settings as ``signoff/prach_analyzer.toml``, freezes V4 and the layers
-  above it in a ``[frozen]`` table, and sets its own goals (no cell added,
-  removed, moved or resized, and the number of nets routed again).
+* A sign-off configuration for each grade that includes the same limits and
+  common settings as that grade's (``signoff/prach_analyzer_1100.toml`` or
+  ``signoff/prach_analyzer.toml``) and its modes with their
+  ``CORE_PERIOD``, freezes V4 and the layers above it in a ``[frozen]``
+  table, and sets its own goals (no cell added, removed, moved or resized,
+  and the number of nets routed again).
 * ``eco/change.mk``, which names them in ``ECO_PATCHES``,
   ``ECO_PLAN_SCRIPT``, ``ECO_PLAN_TEST`` and ``ECO_CONFIG``, and any new
   bench runs in ``ECO_RUNS``.
@@ -392,7 +398,8 @@ Release 1.3 was such a change on release 1.2 (``DROPPED`` holds at 0xFFFF,
 ``CONFIG`` 7:4 reads revision 1): four spare gates of groups 20 and 33 and
 12 nets routed again on M2 to M4, with new masks for M1 to M4 and V1 to V3
 only. Release 1.4 holds that change in its RTL and places its spares afresh,
-so every group is complete again, and release 1.5 places them afresh too.
+so every group is complete again, and releases 1.5 and 2.0 place them afresh
+too.
 
 Open items
 ==========
@@ -401,7 +408,8 @@ Open items
   tb/README.rst with the test tried; three of them are load conditions
   behind the clock gates of release 1.4 that only add loads while a gate
   is open.
-* The SRAM figures (timing, 124.8 mW, IR drop) rest on typical-only views.
+* The SRAM figures (timing, 130.7 mW at 1.1 GHz and 124.8 mW at 1.0 GHz,
+  IR drop) rest on typical-only views.
 
 Software
 ========

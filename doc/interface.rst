@@ -433,8 +433,9 @@ Where requests meet
        first beats
    * - ``core_rst_n`` low during an APB access
      - the access ends with PSLVERR within four ``pclk`` cycles of the fall
-       (five if the fall comes within the bridge's sampling window, under
-       0.5 ns, before a ``pclk`` edge); a root or twiddle write in it may
+       (five if the fall comes within the bridge's sampling window of a
+       ``pclk`` edge, bounded by one core cycle and about 0.1 ns on the
+       release layout); a root or twiddle write in it may
        or may not have been done
    * - ``presetn`` low during an access
      - ``apb_pready`` and ``apb_pslverr`` go low at once; the core completes

@@ -2,16 +2,13 @@
 Release notes
 =============
 
-Release 1.5 of ``prach_analyzer`` is commit c59029c. It is a layout-only
-spin of release 1.4's RTL with the outline, pins, pin order, pin layers and
-scan ports of releases 1.3 and 1.4, so the chip can take it in unchanged:
-the analyzer of the specification at full size, three lanes and 22 SRAMs on
-ASAP7 at 1.0 GHz, laid out flat in a die of 334.80 x 133.92 um. It is
-signed off: SIGNOFF PASS with ``--release``, and every own check of ``make
-signoff`` passes, the stage margins among them. Release 1.4 (18cc777) gave
-SIGNOFF PASS too, but it was not signed off, since its stage margin check
-failed on its layout (five of the 500 worst paths lost up to 120.5 ps from
-placement against the 90 ps margin).
+Release 2.0 of ``prach_analyzer`` is commit 28ca433. It is the 1.1 GHz
+speed grade of the block, a drop-in for release 1.5: the same outline
+(334.80 x 133.92 um), pins, pin order, pin layers, scan ports, SRAMs and
+cycle figures, with ``clk_core`` at 909 ps. One layout serves both grades
+and is signed off with each grade's configuration (``prach_analyzer_1100``
+at 909 ps, ``prach_analyzer`` at 1,000 ps). Release 1.5 (c59029c) stays
+the released 1.0 GHz part.
 
 What it is
 ==========
@@ -22,18 +19,19 @@ What it is
    * - item
      - commit or value
    * - RTL
-     - frozen again at 8477113 (specification, *RTL freeze*)
+     - frozen again at 150b79b (specification, *RTL freeze*)
    * - layout
      - ``make layout`` from the RTL, byte for byte at the pinned thread count
    * - modes signed off
-     - ``func`` (``clk_core`` 1.0 GHz, ``pclk`` 100 MHz) and ``shift`` (both
-       clocks at 100 MHz)
+     - ``func`` (``clk_core`` 1.1 GHz and 1.0 GHz, ``pclk`` 100 MHz) and
+       ``shift`` (both clocks at 100 MHz)
    * - corners signed off
      - SS (0.63 V, 100 C) for setup, FF and SS for hold, TT for power and IR
        drop, with 5% OCV and 10% on the SRAMs
    * - sign-off
-     - SIGNOFF PASS of ``signoff/prach_analyzer.toml`` with ``--release`` on
-       the release run (README) and every own check of ``make signoff``
+     - SIGNOFF PASS of ``signoff/prach_analyzer_1100.toml`` and
+       ``signoff/prach_analyzer.toml`` with ``--release`` on the release run
+       (README) and every own check of ``make signoff``
 
 Behaviour by release
 ====================
@@ -51,9 +49,57 @@ Behaviour by release
      - 0x13 (revision 1)
      - holds at 0xFFFF until a core reset
 
-Releases 1.3, 1.4 and 1.5 behave alike at every port and register; release
-1.4 takes less power than 1.3, and release 1.5 has release 1.4's RTL. Software that reads ``CONFIG`` 7:4 as 0 must take a
+Releases 1.3 to 2.0 behave alike at every port and register; release
+1.4 takes less power than 1.3, release 1.5 has release 1.4's RTL, and
+release 2.0 ends an APB access that a core reset cuts within four ``pclk``
+cycles of the reset at every phase of the two clocks (up to release 1.5 it
+could take two core cycles more). Software that reads ``CONFIG`` 7:4 as 0 must take a
 ``DROPPED`` read as a count modulo 65,536.
+
+Changes since release 1.5
+=========================
+
+The run record `Release 2.0 <../runs/release_2_0.rst>`_ gives the causes
+and figures.
+
+* The period of ``clk_core`` is written once (909 ps, or 1,000 ps through
+  ``CORE_PERIOD``), and every bound of one core cycle follows it. The
+  layout is built against 909 ps. The bench runs at each grade's period.
+* The core reset's bounds run from pin to pin: the reset pins count from the
+  ideal clock edge, with outside budgets of 100 ps (``core_rst_n``) and
+  4.5 ns (``presetn``), in place of the registers' mean arrival, which the
+  bound's ``-ignore_clock_latency`` had counted on one side only. The
+  layout stages time the port gates through the synchronizer's clear arc,
+  which the timer leaves out by default and sign-off does not time, and
+  ``make check-reset-arcs`` checks both pins with it. On release 1.5's
+  layout that path misses its own bound by 69.9 ps at 1,000 ps (below).
+* RTL: the APB half sees a core reset through the synchronizer's first
+  pair, which falls with the pin. With the second pair, at 909 ps the
+  locked bench saw a cut access answered 40.8 ns after the reset, against
+  four ``pclk`` cycles.
+* Each SRAM clock chain starts with a buffer beside its tap, so that no
+  chain's wire hangs on the register tree's upper nets (106.3 ps of clock
+  slew at SS on a first-level net without it, and 99.6 ps in release 1.5).
+* Stage margins 90, 75, 50 and 10 ps, derived again for data paths of up
+  to 793 ps.
+* Own checks: the reset arc check with its test; the stage margin check's
+  test now sets the placement margin to 0 ps, since the planned reset
+  arrival that it took out is gone.
+* Hand-off: constraints and timing views of both grades.
+
+The hand-off's abstract equals release 1.5's but for the order of its pins,
+with the same 8 chains on the same scan ports and clocks.
+
+Release 1.5 and its reset path
+------------------------------
+
+Release 1.5 gave SIGNOFF PASS and passed every own check, and it stays
+signed off as its specification then defined it. Its core reset's path to
+the port gates, however, was timed on the test-mode mux's consensus arc:
+through the synchronizer's clear arc, on its release layout and sign-off's
+parasitics with its own constraints, it reads -69.9 ps at ``rec_valid``
+and -42.0 ps at ``s_axis_tready``. With release 2.0's pin-to-pin bounds
+the same layout reads +117.6 and +145.5 ps at 1,000 ps.
 
 Changes since release 1.4
 =========================
@@ -334,38 +380,58 @@ release run.
    * - 1.4
      - 18cc777
      - ``make layout``, ``make signoff``, ``make handoff``
+   * - 1.5
+     - c59029c
+     - the same, beside a lock of its own (below)
+
+The sign-off command's lock item compares the project with the locked
+files beside the checkout. From release 2.0 the lock also holds the
+1.1 GHz grade's limits, which the checkouts of releases 1.0 to 1.5 lack, so
+their lock item fails against it. To sign off release 1.5 again, give it a
+lock folder of its own that holds only its own locked files, copied from
+its checkout: ``signoff/prach_analyzer.limits.toml``,
+``tb/prach_analyzer_tb.sv``, ``tb/models/`` and ``tb/pending``, at the same
+paths in the lock folder beside the checkout's folder. Its own
+configuration then reads and compares them as it did at its release run.
+The earlier releases keep their own locked files in the same way.
 
 Their figures are in the run records `Release 1.0 <../runs/release_1_0.rst>`_,
 `Release 1.1 <../runs/release_1_1.rst>`_,
 `Release 1.2 <../runs/release_1_2.rst>`_,
-`Release 1.3 <../runs/release_1_3.rst>`_ and
-`Release 1.4 <../runs/release_1_4.rst>`_.
+`Release 1.3 <../runs/release_1_3.rst>`_,
+`Release 1.4 <../runs/release_1_4.rst>`_ and
+`Release 1.5 <../runs/release_1_5.rst>`_.
 
 Known limits
 ============
 
-* The stage margins pass on the release layout and on a second layout with
-  the placer's other seed, but with less room on some stages of the second
-  (clock tree 41.5 of 70 ps, global route 42.5 of 45 ps, on the kit's
-  extraction rules); earlier flows of the job failed them on one seed and
-  passed on the other (run record).
-* The hold buffer count moves with a few pairs of gate branches that
-  exchange many short paths (a lane's readout into its record merge pads):
-  279 to 402 on the final flow's layouts, under the 450 limit.
-* The worst clock-path slew is 99.6 ps at SS, against the 100 ps limit.
-* The core reset's path to ``rec_valid`` pays every ps of the tree's mean
-  insertion; it keeps +47.0 ps in shift on the release layout, but an
-  earlier flow of the job left it at +15.9 ps on another layout.
+* The sign-off command times the core reset's path to the port gates on the
+  test-mode mux's consensus arc, since its timer leaves preset and clear
+  arcs out; ``make check-reset-arcs`` times the real path through the
+  synchronizer's clear arc (+89.8 ps at ``rec_valid`` at 909 ps). A
+  top-level timer must time that arc too (integration notes).
+* The reset pins carry outside budgets of 100 ps (``core_rst_n``) and
+  4.5 ns (``presetn``) from the ideal clock edge, which the chip must meet.
+* An APB access that a core reset cuts ends within four ``pclk`` cycles of
+  the reset, or five where the reset falls within the bridge's sampling
+  window of a ``pclk`` edge (interface specification).
+* The stage margins pass on the release layout and on the second seed of the
+  release flow (on the flow's own extraction for the latter), with the
+  clock-tree stage closest: 44.3 of 75 ps lost on the second seed.
+* The tree stage's SRAM clock rounds end at their cap with two chains still
+  changing; the global routes settle the leads.
+* The leakage of 2.9289 mW meets the 1.0 GHz grade's goal of 2.935 mW by
+  6 uW.
 * The SRAMs' Liberty is typical-only. Their timing carries a 10% derate,
-  and every figure that rests on them (SRAM paths, 124.9 mW of the
-  139.74 mW, the IR drop) is an estimate.
+  and every figure that rests on them (SRAM paths, 130.7 mW of the
+  147.04 mW at 1.1 GHz, the IR drop) is an estimate.
 * The power figure counts the SRAMs twice, once from their Liberty and once
   from the specification's analysis figures, so power and IR drop are
   pessimistic.
 * Six mutants of the sign-off's draw survive the testbench
-  (tb/README.rst); three are load conditions behind the new gates, which
+  (tb/README.rst); three are load conditions behind the clock gates, which
   only add loads while a gate is open.
-* No metal-only change has been run on releases 1.4 or 1.5; the ``eco/``
+* No metal-only change has been run on releases 1.4 to 2.0; the ``eco/``
   scripts were tried on release 1.3's outputs.
 * An APB access within four ``pclk`` cycles after ``core_rst_n`` rises may
   end with PSLVERR (interface specification, *APB*).

@@ -600,7 +600,8 @@ Each reset must stay low for at least 80 ns (8 ``pclk`` periods). That covers
 the four flops of its own ``reset_sync``, the two-flop synchronizer through
 which the other domain sees it, and the four-phase handshake that it must
 clear (a core reset ends a pending APB access with PSLVERR within four
-``pclk`` cycles). ``core_rst_n`` alone resets the core and leaves the APB half
+``pclk`` cycles, or five where it falls within the APB synchronizer's
+sampling window of a ``pclk`` edge). ``core_rst_n`` alone resets the core and leaves the APB half
 running. ``presetn`` alone resets the APB half, and the core completes any
 access already handed to it.
 
@@ -1468,8 +1469,8 @@ order, pin layers and scan ports stay those of release 1.3.
 Release 2.0 freezes the RTL again at commit 150b79b, for both speed grades.
 Its one change since release 1.4 is the APB half's view of the core reset
 (*Clocks, resets and test*), which the locked bench called for at 909 ps.
-Synthesized against the 909 ps constraints, the netlist has 52,483 cells,
-11,270 registers and 45 clock gates. The floorplan measures it at
+Synthesized against the 909 ps constraints, the netlist has 52,483 cells
+(52,461 by the sign-off's count), 11,270 registers and 45 clock gates. The floorplan measures it at
 7,680 um2 of cells and 14,396 um2 of SRAM, 22,076 um2 in release 1.5's
 core of 42,830 um2, or 51.5% against the 52% of the specification (release
 1.5: 22,024 um2, 51.4%). The outline, pins, pin order, pin layers and scan

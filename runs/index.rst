@@ -270,3 +270,23 @@ reach the stage that gives the figure.
      - 0
      - 9,180 um2 of cells, 55.5% utilization, 402 hold buffers, 45 clock gates, 64 spare groups, leakage 2.9241 mW
      - `Release 1.5 <release_1_5.rst>`_
+   * - release 2.0, layouts of the job (A to F and the second seeds of F and the release flow)
+     - working trees from 1d921f1 to 28ca433
+     - full layout; sign-off timing on A, sign-off on E (in part) and F, own checks on the kit's extraction on D, F and both second seeds
+     - -22.1 (A, sign-off) to +58.2 (F, sign-off) at 909 ps
+     - -
+     - +6.0 to +6.5 (FF, flow)
+     - 0
+     - 0
+     - 335 to 404 hold buffers; tree slew 64.3 to 106.3 ps; SLVT 1.6 to 2.2%
+     - `Release 2.0 <release_2_0.rst>`_
+   * - release 2.0
+     - 28ca433
+     - sign-off of both grades, SIGNOFF PASS with the lock item and --release, every own check passed, hand-off of both grades read back
+     - +62.5 (909 ps), +153.5 (1,000 ps)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 9,208 um2 of cells, 55.5% utilization, 344 hold buffers, 45 clock gates, 49 spare groups, leakage 2.9289 mW
+     - `Release 2.0 <release_2_0.rst>`_

@@ -204,3 +204,183 @@ against 90/70/45/10 ps; tree slew is the worst clock-tree pin at SS.
 The tree stage's SRAM clock rounds ended at their cap of eight on F with
 two chains still changing (release 1.5 ended with one), and the global
 routes' rounds settled every lead within the band in three rounds.
+
+The flow of F, with the stage margins derived again for 909 ps (75 and 50 ps
+at the tree and on the global routes, f0678dc), is the release flow. Its
+second seed (layout G2, beside the release run) lost at most 34.8, 44.3,
+35.3 and 1.0 ps against 90, 75, 50 and 10 on the flow's own extraction,
+with 343 hold buffers (32 on scan links), 37.5 ps of skew, 88.4 ps of tree
+slew, leads of 55.2 to 94.2 ps at SS and the reset arcs at +60.7 ps.
+
+Release run
+===========
+
+A clean checkout of 28ca433 with the locked files beside it and an empty
+``build``: ``make layout`` (11.2 minutes), ``make signoff
+SIGNOFF_FLAGS=--record`` (41.7 minutes, both grades and every own check),
+``make handoff``, ``make handoff-compare`` against release 1.5's views, then
+``--release`` with each configuration. A second ``make layout`` of the same
+commit in another folder gave the same final DEF and GDS (SHA-256
+4324717b and 262f7df3).
+
+Sign-off's summary lines of the ``--record`` runs::
+
+    SIGNOFF PASS prach_analyzer_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz
+     - 1.0 GHz
+     - release 1.5 (1.0 GHz)
+   * - setup at SS, func / shift
+     - +62.5 / +144.5 ps
+     - +153.5 / +235.5 ps
+     - +46.8 / +47.0 ps
+   * - hold at FF / SS
+     - +6.1 / +22.0 ps
+     - +6.1 / +22.0 ps
+     - +6.2 / +18.7 ps
+   * - power (``power_mw``), of it not SRAM
+     - 147.04 mW, 16.30 mW
+     - 139.67 mW, 14.83 mW
+     - 139.74 mW, 14.89 mW
+   * - leakage at TT
+     - 2.9289 mW
+     - 2.9289 mW
+     - 2.9241 mW
+   * - static IR drop
+     - 2.36%
+     - 2.21%
+     - 2.39%
+   * - clock skew (sign-off), port skew
+     - 29.1 ps, 16.7 ps
+     - 29.1 ps, 16.7 ps
+     - 30.2 ps
+   * - coverage, mutants
+     - 99.8% lines, 99.5% branches; 29 of 30, 15 of 20
+     - the same
+     - the same
+
+The worst setup paths at SS in function mode are the readout squares
+(``set_capture`` to ``square_im_cross``, +62.5 ps at 909 ps, +153.5 ps at
+1,000 ps), the correlator's and the butterfly's multiplies (+2 to +3 ps
+behind). In sign-off's own view the core reset to ``rec_valid`` reads
++144.3 ps at 909 ps on the consensus arc; ``check-reset-arcs`` reads
++89.8 ps through the clear arc (+88.0 ps in shift), ``s_axis_tready``
++114.0 ps and ``presetn`` +782.7 ps at ``apb_pslverr``. The APB half's
+synchronizer sees the core reset 90.4 ps after the pin (through the clear
+arc, against its bound of one core cycle), which sets the window in which a
+cut access may take a fifth ``pclk`` cycle. The worst hold path
+at FF is a lane engine's sequence number into the readout's record
+field (+6.1 ps).
+
+Own checks as printed (excerpts)::
+
+    stage           model          paths  margin   worst    mean  over   slack
+    placement       placement        500    90.0    19.1   -47.0     0   -32.2
+    clock tree      clock_tree       500    75.0    39.6   -20.1     0     3.7
+    global route    global_route     500    50.0    18.8    -4.8     0    58.2
+    detailed route  extracted        500    10.0     0.8    -4.7     0    52.6
+    stage margins: pass
+    paths            count    bias   worst over 5%   est ps   ext ps
+    same cells         434   0.59%  -2.40%       0    723.0    718.9
+    cells changed       66   0.63%   2.09%       0    742.7    738.0
+    rc correlation: pass
+    func  SS     clk_core register   11370   244.4   276.5   263.0    32.1    57.2
+    func  SS     clk_core sram lead     22    65.8    97.1    85.2
+    func  SS     clk_core spare        196   244.4   269.2   255.3    24.8    56.9
+    func  SS     clk_core tree        1350                                    88.2  clkbuf_leaf_0_clk_core/A
+    func  FF     clk_core sram write    22    43.1    65.3    56.2
+    clock tree: pass
+    hold buffers of build/pnr/final.v: 344
+    register to register (function)          278
+    input ports to registers                  38
+    scan links (shift)                        28
+    func core_rst_n to rec_valid: 89.8 ps
+    func core_rst_n to s_axis_tready: 114.0 ps
+    reset arcs: pass
+    slvt share: 1060 of 59431 cell instances, 1.8% (LVT 58371, RVT 0, SRAM-Vt 0), limit 35%
+    floorplan_check: 735 spare cells in 49 groups (49 complete), 1.25% of 58647 logic cells, at least 1.0%
+    floorplan_check: farthest register from a complete spare group 25.2 um
+    scan shift: 8 chains, 11256 flops, pattern of 1852 bits, 3450 cycles at 100 MHz, test_mode and scan_en at 1
+    scan shift: pass
+    clock gate runs: 12 of 12 passed
+    reset check: pass
+
+Every own check's test saw its check fail on its bad input, the stage
+margin check's on a placement margin of 0 ps and the reset arc check's on
+a 600 ps core cycle among them.
+
+The placement loss splits as before: the 20 paths that lose most get 61.5
+ps from the capturing clock, which the tree clocks earlier than the ideal
+clock, and give back the 50 ps of planned uncertainty and 13.7 ps of
+launching clock; wire and cell estimates differ from extraction by under
+7 ps on average.
+
+Clock tree
+----------
+
+At SS the registers' mean arrival is 263.0 ps (244.4 to 276.5), 26 ps
+under release 1.5's 289.2 ps, and the worst tree pin's slew is 88.2 ps, at
+the input of a leaf buffer on a first-level net that now carries one SRAM
+chain's first buffer and no chain wire. The SRAM chains' 22 groups lead the
+registers' mean by 65.8 to 97.1 ps at SS and their earliest write register
+by 43.1 to 65.3 ps at FF.
+
+Power and IR
+------------
+
+The power budget (``checks/power_budget``, 1.1 GHz workload) gives
+16.297 mW that is not SRAM: 3.754 mW of tree, 4.801 mW of register clock
+pins, 1.949 mW of register data, 5.700 mW of logic and 0.093 mW of
+leakage. The SRAM chains take 0.977 mW of the tree. The energy a cycle is
+the 1.0 GHz grade's within 1% (14.83 mW x 1.1 = 16.31 mW). Static IR drop
+is 2.36% at the 1.1 GHz workload with the locked SRAM figures.
+
+Hand-off
+--------
+
+``make handoff`` read every figure back equal to sign-off's (0.000 ps
+difference) in both modes at SS, TT and FF, for each grade, and the
+abstract and GDS agree (222 ports, 224 LEF pins). ``make handoff-compare``
+against release 1.5's views::
+
+    prach_analyzer.lef                       equal
+    prach_analyzer.scan_chains.txt           same chains and clocks, order changed
+
+The 1.1 GHz Liberty view at SS carries two arcs from ``core_rst_n`` to
+``rec_valid``: the consensus arc (174 to 218 ps falling) and the path
+through the clear arc (244 to 285 ps falling over the table's first five
+slews at 5.8 and 11.5 fF), so a top-level timer takes the real path.
+
+What failed on the way and what was not checked
+-----------------------------------------------
+
+* The first development sign-off (layout F) failed only its record item,
+  which had no 1.1 GHz rows yet, and the stage margin check's new test,
+  whose first bad input (the planned 50 ps of setup uncertainty taken out)
+  left the worst placement loss at 64.5 ps, under the 90 ps margin. The
+  test now sets the margin to 0 ps.
+* A sign-off timing run on layout A failed ``exceptions`` because the
+  constraints were edited while it ran, so that its line numbers pointed
+  at a blank line. It was not repeated on A; every later run passed.
+* The second seed was judged on the flow's own extraction only, as the
+  specification allows; no sign-off run read it.
+* The SRAM figures are estimates; no SRAM timing or power is checked
+  beyond its typical-only Liberty and the locked analysis figures.
+
+Pictures
+--------
+
+.. image:: release_2_0_layout.png
+   :width: 100%
+
+The routed release layout.
+
+.. image:: release_2_0_density.png
+   :width: 100%
+
+Placement density of the release layout.
