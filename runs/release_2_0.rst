@@ -228,6 +228,11 @@ Sign-off's summary lines of the ``--record`` runs::
     SIGNOFF PASS prach_analyzer_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS prach_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+and of the ``--release`` runs that followed the hand-off::
+
+    SIGNOFF PASS prach_analyzer_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prach_analyzer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 

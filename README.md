@@ -5,128 +5,124 @@ subcarriers over AXI4-Stream, multiplies each by the conjugate of a stored
 Zadoff-Chu root, runs a 1,024-point IFFT with block floating point in one of
 three lanes, and sends one 64-bit record per cyclic-shift window (peak delay,
 peak power, window power) to the east. Control is APB4 on its own clock. It is
-built for ASAP7 at 1.0 GHz: 51,897 cells and 22 SRAMs, laid out flat.
+built for ASAP7 in two speed grades from one layout, 1.1 GHz and 1.0 GHz:
+52,461 cells and 22 SRAMs, laid out flat.
 
 ![layout](doc/layout.png)
 
-*Routed block of release 1.5, 334.80 x 133.92 um: SRAM rows north and
+*Routed block of release 2.0, 334.80 x 133.92 um: SRAM rows north and
 south, logic in the channels and the central channel, stream pins west and
-record pins east. Its record is [Release 1.5](runs/release_1_5.rst).*
+record pins east. Its record is [Release 2.0](runs/release_2_0.rst).*
 
-## Release 1.5
+## Release 2.0
 
-Release 1.5 is commit c59029c, a layout-only spin of release 1.4's RTL
-(frozen at 8477113) with the outline, pins, pin order, pin layers and scan
-ports of releases 1.3 and 1.4; its abstract equals release 1.4's. Release
-1.4 gave SIGNOFF PASS but was **not signed off**, since its stage margin
-check failed (five paths lost up to 120.5 ps from placement against 90 ps).
-Release 1.5 split those losses into their parts and met each at its cause:
-ahead of the tree the constraints carry the tree's skew, derates and slew
-and the clock gates' earlier arrival, long scan links are buffered,
-placement estimates price wires 15% higher, and the margins were derived
-again. It also brings the hold buffers under their limit, puts the spare
-flops on the tree as sinks and gets under release 1.3's leakage.
-[Release notes](doc/release.rst) list what changed since each release and
-how to build the earlier ones from their commits.
+Release 2.0 is commit 28ca433, the 1.1 GHz speed grade (`clk_core` at
+909 ps) as a drop-in for release 1.5: the same outline, pins, pin order, pin
+layers, scan ports, SRAMs and cycle figures. One layout is built against
+909 ps and signed off with both grades' configurations,
+`signoff/prach_analyzer_1100.toml` (909 ps) and `signoff/prach_analyzer.toml`
+(1,000 ps). Its RTL (frozen at 150b79b) changes one thing: the APB half
+learns of a core reset from the synchronizer's first pair, since at 909 ps
+the locked bench saw a cut access answered after more than four `pclk`
+cycles. The core reset's bounds to the port gates now run from pin to pin
+and are timed through the synchronizer's clear arc, which the timer, and
+so the sign-off, leaves out by default; release 1.5's layout misses its own
+bound on that arc (release notes). [Release notes](doc/release.rst) list
+what changed and how to build and sign off the earlier releases.
 
 ## Targets and results
 
-All figures are from the release run: a clean checkout of c59029c with
-the locked files beside it, `make layout`, `make signoff
-SIGNOFF_FLAGS=--record`, `make handoff` with its read-back, `make
-handoff-compare` against release 1.4's views and `signoff run ...
---release` (run record [Release 1.5](runs/release_1_5.rst)). It rebuilt the
-development run's final DEF and GDS byte for byte. Timing and power that
-rest on the SRAMs are estimates, because their Liberty is typical-only.
+All figures are from the release run: a clean checkout of 28ca433 with the
+locked files beside it, `make layout`, `make signoff SIGNOFF_FLAGS=--record`
+(both grades and every own check), `make handoff` with its read-back, `make
+handoff-compare` against release 1.5's views, and `signoff run ...
+--release` for each grade (run record [Release 2.0](runs/release_2_0.rst)).
+A second build of the same commit gave the same final DEF and GDS byte for
+byte. Timing and power that rest on the SRAMs are estimates, because their
+Liberty is typical-only.
 
 | target | limit | measured |
 |---|---|---|
-| clk_core setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz, at least +25 ps in func and shift | +46.8 ps (func), +47.0 ps (shift) |
-| hold, FF and SS, 10 ps | at least +5 ps on sign-off's parasitics | +6.2 ps at FF, +18.7 ps at SS |
-| stage margins, 500 worst paths | loss within each margin (90/70/45/10 ps) | lost at most -7.7, 10.1, 8.0 and 3.7 ps (placement, clock tree, global route, detailed route); release 1.4: 120.5 ps at placement |
-| hold buffers | at most 450, at most 150 on scan links | 402, 41 on scan links (release 1.4: 611 and 61) |
-| clock skew, every register with the spares | 60 ps (specification) | 35.0 ps at SS by the clock tree check, sign-off's figure 30.2 ps (release 1.4: 66.2 ps with the spares) |
-| leakage, TT | not above release 1.3's 2.935 mW (a sign-off goal again) | 2.9241 mW (release 1.4: 2.9364) |
-| power that is not SRAM, TT, sustained workload | at most 17.2 mW (power_mw at most 142.0) | 14.89 mW (power_mw 139.74) |
-| clock transition | at most 100 ps at SS | 99.6 ps worst, on an upper buffer of the free tree |
-| SRAM clock lead, SS | 40 to 110 ps over the registers' mean | 67.2 to 101.9 ps |
-| SRAM clock lead, FF | at least 37 ps over the earliest write register | 43.4 to 68.9 ps |
-| spare cells | at least 1% of the logic cells, a complete group within 30 um of every register, spare flops off the chains | 960 in 64 groups (1.66% of the logic cells), every register within 18.9 um of a complete group, spare flops on no chain |
-| cells | about 50,000 | 51,897 synthesized, 58,851 placed |
+| clk_core setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 0 ps at 909 ps and at 1,000 ps, func and shift | +62.5 / +144.5 ps at 909 ps, +153.5 / +235.5 ps at 1,000 ps (func / shift) |
+| hold, FF and SS, 10 ps | at least +5 ps on sign-off's parasitics | +6.1 ps at FF, +22.0 ps at SS (both grades) |
+| core reset to the port gates, through the clear arc | one core cycle less 100 ps outside and the port's budget | `rec_valid` +89.8 ps, `s_axis_tready` +114.0 ps at 909 ps (own check) |
+| stage margins, 500 worst paths | loss within each margin (90/75/50/10 ps) | lost at most 19.1, 39.6, 18.8 and 0.8 ps; second seed 34.8, 44.3, 35.3, 1.0 (own extraction) |
+| hold buffers | at most 450, at most 150 on scan links | 344, 28 on scan links |
+| clock skew, every register with the spares | 60 ps | 32.1 ps at SS by the clock tree check, sign-off's figure 29.1 ps |
+| clock transition | at most 100 ps at SS, aim 90 | 88.2 ps worst, on a leaf buffer's input (release 1.5: 99.6) |
+| SRAM clock lead, SS / FF | 40 to 110 ps / at least 37 ps | 65.8 to 97.1 ps / 43.1 to 65.3 ps |
+| power that is not SRAM, TT, sustained workload | at most 18.9 mW at 1.1 GHz (power_mw at most 149.6) | 16.30 mW (power_mw 147.04); 14.83 mW at 1.0 GHz |
+| leakage, TT | at most 3.0 mW (1.1 GHz grade), 2.935 mW (1.0 GHz grade) | 2.9289 mW |
+| static IR drop | at most 2.5% | 2.36% at the 1.1 GHz workload, 2.21% at 1.0 GHz |
+| SLVT share | at most 35% | 1.8% |
+| spare cells | at least 1%, a complete group within 30 um of every register, spare flops off the chains | 735 in 49 groups (1.25%), every register within 25.2 um, spare flops on no chain |
+| cells | about 50,000 | 52,461 synthesized, 59,431 placed |
 | SRAMs | 16 to 22 | 22 (19 x 256x64, 3 x 256x32) |
-| utilization | 52% at RTL freeze | 55.5% routed |
-| outline and pins | releases 1.3 and 1.4's, die 334.80 x 133.92 um | equal: the abstract equals release 1.4's, 8 chains on the same scan ports and clocks |
+| utilization | 52% at RTL freeze | 51.5% frozen netlist in release 1.5's core, 55.5% routed |
+| outline and pins | release 1.5's, die 334.80 x 133.92 um | equal: the abstract equals release 1.5's but for pin order, 8 chains on the same ports and clocks |
 | signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 |
-| SLVT share | at most 35% | 1.5% |
-| static IR drop | at most 2.5% | 2.39% (139.74 mW workload) |
-| latency | at most 6,600 cycles, one per length | 6,330, spread 0 |
-| interval, three lanes | at most 2,200 cycles | 2,107 |
+| latency | at most 6,600 cycles, one per length | 6,330 (5.75 us at 1.1 GHz), spread 0 |
+| interval, three lanes | at most 2,200 cycles | 2,107 (1.92 us) |
 | lane cycles | at most 6,400 | 6,321 |
-| RC correlation, 500 worst paths | each within 5%, bias under 2% | worst -4.85%, bias 0.76% over the 450 paths that keep their cells |
+| placed timing, SS, 909 ps | within about 5% of the period | -34.2 ps at placement, +59.1 ps on the global routes |
+| RC correlation, 500 worst paths | each within 5%, bias under 2% | worst -2.40%, bias 0.59% over the 434 paths that keep their cells |
 | DRC, LVS, antenna, router | clean | 0, clean, no rules in the kit, 0 |
-| coverage / mutants | 90% / 85% and 70% | 99.8% lines, 99.5% branches / 29 of 30, 15 of 20 |
-| rebuild | final DEF and GDS byte for byte at 8 threads | equal to the development run's (SHA-256 abbaf608, b047c519) |
-| hand-off read-back | within 1 ps of sign-off | every figure within 1 ps of sign-off, every mode and corner |
-
+| coverage / mutants | the command's bars | 99.8% lines, 99.5% branches / 29 of 30, 15 of 20 |
+| hand-off read-back | within 1 ps of sign-off | every figure equal to sign-off's, both grades, every mode and corner |
 
 ## State
 
-The machine's `signoff` command gives **SIGNOFF PASS** on the release run,
-in both modes at SS, TT and FF, with its lock item comparing the bench and
-the limits with the locked copies, and with `--release`. Every own check
-of `make signoff` passes, the stage margin check among them, so release 1.5
-is signed off as the specification defines it: floorplan with the spare
-groups, SLVT share, scan shift through the 8 chains, clock tree (skew over
-every register with the spares, insertion, clock transition, the SRAM leads
-at SS and at FF), RC correlation and stage margins on the 500 worst paths,
-cell lists, hold buffers against their limits, the power budget, the clock
-gate assertions over all twelve bench runs and the four-state reset check;
-each is also seen failing on its bad input. `make handoff` reads the views
-back within 1 ps of sign-off, and `make handoff-compare` finds the abstract
-equal to release 1.4's. `tb/pending` holds only the locked row that admits
-any item; no item stands in it.
+The machine's `signoff` command gives **SIGNOFF PASS** on the release run
+with both configurations, in both modes at SS, TT and FF, with its lock item
+comparing the bench and the limits with the locked copies, and with
+`--release`. Every own check of `make signoff` passes: floorplan with the
+spare groups, SLVT share, scan shift through the 8 chains, clock tree (skew
+over every register with the spares, insertion, clock transition, the SRAM
+leads at SS and at FF), the reset arcs, RC correlation and stage margins on
+the 500 worst paths, cell lists, hold buffers against their limits, the
+power budget, the clock gate assertions over all twelve bench runs and the
+four-state reset check; each is also seen failing on its bad input. So
+release 2.0 is signed off at 1.1 GHz and at 1.0 GHz as the specification
+defines it. `tb/pending` holds only the locked row that admits any item; no
+item stands in it.
 
-Release 1.4 (18cc777) is not signed off: it gives SIGNOFF PASS, but its
-stage margin check fails on five paths, and it misses its hold buffer,
-leakage and spare-clock targets.
+Open and noticed:
 
-Open and noticed: the layouts of the job give the stage margins, hold
-buffers and setup of every run, so that the release's pass can be judged
-against the placement's luck (run record). With the release flow both
-placement seeds pass every margin; the clock-tree stage kept 28.5 ps of its
-70 on the other seed (41.5 lost), the global-route stage 2.5 ps of its 45
-(42.5 lost). The hold buffer count moves with a few pairs of gate branches
-that exchange many short paths (279 to 402 on the final flow's layouts).
-The worst clock-path slew is 99.6 ps at SS against 100. The core reset's
-path to `rec_valid` pays every ps of the tree's mean insertion, which moved
-by 14 ps between layouts, and an earlier flow left it at +15.9 ps in shift.
-Six mutants of the draw survive the bench (tb/README.rst); every SRAM figure
-is an estimate from typical-only views, and the power counts the SRAMs twice
-(their Liberty and the specification's analysis figures, 62.4 mW each). The
-synthesized netlist differs from release 1.4's (51,897 cells against
-51,634): synthesis reads the placement wire model, which release 1.5 prices
-15% higher; the RTL is release 1.4's and equivalence passes. The RTL is
-frozen at 8477113 (specification, *RTL freeze*).
-
+- The sign-off command times the core reset's path to the port gates on
+  the test-mode mux's consensus arc, not through the synchronizer's clear
+  arc, because its timer leaves preset and clear arcs out. `make
+  check-reset-arcs` times the real path. Release 1.5, signed off on the
+  command's figure, misses its own bound there by 69.9 ps at `rec_valid`
+  (-42.0 ps at `s_axis_tready`); under release 2.0's pin-to-pin bounds the
+  same layout passes with +117.6 ps.
+- The reset pins now carry outside budgets (100 ps for `core_rst_n`,
+  4.5 ns for `presetn`) that the integrator must meet (integration notes).
+- The tree stage's SRAM clock rounds end at their cap with two chains
+  still changing; the global routes settle every lead.
+- The leakage goal of the 1.0 GHz grade (2.935 mW, release 1.3's) is met by
+  6 uW; the 1.1 GHz grade's goal is 3.0 mW.
+- Mutant survivors as in release 1.5 (tb/README.rst); every SRAM figure is
+  an estimate from typical-only views, and the power counts the SRAMs twice
+  (their Liberty and the specification's analysis figures).
 
 ## Use
 
-The test command, which CI runs (12.5 minutes on a clean clone of 218bf63
+The test command, which CI runs (12.4 minutes on a clean clone of 28ca433
 with an empty HOME, by `.ci/run`):
 
     make ci
 
 `make layout` builds the block from RTL to GDS into `build/` in about
-fifteen minutes. `make signoff` builds it, then runs the sign-off and every
-own check (about thirty minutes), and `make handoff` then writes and reads
-back the views (GDS, LEF, Liberty and constraints per mode and corner, SPEF
-per corner, netlist, scan chain order, spare cells), using the sign-off's
-parasitics. `make handoff-compare HANDOFF_BEFORE=FOLDER` compares them with
-an earlier release's. The project needs the machine's `signoff` command
-(its sign-off), the synthesis, place-and-route, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst), OpenROAD, OpenSTA,
-KLayout, Verilator, Python 3 with NumPy and the ASAP7 kit as installed
-under `$FLOW_HOME`.
+eleven minutes. `make signoff` builds it, then signs it off at both grades
+and runs every own check (about forty minutes), and `make handoff` then
+writes and reads back the views (GDS, LEF, Liberty and constraints per
+mode and corner for each grade, SPEF per corner, netlist, scan chain order,
+spare cells), using the sign-off's parasitics. `make handoff-compare
+HANDOFF_BEFORE=FOLDER` compares them with an earlier release's. The project
+needs the machine's `signoff` command (its sign-off), the synthesis,
+place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), OpenROAD, OpenSTA, KLayout, Verilator,
+Python 3 with NumPy and the ASAP7 kit as installed under `$FLOW_HOME`.
 
 Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
