@@ -107,7 +107,7 @@ Open and noticed:
 
 ## Use
 
-The test command, which CI runs (12.4 minutes on a clean clone of 28ca433
+The test command, which CI runs (10.8 minutes on a clean clone of 250204c
 with an empty HOME, by `.ci/run`):
 
     make ci
