@@ -318,9 +318,20 @@ module lane #(
       end
     end
 
+    // Each macro's clock passes only the edges that access it. The enable is the macro's own enable
+    // register, which settles in the cycle before the edge that it enables, so no access loses its edge.
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      logic sram_clk;
+
+      clock_gate u_sram_clock_gate (
+        .clk         (clk),
+        .enable      (set_ce[index][bank]),
+        .test_enable (scan_en),
+        .gclk        (sram_clk)
+      );
+
       sram_256x64 u_sram (
-        .clk   (clk),
+        .clk   (sram_clk),
         .ce    (set_ce[index][bank]),
         .we    (set_we[index][bank]),
         .addr  (set_addr[index][bank]),
@@ -398,8 +409,18 @@ module lane #(
     end
   end
 
+  // the table's clock passes only the edges of its accesses, as the work sets' do
+  logic twiddle_clk;
+
+  clock_gate u_twiddle_clock_gate (
+    .clk         (clk),
+    .enable      (twiddle_ce),
+    .test_enable (scan_en),
+    .gclk        (twiddle_clk)
+  );
+
   sram_256x32 u_twiddle_sram (
-    .clk   (clk),
+    .clk   (twiddle_clk),
     .ce    (twiddle_ce),
     .we    (twiddle_we),
     .addr  (twiddle_addr),
@@ -427,8 +448,18 @@ module lane #(
     end
   end
 
+  // the store's clock passes only the edges of its accesses, as the work sets' do
+  logic profile_clk;
+
+  clock_gate u_profile_clock_gate (
+    .clk         (clk),
+    .enable      (profile_ce),
+    .test_enable (scan_en),
+    .gclk        (profile_clk)
+  );
+
   sram_256x64 u_profile_sram (
-    .clk   (clk),
+    .clk   (profile_clk),
     .ce    (profile_ce),
     .we    (profile_we),
     .addr  (profile_addr),

@@ -124,8 +124,19 @@ module root_store (
       end
     end
 
+    // The macro's clock passes only the edges that access it. The enable is ce_q itself, which settles
+    // in the cycle before the edge that it enables, so no access loses its edge.
+    logic sram_clk;
+
+    clock_gate u_sram_clock_gate (
+      .clk         (clk),
+      .enable      (ce_q[m]),
+      .test_enable (scan_en),
+      .gclk        (sram_clk)
+    );
+
     sram_256x64 u_sram (
-      .clk   (clk),
+      .clk   (sram_clk),
       .ce    (ce_q[m]),
       .we    (we_q[m]),
       .addr  (addr_q[m]),
