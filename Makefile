@@ -44,6 +44,7 @@ check-clock-gates:
 
 test-clock-gate-checks:
 	SIMULATOR="$(BENCH_SIMULATOR)" sh tests/clock_gate_checks_narrow_enable.sh $(CELL_MODELS)
+	SIMULATOR="$(BENCH_SIMULATOR)" sh tests/clock_gate_checks_sram_enable.sh $(CELL_MODELS)
 
 # SLVT share of the placed cells
 check-slvt: $(PNR_DIR)/4_place.def

@@ -1,4 +1,4 @@
-// Clock gate enables against the loads of the registers behind them, bound into the RTL
+// Clock gate enables against the loads of the registers and the accesses of the macros behind them, bound into the RTL
 
 // A gate is open for an edge when its enable or test enable is high before that edge, as the
 // ICG latches them while the clock is low. Sampled values at the ungated edge are exactly those.
@@ -290,6 +290,82 @@ module apb_bridge_gate_checks (
 
 endmodule
 
+// SRAM gates: the gate is open at every access, and the macro's own clock pin rises at it. The pin must be
+// low before the edge and high after it, so that a pin wired to another gate or clock fails as well.
+module root_store_sram_gate_checks (
+  input logic       clk,
+  input logic [3:0] ce_in,
+  input logic [3:0] macro_clk,
+  input logic [3:0] sram_gate_enable,
+  input logic [3:0] sram_gate_test
+);
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    u_sram_clock_gate_ce_in: assert property (@(posedge clk)
+      ce_in[m] |-> sram_gate_enable[m] | sram_gate_test[m])
+      else $error("clock gate g_macro[%0d].u_sram_clock_gate closed at an access of g_macro[%0d].u_sram", m, m);
+
+    u_sram_clock_gate_clk: assert property (@(posedge clk)
+      ce_in[m] |-> !macro_clk[m] ##1 @(negedge clk) macro_clk[m])
+      else $error("clock gate g_macro[%0d].u_sram_clock_gate: the clock pin of g_macro[%0d].u_sram did not rise at an access", m, m);
+  end
+
+endmodule
+
+module lane_sram_gate_checks (
+  input logic            clk,
+
+  // work sets
+  input logic [1:0][1:0] set_ce_in,
+  input logic [1:0][1:0] set_macro_clk,
+  input logic [1:0][1:0] set_gate_enable,
+  input logic [1:0][1:0] set_gate_test,
+
+  // twiddle table
+  input logic            twiddle_ce_in,
+  input logic            twiddle_macro_clk,
+  input logic            twiddle_gate_enable,
+  input logic            twiddle_gate_test,
+
+  // profile store
+  input logic            profile_ce_in,
+  input logic            profile_macro_clk,
+  input logic            profile_gate_enable,
+  input logic            profile_gate_test
+);
+
+  for (genvar index = 0; index < 2; index++) begin : g_set
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      u_sram_clock_gate_ce_in: assert property (@(posedge clk)
+        set_ce_in[index][bank] |-> set_gate_enable[index][bank] | set_gate_test[index][bank])
+        else $error("clock gate g_set[%0d].g_bank[%0d].u_sram_clock_gate closed at an access of g_set[%0d].g_bank[%0d].u_sram",
+                    index, bank, index, bank);
+
+      u_sram_clock_gate_clk: assert property (@(posedge clk)
+        set_ce_in[index][bank] |-> !set_macro_clk[index][bank] ##1 @(negedge clk) set_macro_clk[index][bank])
+        else $error("clock gate g_set[%0d].g_bank[%0d].u_sram_clock_gate: the clock pin of g_set[%0d].g_bank[%0d].u_sram did not rise at an access",
+                    index, bank, index, bank);
+    end
+  end
+
+  u_twiddle_clock_gate_ce_in: assert property (@(posedge clk)
+    twiddle_ce_in |-> twiddle_gate_enable | twiddle_gate_test)
+    else $error("clock gate u_twiddle_clock_gate closed at an access of u_twiddle_sram");
+
+  u_twiddle_clock_gate_clk: assert property (@(posedge clk)
+    twiddle_ce_in |-> !twiddle_macro_clk ##1 @(negedge clk) twiddle_macro_clk)
+    else $error("clock gate u_twiddle_clock_gate: the clock pin of u_twiddle_sram did not rise at an access");
+
+  u_profile_clock_gate_ce_in: assert property (@(posedge clk)
+    profile_ce_in |-> profile_gate_enable | profile_gate_test)
+    else $error("clock gate u_profile_clock_gate closed at an access of u_profile_sram");
+
+  u_profile_clock_gate_clk: assert property (@(posedge clk)
+    profile_ce_in |-> !profile_macro_clk ##1 @(negedge clk) profile_macro_clk)
+    else $error("clock gate u_profile_clock_gate: the clock pin of u_profile_sram did not rise at an access");
+
+endmodule
+
 // binds, three lanes
 bind root_store root_store_gate_checks u_gate_checks (
   .clk                 (clk),
@@ -399,4 +475,36 @@ bind apb_bridge apb_bridge_gate_checks u_gate_checks (
   .done             (done),
   .core_gate_enable (u_core_clock_gate.enable),
   .core_gate_test   (u_core_clock_gate.test_enable)
+);
+
+bind root_store root_store_sram_gate_checks u_sram_gate_checks (
+  .clk              (clk),
+  .ce_in            ({g_macro[3].u_sram.u_macro.ce_in, g_macro[2].u_sram.u_macro.ce_in,
+                      g_macro[1].u_sram.u_macro.ce_in, g_macro[0].u_sram.u_macro.ce_in}),
+  .macro_clk        ({g_macro[3].u_sram.u_macro.clk, g_macro[2].u_sram.u_macro.clk,
+                      g_macro[1].u_sram.u_macro.clk, g_macro[0].u_sram.u_macro.clk}),
+  .sram_gate_enable ({g_macro[3].u_sram_clock_gate.enable, g_macro[2].u_sram_clock_gate.enable,
+                      g_macro[1].u_sram_clock_gate.enable, g_macro[0].u_sram_clock_gate.enable}),
+  .sram_gate_test   ({g_macro[3].u_sram_clock_gate.test_enable, g_macro[2].u_sram_clock_gate.test_enable,
+                      g_macro[1].u_sram_clock_gate.test_enable, g_macro[0].u_sram_clock_gate.test_enable})
+);
+
+bind lane lane_sram_gate_checks u_sram_gate_checks (
+  .clk                 (clk),
+  .set_ce_in           ({g_set[1].g_bank[1].u_sram.u_macro.ce_in, g_set[1].g_bank[0].u_sram.u_macro.ce_in,
+                         g_set[0].g_bank[1].u_sram.u_macro.ce_in, g_set[0].g_bank[0].u_sram.u_macro.ce_in}),
+  .set_macro_clk       ({g_set[1].g_bank[1].u_sram.u_macro.clk, g_set[1].g_bank[0].u_sram.u_macro.clk,
+                         g_set[0].g_bank[1].u_sram.u_macro.clk, g_set[0].g_bank[0].u_sram.u_macro.clk}),
+  .set_gate_enable     ({g_set[1].g_bank[1].u_sram_clock_gate.enable, g_set[1].g_bank[0].u_sram_clock_gate.enable,
+                         g_set[0].g_bank[1].u_sram_clock_gate.enable, g_set[0].g_bank[0].u_sram_clock_gate.enable}),
+  .set_gate_test       ({g_set[1].g_bank[1].u_sram_clock_gate.test_enable, g_set[1].g_bank[0].u_sram_clock_gate.test_enable,
+                         g_set[0].g_bank[1].u_sram_clock_gate.test_enable, g_set[0].g_bank[0].u_sram_clock_gate.test_enable}),
+  .twiddle_ce_in       (u_twiddle_sram.u_macro.ce_in),
+  .twiddle_macro_clk   (u_twiddle_sram.u_macro.clk),
+  .twiddle_gate_enable (u_twiddle_clock_gate.enable),
+  .twiddle_gate_test   (u_twiddle_clock_gate.test_enable),
+  .profile_ce_in       (u_profile_sram.u_macro.ce_in),
+  .profile_macro_clk   (u_profile_sram.u_macro.clk),
+  .profile_gate_enable (u_profile_clock_gate.enable),
+  .profile_gate_test   (u_profile_clock_gate.test_enable)
 );
