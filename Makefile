@@ -46,6 +46,17 @@ test-clock-gate-checks:
 	SIMULATOR="$(BENCH_SIMULATOR)" sh tests/clock_gate_checks_narrow_enable.sh $(CELL_MODELS)
 	SIMULATOR="$(BENCH_SIMULATOR)" sh tests/clock_gate_checks_sram_enable.sh $(CELL_MODELS)
 
+# SRAM access duty on the sustained workload at each grade's period, and the SRAM Liberty power it predicts
+.PHONY: sram-duty test-sram-duty-check
+
+sram-duty:
+	$(PYTHON) checks/sram_duty --simulator "$(BENCH_SIMULATOR)" --models $(CELL_MODELS) --period 0.909 --period 1.0 \
+	  --work $(BUILD)/checks/sram_duty --out $(BUILD)/checks/sram_duty/sram_duty.rst
+
+# the same check must fail when a macro's line is missing or unparsed
+test-sram-duty-check:
+	SIMULATOR="$(BENCH_SIMULATOR)" sh tests/sram_duty_missing_line.sh $(CELL_MODELS)
+
 # SLVT share of the placed cells
 check-slvt: $(PNR_DIR)/4_place.def
 	checks/slvt_share $<
