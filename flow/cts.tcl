@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a tree of their own. Their clock pins are taken off for the build,
 # and each group of SRAMs (an abutted pair, or one alone) then gets a short chain of buffers from the ungated
 # register tree, from the net above its nearest leaf whose arrival lets the SRAM clock come the planned lead
-# ahead of the registers. The chain's last buffer drives the clock pins of the whole group. Their inputs need
+# ahead of the registers. The chain's last buffer drives the clock gates of the whole group. Their inputs need
 # 50 ps of hold and have over 600 ps of setup slack, so hold there needs few buffers.
 set srams {}
 foreach inst [$block getInsts] {
@@ -23,12 +23,32 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+
+# Each SRAM's clock gate is taken off the tree too, sized up and placed beside the SRAM's clock pin, which
+# it drives straight. The chain then ends on the gates' clock pins, so the enable, a register beside the
+# SRAM, travels only a few microns and the chain below the gate stops with it.
+set gate_master [[ord::get_db] findMaster $flow(sram_gate_cell)]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set gate [[net_driver [$pin getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$sram getName] has no clock gate"
+  }
+  if {![$gate swapMaster $gate_master]} {
+    error "cts: [$gate getName] cannot take $flow(sram_gate_cell)"
+  }
+  lassign [iterm_center $pin] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
 set groups [sram_groups $srams]
 set group_clocks {}
 foreach group $groups {
-  lappend group_clocks [[[[lindex $group 0] findITerm clk] getNet] getName]
+  lappend group_clocks [[[sram_clock_pin [lindex $group 0]] getNet] getName]
   foreach sram $group {
-    [$sram findITerm clk] disconnect
+    [sram_clock_pin $sram] disconnect
   }
 }
 
@@ -74,10 +94,10 @@ keep_spare_flops
 estimate_parasitics -placement
 read_mode_constraints 1
 
-# A chain of clock buffers from the tap's driver to the group's clock pins: one buffer beside the tap's driver,
-# one at the end of each span of the wire, the last amid the pins, and the pads for delay ahead of that last
-# one. Each SRAM clock pin loads 25 fF, so the long wires end on buffer inputs, only the last buffer drives the
-# pins, and a pad drives a buffer beside it, which keeps its delay near the 15 ps that the loop below counts
+# A chain of clock buffers from the tap's driver to the group's clock gates: one buffer beside the tap's
+# driver, one at the end of each span of the wire, the last amid the gates, and the pads for delay ahead of
+# that last one. Each gate's clock pin loads 6 fF, so the long wires end on buffer inputs, only the last
+# buffer drives the gates, and a pad drives a buffer beside it, which keeps its delay near the 15 ps that the loop below counts
 # on. The first buffer keeps the chain's wire off the tree's net: on release 1.5's layout two chains hung 25
 # and 36 um of wire on a first-level net of the free tree, whose far end then saw 99.6 ps of slew at SS.
 proc group_center {pins} {
@@ -145,7 +165,7 @@ proc remove_sram_clock {pins insts} {
 proc new_sram_chain {index group clock lead_arrival} {
   global block flow
   set dbu [$block getDbUnitsPerMicron]
-  set pins [lmap sram $group {$sram findITerm clk}]
+  set pins [lmap sram $group {sram_clock_pin $sram}]
   set names [join [lmap sram $group {$sram getName}] " and "]
   set leaves [ungated_leaves [$block findNet $clock]]
   if {[llength $leaves] == 0} {
@@ -198,9 +218,11 @@ foreach group $groups {
 
 # A group clocked too early at SS gets padding buffers, one too late at SS or too late for its writes' hold at
 # FF fewer pads or the next earlier tap. Pads are added only while the FF lead keeps its bound. A pair still
-# late on its earliest tap without pads, since its last buffer drives two pins, is split into two chains of
+# late on its earliest tap without pads, since its last buffer drives two gates, is split into two chains of
 # one SRAM each, and a single SRAM there is left as it is. The chains load the upper tree, so the registers'
-# mean arrival is taken again in each round.
+# mean arrival is taken again in each round. A pad can move a lead by more than the band is wide (26 ps ahead
+# of a pair's gates), so a chain that would go back to a tap and pads that it had before stays as it is.
+set tried {}
 for {set round 0} {$round < 8} {incr round} {
   set mean [mean_clock_arrival clk_core func_ss]
   set lead_arrival [expr {$mean - $flow(sram_clock_lead)}]
@@ -208,12 +230,15 @@ for {set round 0} {$round < 8} {incr round} {
   set updated {}
   foreach chain $chains {
     lassign $chain index group clock candidates tap pads insts
+    if {![dict exists $tried $index] || "[$tap getName] $pads" ni [dict get $tried $index]} {
+      dict lappend tried $index "[$tap getName] $pads"
+    }
     lassign [sram_leads $group $mean $registers] least greatest fast
     set late [expr {$flow(sram_clock_lead) - $least}]
     set short [expr {$flow(sram_clock_fast_low) - $fast}]
     set sorted [lsort -real -index 1 $candidates]
     set position [lsearch -exact -index 0 $sorted $tap]
-    set pins [lmap sram $group {$sram findITerm clk}]
+    set pins [lmap sram $group {sram_clock_pin $sram}]
     if {$late > $flow(sram_clock_tolerance) || $short > 0} {
       if {$pads > 0} {
         set fewer [expr {max(1, round($late / $flow(sram_clock_pad_delay)),
@@ -247,6 +272,14 @@ for {set round 0} {$round < 8} {incr round} {
       lappend updated $chain
       continue
     }
+    if {"[$tap getName] $pads" in [dict get $tried $index]} {
+      puts [format "cts: round %d, %s stays %.1f ps ahead at SS and %.1f at FF, since it had %s with %d pads before" \
+        $round [join [lmap sram $group {$sram getName}] " and "] $least $fast [$tap getName] $pads]
+      lappend updated $chain
+      continue
+    }
+    puts [format "cts: round %d, %s %.1f ps ahead at SS and %.1f at FF, now on %s with %d pads" $round \
+      [join [lmap sram $group {$sram getName}] " and "] $least $fast [$tap getName] $pads]
     remove_sram_clock $pins $insts
     set insts [build_sram_clock $index $pins $tap $pads]
     lappend updated [list $index $group $clock $candidates $tap $pads $insts]

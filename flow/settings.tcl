@@ -99,6 +99,10 @@ set flow(sram_clock_span) 60
 set flow(sram_clock_buffer) BUFx16f_ASAP7_75t_SL
 set flow(sram_clock_pad_buffer) BUFx4_ASAP7_75t_L
 set flow(sram_clock_pad_delay) 15
+# Each SRAM's clock gate drives its clock pin (25 fF) straight. Synthesis maps ICGx1, whose 290 ps of slew at
+# SS there breaks the clock slew limit; ICGx8DC gives about 40 ps and 27 ps of delay, against 59 ps for ICGx1
+# and a BUFx6f after it, which left the far SRAMs 25 to 35 ps ahead of their registers.
+set flow(sram_gate_cell) ICGx8DC_ASAP7_75t_SL
 
 # global route: share of each layer's capacity held back
 set flow(groute_adjustment) 0.25

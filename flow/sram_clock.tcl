@@ -27,6 +27,24 @@ proc slow_arrival {iterm} {
   clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" func_ss
 }
 
+# The pin that an SRAM's chain drives: the clock pin of the SRAM's clock gate, found back from the SRAM's
+# own clock pin through the gate's buffer and pads
+proc sram_clock_pin {sram} {
+  set net [[$sram findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set inst [[net_driver $net] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match sram_clock_* [$inst getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "sram clock: [$sram getName] has no clock gate"
+}
+
 # SRAMs that share a chain: two whose outlines abut, closer than the halo along one side and overlapping over
 # half their extent along it, both on one clock net. Each pair is one group, nearest clock pins first, and
 # every other SRAM is a group of its own. Returns the groups as lists of instances.
@@ -37,7 +55,7 @@ proc sram_groups {srams} {
   set pairs {}
   foreach first $srams {
     foreach second [lrange $srams [expr {[lsearch -exact $srams $first] + 1}] end] {
-      if {[[$first findITerm clk] getNet] ne [[$second findITerm clk] getNet]} {
+      if {[[sram_clock_pin $first] getNet] ne [[sram_clock_pin $second] getNet]} {
         continue
       }
       set one [$first getBBox]
@@ -51,8 +69,8 @@ proc sram_groups {srams} {
       set stacked [expr {$apart_y >= 0 && $apart_y <= $gap
         && 2 * $along_x > min([$one getDX], [$other getDX])}]
       if {$side_by_side || $stacked} {
-        lassign [iterm_center [$first findITerm clk]] x1 y1
-        lassign [iterm_center [$second findITerm clk]] x2 y2
+        lassign [iterm_center [sram_clock_pin $first]] x1 y1
+        lassign [iterm_center [sram_clock_pin $second]] x2 y2
         lappend pairs [list [expr {abs($x1 - $x2) + abs($y1 - $y2)}] $first $second]
       }
     }
@@ -109,8 +127,8 @@ proc sram_leads {srams mean registers} {
   list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min 1e9 {*}$fast]
 }
 
-# Padding buffers in an SRAM's chain, from its clock pin back to the tree, taken out up to count; returns
-# how many were
+# Padding buffers in an SRAM's chain, from its clock pin back to the tree through its clock gate, taken out
+# up to count; returns how many were
 proc remove_sram_clock_pads {pin count} {
   global flow
   set removed 0
@@ -118,6 +136,10 @@ proc remove_sram_clock_pads {pin count} {
   while {$removed < $count} {
     set driver [net_driver $net]
     set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![string match sram_clock_* [$inst getName]]} {
       break
     }
@@ -150,7 +172,7 @@ proc sram_clock_groups {} {
 }
 
 # A group whose clock leads the registers' mean by more than high at SS gets one padding buffer ahead of its
-# chain's last buffer in each round, and one that leads by less than low at SS, or its write registers by
+# SRAM's clock gate in each round, and one that leads by less than low at SS, or its write registers by
 # less than fast_low at FF, loses one where its chain has any. A pad moves a lead by about 15 ps at SS, less
 # than the band is wide, and is added only where both bounds below stay met with its delay, so that the next
 # round does not take it out again. Returns the leads (ps) by SRAM: least and greatest at SS and least at FF
@@ -188,7 +210,7 @@ proc pad_sram_clocks {low high fast_low rounds} {
       set last [[net_driver [[lindex $pins 0] getNet]] getInst]
       set name [string map {\\ {} . _ [ _ ] _} [[lindex $group 0] getName]]_[incr ::sram_clock_pads]
       set pad [odb::dbInst_create $block $master sram_clock_pad_$name]
-      set input [$last findITerm A]
+      set input [$last findITerm [expr {[string match ICG* [[$last getMaster] getName]] ? "CLK" : "A"}]]
       [$pad findITerm A] connect [$input getNet]
       set out [odb::dbNet_create $block sram_clock_padded_$name]
       $out setSigType CLOCK
