@@ -40,7 +40,9 @@ bench-1000:
 # out of design.json because sign-off's design check refuses a bench that binds into the design.
 check-clock-gates:
 	$(PYTHON) checks/clock_gate_runs --simulator "$(BENCH_SIMULATOR)" --models $(CELL_MODELS) \
-	  --work $(BUILD)/checks/clock_gates
+	  --design design_1100.json --work $(BUILD)/checks/clock_gates/909
+	$(PYTHON) checks/clock_gate_runs --simulator "$(BENCH_SIMULATOR)" --models $(CELL_MODELS) \
+	  --design design.json --work $(BUILD)/checks/clock_gates/1000
 
 test-clock-gate-checks:
 	SIMULATOR="$(BENCH_SIMULATOR)" sh tests/clock_gate_checks_narrow_enable.sh $(CELL_MODELS)
@@ -67,7 +69,7 @@ test-slvt-check:
 # landing checks: the RTL's bench, then the flow through placement and scan stitching, the stitched
 # netlist against the RTL, the early sign-off and the own checks that need no routing
 ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-power-budget-check bench \
-    bench-1000 check-clock-gates test-clock-gate-checks
+    bench-1000 check-clock-gates test-clock-gate-checks sram-duty test-sram-duty-check
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check
 	$(MAKE) equivalence
@@ -79,7 +81,8 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-
               check-stage-margins stage-loss hold-paths check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
               test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
               test-hold-paths-check test-hold-compare-check test-stage-loss-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget \
-              test-power-budget-check check-clock-gates test-clock-gate-checks test-gate-picture test-handoff-compare
+              test-power-budget-check check-clock-gates test-clock-gate-checks test-gate-picture test-handoff-compare \
+              gate-enable-paths test-gate-enable-paths sram-duty test-sram-duty-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; each grade's run keeps its own folder
 signoff: layout

@@ -9,7 +9,7 @@ CHECK_TOOLS = --layout "$(LAYOUT)" --tech-dir $(TECH_DIR) --sdc-dir constraints
 
 .PHONY: parasitics check-clock-tree test-clock-tree-check check-rc-correlation test-rc-correlation-check \
         check-stage-margins stage-loss test-stage-loss-check test-stage-margins-check fit-layer-rc test-fit-layer-rc worst-paths \
-        path-reports
+        path-reports gate-enable-paths test-gate-enable-paths
 
 # sign-off's SPEF where its last run read this layout, else the kit's extraction
 parasitics: $(ROUTED_DB)
@@ -96,6 +96,20 @@ path-reports: parasitics
 	$(PYTHON) checks/path_summary $(PATH_REPORTS) > $(CHECKS_DIR)/paths/summary.txt
 	@cat $(CHECKS_DIR)/paths/summary.txt
 	$(PYTHON) checks/hold_buffers --netlist $(PNR_DIR)/final.v --out $(CHECKS_DIR)/paths/hold_buffers.txt
+
+# setup of the SRAM clock gates' enables at SS, every gate with its worst path
+gate-enable-paths: parasitics
+	@mkdir -p $(CHECKS_DIR)/paths
+	env TECH_DIR=$(TECH_DIR) SDC_DIR=constraints MODE=func CORNER=SS DATABASE=$(ROUTED_DB) \
+	  PARASITICS=$(PARASITICS_DIR)/SS.spef OUT=$(CHECKS_DIR)/paths/gate_enable_paths.txt \
+	  $(LAYOUT) checks/gate_enable_paths.tcl > $(CHECKS_DIR)/paths/gate_enable_paths.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/paths/gate_enable_paths.log; exit 1; }
+	@grep -q "slack" $(CHECKS_DIR)/paths/gate_enable_paths.txt || { echo "no enable path timed"; exit 1; }
+	@head -30 $(CHECKS_DIR)/paths/gate_enable_paths.txt
+
+# the same report must fail with an SRAM clocked past its gate
+test-gate-enable-paths: parasitics
+	LAYOUT="$(LAYOUT)" sh tests/gate_enable_paths_bypassed_gate.sh $(ROUTED_DB) $(PARASITICS_DIR)/SS.spef $(TECH_DIR)
 
 # Hold buffers against release 1.4's limits (specification, Power)
 HOLD_BUFFERS_MAX := 450
