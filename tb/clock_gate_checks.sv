@@ -291,7 +291,8 @@ module apb_bridge_gate_checks (
 endmodule
 
 // SRAM gates: the gate is open at every access, and the macro's own clock pin rises at it. The pin must be
-// low before the edge and high after it, so that a pin wired to another gate or clock fails as well.
+// low before the edge and high after it, so that a pin wired to another gate or clock fails as well. Outside
+// shift the pin rises at no other edge, so that a gate left open fails too.
 module root_store_sram_gate_checks (
   input logic       clk,
   input logic [3:0] ce_in,
@@ -308,6 +309,10 @@ module root_store_sram_gate_checks (
     u_sram_clock_gate_clk: assert property (@(posedge clk)
       ce_in[m] |-> !macro_clk[m] ##1 @(negedge clk) macro_clk[m])
       else $error("clock gate g_macro[%0d].u_sram_clock_gate: the clock pin of g_macro[%0d].u_sram did not rise at an access", m, m);
+
+    u_sram_clock_gate_idle: assert property (@(posedge clk)
+      !ce_in[m] & !sram_gate_test[m] |-> 1'b1 ##1 @(negedge clk) !macro_clk[m])
+      else $error("clock gate g_macro[%0d].u_sram_clock_gate: the clock pin of g_macro[%0d].u_sram rose without an access", m, m);
   end
 
 endmodule
@@ -345,6 +350,11 @@ module lane_sram_gate_checks (
         set_ce_in[index][bank] |-> !set_macro_clk[index][bank] ##1 @(negedge clk) set_macro_clk[index][bank])
         else $error("clock gate g_set[%0d].g_bank[%0d].u_sram_clock_gate: the clock pin of g_set[%0d].g_bank[%0d].u_sram did not rise at an access",
                     index, bank, index, bank);
+
+      u_sram_clock_gate_idle: assert property (@(posedge clk)
+        !set_ce_in[index][bank] & !set_gate_test[index][bank] |-> 1'b1 ##1 @(negedge clk) !set_macro_clk[index][bank])
+        else $error("clock gate g_set[%0d].g_bank[%0d].u_sram_clock_gate: the clock pin of g_set[%0d].g_bank[%0d].u_sram rose without an access",
+                    index, bank, index, bank);
     end
   end
 
@@ -356,6 +366,10 @@ module lane_sram_gate_checks (
     twiddle_ce_in |-> !twiddle_macro_clk ##1 @(negedge clk) twiddle_macro_clk)
     else $error("clock gate u_twiddle_clock_gate: the clock pin of u_twiddle_sram did not rise at an access");
 
+  u_twiddle_clock_gate_idle: assert property (@(posedge clk)
+    !twiddle_ce_in & !twiddle_gate_test |-> 1'b1 ##1 @(negedge clk) !twiddle_macro_clk)
+    else $error("clock gate u_twiddle_clock_gate: the clock pin of u_twiddle_sram rose without an access");
+
   u_profile_clock_gate_ce_in: assert property (@(posedge clk)
     profile_ce_in |-> profile_gate_enable | profile_gate_test)
     else $error("clock gate u_profile_clock_gate closed at an access of u_profile_sram");
@@ -363,6 +377,10 @@ module lane_sram_gate_checks (
   u_profile_clock_gate_clk: assert property (@(posedge clk)
     profile_ce_in |-> !profile_macro_clk ##1 @(negedge clk) profile_macro_clk)
     else $error("clock gate u_profile_clock_gate: the clock pin of u_profile_sram did not rise at an access");
+
+  u_profile_clock_gate_idle: assert property (@(posedge clk)
+    !profile_ce_in & !profile_gate_test |-> 1'b1 ##1 @(negedge clk) !profile_macro_clk)
+    else $error("clock gate u_profile_clock_gate: the clock pin of u_profile_sram rose without an access");
 
 endmodule
 

@@ -1,6 +1,7 @@
 #!/bin/sh
-# The SRAM clock gate assertions must pass a bench run on the RTL, fail it on a late or missing gate enable
-# and on a macro clocked from another macro's gate, and stay quiet on a gate held open by its test enable.
+# The SRAM clock gate assertions must pass a bench run on the RTL, fail it on a late or missing gate enable,
+# on a gate held open by its enable and on a macro clocked from another macro's gate, and stay quiet on a
+# gate held open by its test enable.
 # Usage: SIMULATOR="..." tests/clock_gate_checks_sram_enable.sh MODEL..
 set -u
 run="+test=drops +seed=2"
@@ -86,6 +87,13 @@ else
     echo "$name: the run passed"
 fi
 
+# The profile gate held open by its enable gives the macro edges without an access.
+name=always_open
+after='.enable      (1'"'"'b1),'
+changed lane.sv "/clock_gate u_profile_clock_gate (/,/);/s/\.enable      (profile_ce),/$after/" "$after"
+expected="$lane_checks\.u_profile_clock_gate_idle"
+refused "$@"
+
 # profile store clocked from the twiddle gate
 name=wrong_gate
 after='.clk   (twiddle_clk),'
@@ -96,4 +104,4 @@ refused "$@"
 if [ "$status" -ne 0 ]; then
     exit 1
 fi
-echo "PASS: the SRAM clock gate checks refuse a late enable, a closed enable and a macro on another gate"
+echo "PASS: the SRAM clock gate checks refuse a late enable, a closed enable, an open gate and a macro on another gate"
