@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
 
 # Each SRAM's clock gate is taken off the tree too, sized up and placed beside the SRAM's clock pin, which
 # it drives straight. The chain then ends on the gates' clock pins, so the enable, a register beside the
-# SRAM, travels only a few microns and the chain below the gate stops with it.
-set gate_master [[ord::get_db] findMaster $flow(sram_gate_cell)]
+# SRAM, travels only a few microns and the chain below the gate stops with it. ICGx1 and a buffer after it
+# took 59 ps at SS and left the far SRAMs 25 to 35 ps ahead of their registers. The gate's SLVT twin would
+# be 6 ps quicker but leaks 1.9 uW more over the 22 gates.
+set gate_master [[ord::get_db] findMaster $tech(sram_gate)]
 foreach sram $srams {
   set pin [$sram findITerm clk]
   set gate [[net_driver [$pin getNet]] getInst]
@@ -35,7 +37,7 @@ foreach sram $srams {
     error "cts: [$sram getName] has no clock gate"
   }
   if {![$gate swapMaster $gate_master]} {
-    error "cts: [$gate getName] cannot take $flow(sram_gate_cell)"
+    error "cts: [$gate getName] cannot take $tech(sram_gate)"
   }
   lassign [iterm_center $pin] x y
   $gate setLocation $x $y
@@ -95,11 +97,13 @@ estimate_parasitics -placement
 read_mode_constraints 1
 
 # A chain of clock buffers from the tap's driver to the group's clock gates: one buffer beside the tap's
-# driver, one at the end of each span of the wire, the last amid the gates, and the pads for delay ahead of
-# that last one. Each gate's clock pin loads 6 fF, so the long wires end on buffer inputs, only the last
-# buffer drives the gates, and a pad drives a buffer beside it, which keeps its delay near the 15 ps that the loop below counts
-# on. The first buffer keeps the chain's wire off the tree's net: on release 1.5's layout two chains hung 25
-# and 36 um of wire on a first-level net of the free tree, whose far end then saw 99.6 ps of slew at SS.
+# driver, one at the end of each span of the wire, the last amid a pair's gates, and the pads for delay ahead
+# of that last one. A single SRAM's gate stands at its pin and takes the last buffer's place: with both, the
+# far SRAMs of lane 2 led their write registers by only 24 to 34 ps at FF. A gate's clock pin loads 6 fF, so
+# the long wires end on buffer or gate inputs, and a pad drives the buffer or gate beside it, which keeps its
+# delay near the 15 ps that the loop below counts on. The first buffer keeps the chain's wire off the tree's
+# net: on release 1.5's layout two chains hung 25 and 36 um of wire on a first-level net of the free tree,
+# whose far end then saw 99.6 ps of slew at SS.
 proc group_center {pins} {
   set x 0
   set y 0
@@ -127,7 +131,9 @@ proc build_sram_clock {index pins tap pads} {
   for {set step 0} {$step < $pads} {incr step} {
     lappend stages [list $pad_master $count]
   }
-  lappend stages [list $chain_master $count]
+  if {[llength $pins] > 1} {
+    lappend stages [list $chain_master $count]
+  }
   set net $tap
   set insts {}
   foreach stage $stages {

@@ -2,7 +2,11 @@
 
 # run
 set flow(threads) 8
-set flow(seed) 1
+# The placer's seed. On release 2.1's netlist seed 1 left placement 83.4 ps short (the stream ports' logic
+# 64 um further from its pins than on release 2.0) and the correlator's products 20 ps short on the global
+# routes, whose repair then took 1,426 SLVT buffers and leakage to 2.9426 mW, over the 2.935 mW goal. Seed 2
+# placed within 40.4 ps and took 117. Seed 1 stays the second seed of the stage margins.
+set flow(seed) 2
 
 # floorplan
 set flow(utilization) 0.52
@@ -99,10 +103,6 @@ set flow(sram_clock_span) 60
 set flow(sram_clock_buffer) BUFx16f_ASAP7_75t_SL
 set flow(sram_clock_pad_buffer) BUFx4_ASAP7_75t_L
 set flow(sram_clock_pad_delay) 15
-# Each SRAM's clock gate drives its clock pin (25 fF) straight. Synthesis maps ICGx1, whose 290 ps of slew at
-# SS there breaks the clock slew limit; ICGx8DC gives about 40 ps and 27 ps of delay, against 59 ps for ICGx1
-# and a BUFx6f after it, which left the far SRAMs 25 to 35 ps ahead of their registers.
-set flow(sram_gate_cell) ICGx8DC_ASAP7_75t_SL
 
 # global route: share of each layer's capacity held back
 set flow(groute_adjustment) 0.25

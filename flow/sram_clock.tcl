@@ -160,23 +160,23 @@ proc remove_sram_clock_pads {pin count} {
   return $removed
 }
 
-# SRAMs whose clocks share a net, one group each
+# SRAMs whose gates share a chain, one group each
 proc sram_clock_groups {} {
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      dict lappend groups [[[$inst findITerm clk] getNet] getName] $inst
+      dict lappend groups [[[sram_clock_pin $inst] getNet] getName] $inst
     }
   }
   dict values $groups
 }
 
-# A group whose clock leads the registers' mean by more than high at SS gets one padding buffer ahead of its
-# SRAM's clock gate in each round, and one that leads by less than low at SS, or its write registers by
-# less than fast_low at FF, loses one where its chain has any. A pad moves a lead by about 15 ps at SS, less
-# than the band is wide, and is added only where both bounds below stay met with its delay, so that the next
-# round does not take it out again. Returns the leads (ps) by SRAM: least and greatest at SS and least at FF
-# of its group.
+# A group whose clock leads the registers' mean by more than high at SS gets one padding buffer ahead of the
+# buffer that drives its gates in each round, and one that leads by less than low at SS, or its write
+# registers by less than fast_low at FF, loses one where its chain has any. A pad moves a lead by about 15 ps
+# at SS, less than the band is wide, and is added only where both bounds below stay met with its delay, so
+# that the next round does not take it out again. Returns the leads (ps) by SRAM: least and greatest at SS and
+# least at FF of its group.
 proc pad_sram_clocks {low high fast_low rounds} {
   global flow
   set block [ord::get_db_block]
@@ -207,10 +207,10 @@ proc pad_sram_clocks {low high fast_low rounds} {
           || $fast - $flow(sram_clock_pad_delay_fast) < $fast_low} {
         continue
       }
-      set last [[net_driver [[lindex $pins 0] getNet]] getInst]
+      set last [[net_driver [[sram_clock_pin [lindex $group 0]] getNet]] getInst]
       set name [string map {\\ {} . _ [ _ ] _} [[lindex $group 0] getName]]_[incr ::sram_clock_pads]
       set pad [odb::dbInst_create $block $master sram_clock_pad_$name]
-      set input [$last findITerm [expr {[string match ICG* [[$last getMaster] getName]] ? "CLK" : "A"}]]
+      set input [$last findITerm A]
       [$pad findITerm A] connect [$input getNet]
       set out [odb::dbNet_create $block sram_clock_padded_$name]
       $out setSigType CLOCK

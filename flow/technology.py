@@ -56,6 +56,10 @@ SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 # The RTL's clock_gate wrapper instantiates this gate by name.
 CLOCK_GATE = "ICGx1_ASAP7_75t_L"
 
+# The clock-tree stage sizes each SRAM's clock gate up to this one, which drives the SRAM's 25 fF clock pin
+# straight (about 45 ps of slew at SS, against 290 ps for ICGx1). The DC gates stay barred everywhere else.
+SRAM_GATE = "ICGx8DC_ASAP7_75t_L"
+
 
 def liberty_cells(path):
     opener = gzip.open if str(path).endswith(".gz") else open
@@ -323,6 +327,7 @@ def main():
     # and the RTL place them, so they go in a list of their own, each with the step that may place it.
     placed_by_step = {twin: "scan" for twin in twins.values()}
     placed_by_step[CLOCK_GATE] = "clock_gate"
+    placed_by_step[SRAM_GATE] = "sram_gate"
     dont_use = [cell for cell in barred if cell not in placed_by_step]
 
     fillers = [f"{root}_ASAP7_75t_{tag}" for tag in VTS.values() for root in FILL_ROOTS]
@@ -382,6 +387,7 @@ def main():
         f"set tech(placed_by_step) {tcl_list(f'{cell} {step}' for cell, step in sorted(placed_by_step.items()))}",
         f"set tech(clock_buffers) {tcl_list(CLOCK_BUFFERS)}",
         f"set tech(clock_root_buffer) {CLOCK_ROOT_BUFFER}",
+        f"set tech(sram_gate) {SRAM_GATE}",
         f"set tech(clock_inverters) {tcl_list(CLOCK_INVERTERS)}",
         f"set tech(hold_buffers) {tcl_list(HOLD_BUFFERS)}",
         f"set tech(tie_high) {tcl_list(TIE_HIGH)}",

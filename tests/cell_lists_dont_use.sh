@@ -1,6 +1,7 @@
 #!/bin/sh
 # The cell list check judges a copy of the final layout, then refuses the same copy with one inverter
-# turned into a don't-use cell, and with that one fault more than the copy had.
+# turned into a don't-use cell, and with that one fault more than the copy had, and a copy with a register
+# clock gate sized like an SRAM's gate.
 # Usage: tests/cell_lists_dont_use.sh [PNR_DIR] [TECHNOLOGY_TCL]
 set -u
 pnr=${1:-build/pnr}
@@ -58,8 +59,41 @@ if [ $status -ne 1 ] || ! grep -qxF "$expected" "$work/bad.log" || [ "$bad" != $
     exit 1
 fi
 
+# a register clock gate sized like an SRAM's gate
+gate=$("$python" - "$work" <<'PY'
+import re
+import sys
+from pathlib import Path
+
+work = Path(sys.argv[1])
+netlist = (work / "final.v").read_text()
+match = re.search(r"^ ICGx1_ASAP7_75t_L (\S+) ", netlist, re.M)
+if match:
+    name = match.group(1)
+    (work / "gate.v").write_text(netlist.replace(f" ICGx1_ASAP7_75t_L {name} ", f" ICGx8DC_ASAP7_75t_L {name} ", 1))
+    # the DEF escapes brackets and has no leading backslash
+    def_name = name.lstrip("\\").replace("[", "\\[").replace("]", "\\]")
+    def_text = (work / "final.def").read_text()
+    (work / "gate.def").write_text(def_text.replace(f"- {def_name} ICGx1_ASAP7_75t_L ",
+                                                    f"- {def_name} ICGx8DC_ASAP7_75t_L ", 1))
+    print(name)
+PY
+)
+if [ -z "$gate" ] || cmp -s "$work/final.v" "$work/gate.v" || cmp -s "$work/final.def" "$work/gate.def"; then
+    echo "FAIL: could not size a register clock gate up in both files"
+    exit 1
+fi
+"$python" checks/cell_lists --netlist "$work/gate.v" --def "$work/gate.def" --tech "$tech" > "$work/gate.log"
+status=$?
+if [ $status -ne 1 ] || ! grep -qF "ICGx8DC_ASAP7_75t_L drives more than an SRAM's clock pin" "$work/gate.log"; then
+    cat "$work/gate.log"
+    echo "FAIL: the check took an SRAM gate cell on a register clock gate (exit $status)"
+    exit 1
+fi
+
 cat "$work/good.log"
 grep "^FAIL dont_use" "$work/bad.log"
+grep "^FAIL placed_by_step" "$work/gate.log"
 if [ "$good" -eq 0 ]; then
     echo "PASS: the check passes the unedited layout and refuses $victim as INVxp33_ASAP7_75t_L"
 else
