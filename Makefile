@@ -80,9 +80,9 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-
               test-reset-arcs-check check-rc-correlation \
               check-stage-margins stage-loss hold-paths check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
               test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
-              test-hold-paths-check test-hold-compare-check test-stage-loss-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget \
+              test-hold-paths-check test-hold-compare-check test-stage-loss-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget power-budget-1000 \
               test-power-budget-check check-clock-gates test-clock-gate-checks test-gate-picture test-handoff-compare \
-              gate-enable-paths test-gate-enable-paths sram-duty test-sram-duty-check
+              sram-duty test-sram-duty-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; each grade's run keeps its own folder
 signoff: layout

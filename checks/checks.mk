@@ -123,16 +123,25 @@ check-hold-buffers: $(PNR_DIR)/final.v
 	  --max-scan-links $(HOLD_SCAN_LINKS_MAX) --out $(CHECKS_DIR)/paths/hold_buffers.txt
 
 # Power by unit and class, clock gates and free-running registers, from the last sign-off's power by
-# instance and activity at the 1.1 GHz grade's clock
+# instance and activity at each grade's clock, against the SRAMs' and the logic's limits of the grade
+# (specification, Power)
 POWER_BUDGET_SIGNOFF ?= $(BUILD)/signoff/prach_analyzer_1100
+POWER_BUDGET_SIGNOFF_1000 ?= $(BUILD)/signoff/prach_analyzer
 
-.PHONY: power-budget test-power-budget-check
+.PHONY: power-budget power-budget-1000 test-power-budget-check
 
 power-budget: $(PNR_DIR)/final.def
 	@mkdir -p $(CHECKS_DIR)/power
 	$(PYTHON) checks/power_budget --instances $(POWER_BUDGET_SIGNOFF)/power/instances.tsv \
 	  --activity $(POWER_BUDGET_SIGNOFF)/activity/activity.tcl --def $(PNR_DIR)/final.def \
-	  --out $(CHECKS_DIR)/power/budget.txt --tsv $(CHECKS_DIR)/power/budget.tsv
+	  --sram-max 45.6 --other-max 18.9 --out $(CHECKS_DIR)/power/budget.txt --tsv $(CHECKS_DIR)/power/budget.tsv
+
+power-budget-1000: $(PNR_DIR)/final.def
+	@mkdir -p $(CHECKS_DIR)/power
+	$(PYTHON) checks/power_budget --instances $(POWER_BUDGET_SIGNOFF_1000)/power/instances.tsv \
+	  --activity $(POWER_BUDGET_SIGNOFF_1000)/activity/activity.tcl --def $(PNR_DIR)/final.def \
+	  --sram-max 41.6 --other-max 17.2 --out $(CHECKS_DIR)/power/budget_1000.txt \
+	  --tsv $(CHECKS_DIR)/power/budget_1000.tsv
 
 test-power-budget-check:
 	sh tests/power_budget_unread_activity.sh

@@ -22,12 +22,13 @@ name = "shift"
 sdc = ["constraints/prach_analyzer.shift.sdc"]
 vars = { CORE_PERIOD = "1000" }
 
-# Power (specification, Power): at most 17.2 mW that is not SRAM at TT on the sustained workload, with
-# the SRAM lines at 124.80 mW, and no more leakage than release 1.3's 2.935 mW (missed by release 1.4,
-# met from release 1.5).
+# Power (specification, Power): from release 2.1 the SRAM clocks are gated, and the SRAMs' Liberty may take
+# at most two thirds of release 2.0's 62.40 mW at 1.0 GHz, 41.6 mW. With the analysis figures (62.40 mW) and at
+# most 17.2 mW that is not SRAM at TT on the sustained workload, power_mw is at most 121.2. Leakage stays at
+# release 1.3's 2.935 mW (missed by release 1.4, met from release 1.5).
 [[goal]]
 figure = "power_mw"
-max = 142.0
+max = 121.2
 
 [[goal]]
 figure = "leakage_power_mw"

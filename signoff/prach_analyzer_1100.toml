@@ -21,13 +21,14 @@ name = "shift"
 sdc = ["constraints/prach_analyzer.shift.sdc"]
 vars = { CORE_PERIOD = "909" }
 
-# Power (specification, Power): at most 18.9 mW that is not SRAM at TT on the sustained workload at 1.1 GHz,
-# with the SRAM lines at 130.74 mW (their Liberty at the 909 ps workload, 68.34 mW, and the analysis figures,
-# 62.40 mW), and at most 3.0 mW of leakage at TT.
+# Power (specification, Power): from release 2.1 the SRAM clocks are gated, and the SRAMs' Liberty may take
+# at most two thirds of release 2.0's 68.34 mW at 1.1 GHz, 45.6 mW. With the analysis figures (62.40 mW) and at
+# most 18.9 mW that is not SRAM at TT on the sustained workload, power_mw is at most 126.9. Leakage at TT is
+# held to the 1.0 GHz grade's 2.935 mW, since both grades sign one layout.
 [[goal]]
 figure = "power_mw"
-max = 149.6
+max = 126.9
 
 [[goal]]
 figure = "leakage_power_mw"
-max = 3.0
+max = 2.935

@@ -1,6 +1,6 @@
 #!/bin/sh
 # The power budget must split a small layout's power by gate and class, and fail on an activity line that
-# it can't read.
+# it can't read and on an SRAM or logic part over its limit.
 # Usage: tests/power_budget_unread_activity.sh
 set -u
 work=$(mktemp -d)
@@ -86,5 +86,28 @@ if [ $status -eq 0 ] || ! grep -q "power budget: .*unread line" "$work/bad.log";
     echo "FAIL: the power budget did not refuse an unread activity line (exit $status)"
     exit 1
 fi
+# the same layout with an SRAM, judged against limits just under each part
+cp "$work/instances.tsv" "$work/sram.tsv"
+printf '%s\t%s\t%s\t%s\t%s\t%s\n' u_ram.u_macro fakeram_256x64 1e-3 1e-5 1.289e-4 1.13890e-3 >> "$work/sram.tsv"
+python3 checks/power_budget --instances "$work/sram.tsv" --activity "$work/activity.tcl" \
+    --def "$work/pair.def" --sram-max 1.2 --other-max 0.02 > "$work/limits.log" 2>&1
+status=$?
+if [ $status -ne 0 ] || ! grep -q "^power budget: pass$" "$work/limits.log"; then
+    cat "$work/limits.log"
+    echo "FAIL: the power budget refused parts within their limits (exit $status)"
+    exit 1
+fi
+for limits in "--sram-max 1.1 --other-max 0.02" "--sram-max 1.2 --other-max 0.01"; do
+    python3 checks/power_budget --instances "$work/sram.tsv" --activity "$work/activity.tcl" \
+        --def "$work/pair.def" $limits > "$work/over.log" 2>&1
+    status=$?
+    if [ $status -ne 1 ] || ! grep -q "^power budget: over for " "$work/over.log"; then
+        cat "$work/over.log"
+        echo "FAIL: the power budget passed a part over its limit ($limits, exit $status)"
+        exit 1
+    fi
+    grep "^power budget: over" "$work/over.log"
+done
+
 cat "$work/bad.log"
-echo "PASS: the power budget refuses an unread activity line"
+echo "PASS: the power budget refuses an unread activity line and a part over its limit"
