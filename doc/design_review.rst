@@ -361,3 +361,120 @@ RTL change, which a bench run at 909 ps called for after the first review.
        pair, also a ``clk_core`` flop, and the synchronizer flops are kept
        out of the chains.
      - Scan shift check through every chain.
+
+Release 2.1 plan
+================
+
+The plan of release 2.1 (a clock gate ahead of each SRAM clock pin, enabled
+by the macro's own enable register, and the SRAM chains ending on the
+gates) was reviewed once against the requirements, the specification, the
+RTL and the first layouts, at limits and mode changes and against the
+budgets. The review came after the RTL change (a212c17) and the first two
+layouts, not before the RTL as planned. It found no fault in the RTL; its
+serious findings were in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The gate adds about 33 ps to every chain, and the far SRAMs of lane 2
+       already hung on the root with no pads: the lane 2 twiddle table led
+       its write registers by 24.0 ps at FF after the tree and 29.5 ps on
+       the global routes, under the 37 ps floor, so hold repair would pad
+       its writes.
+     - serious
+     - A single SRAM's gate takes the place of its chain's last buffer, and
+       the gate is sized to ICGx8DC at the pin (ba2b78c).
+     - ``check-clock-tree`` (40 to 110 ps at SS, at least 37 ps at FF) and
+       ``check-hold-buffers`` on the release layout.
+   * - The sized-up gate is on the don't-use list (the project bars the DC
+       gates), so ``check-cell-lists`` fails on 22 instances.
+     - serious
+     - ICGx8DC_ASAP7_75t_L is the technology set-up's SRAM gate, kept from
+       synthesis and repair and placed only by the tree stage; the check
+       accepts it only on a gate in the clock gate wrapper that drives SRAM
+       clock pins alone.
+     - ``check-cell-lists``; its test sizes a register gate up and sees it
+       refused.
+   * - A gate left open (enable stuck high) fails nothing: the assertions
+       judged only closed gates, the duty counts ``ce_in``, two mutants on
+       the gates are set aside by rule, and the power goals of release 2.0
+       pass with free SRAM clocks.
+     - minor
+     - An assertion that the clock pin rises at no edge without an access
+       outside shift, with a bad input that ties the profile gate's enable
+       high; power goals of 126.9 and 121.2 mW, and SRAM limits of 45.6 and
+       41.6 mW in the power budget.
+     - ``check-clock-gates`` and ``test-clock-gate-checks``; the goals of
+       both sign-off configurations; ``power-budget`` and
+       ``power-budget-1000``.
+   * - The global-route stage grouped SRAMs by their clock nets, which are
+       now each gate's own, but a pair's pads sit on its shared chain: a pad
+       taken out for one SRAM moved its partner unjudged.
+     - minor
+     - The stage groups SRAMs by the chain that their gates share and pads
+       ahead of the buffer that drives the gates.
+     - The global-route log and ``check-clock-tree``.
+   * - The specification ORs the reset term into every clock gate's enable;
+       the SRAM gates have none.
+     - minor
+     - No fault (no flop sits behind them, and the enable registers clear at
+       the first edge of the reset); the exception is stated in the
+       specification.
+     - This review.
+   * - Release 2.0 met the 2.935 mW leakage goal by 6 uW, and the plan gave
+       the gates and the new layout no leakage budget. The first layout read
+       2.9426 mW.
+     - minor
+     - LVT gates (1.9 uW less than SLVT) and the placer's seed 2, whose
+       placement met the 5% bound and left the global routes' repair 117
+       buffers against 1,426 (flow settings); 2.935 mW is the goal of both
+       grades.
+     - The leakage goal of both sign-off configurations.
+   * - The documents and the integrator's figures (power by grade, 67 clock
+       gates, SRAM clocks behind gates) are not in the plan.
+     - minor
+     - Specification, interface, integration notes, release notes and README
+       of release 2.1.
+     - The release record.
+   * - A gate stuck closed is seen only by functional patterns, and one stuck
+       open costs power only, since its output reaches nothing that scan
+       observes.
+     - note
+     - Stated in the specification (*Test*); release 2.0's free chains were
+       no better.
+     - None.
+   * - With the gate closed the read port holds its last word, where the
+       model's free clock left it undefined, so a capture on the wrong
+       cycle now takes stale data that the bench may not notice.
+     - note
+     - No change. The capture enables are unchanged, and sign-off's mutant
+       on ``set_sampled`` (stuck at 1) survives as before.
+     - Listed among the survivors.
+   * - A gate at the head of its chain would stop the chain too; at the end
+       the chains and the gates' clock pins run at the full rate.
+     - note
+     - Kept at the end: a pair shares its chain, the gate drives the pin
+       straight, and its enable stays a few microns long (specification,
+       *Clock tree*).
+     - None.
+   * - A check of the gates' enable slack would repeat sign-off's clock
+       gating check.
+     - note
+     - ``make gate-enable-paths`` is a report for the run record, outside
+       the own checks; it judges no slack.
+     - None.
+   * - Reset (assertion with an access in flight, release, an unknown
+       enable before the first edge), the root store's bank swap, twiddle
+       and root writes, profile reads with a lane idle and while its readout
+       writes, the engine's read and write-back, scan shift and capture.
+     - none
+     - No fault: the enable is the ``ce_in`` register itself, so the gate
+       passes exactly the edges of the accesses in every case, and is open
+       in shift.
+     - The clock gate assertions over the twelve runs at both periods;
+       gate-level simulation from random starts.

@@ -400,6 +400,21 @@ Every SRAM output goes straight into a flop placed at its pins, and the bank
 selection comes after that flop. Only the readout folds the half-word select
 into that capture cycle. Address, data and enables come straight from flops.
 
+From release 2.1 each SRAM's clock passes a clock gate of its own, so that a
+macro sees only the edges of its accesses. The kit's Liberty charges 1.345 pJ
+on each rise and each fall of an SRAM clock pin whether ``ce_in`` is high or
+not, and with free clocks the 22 clock pins took 68.34 mW of release 2.0's
+147.04 mW at 1.1 GHz. The gate's enable is the register that drives the
+macro's ``ce_in``: it is loaded at the edge before the access and holds
+through the low phase in which the gate's latch is open, so the gate passes
+exactly the edges at which ``ce_in`` is high. No new logic feeds the gates.
+The banks of a work set have a gate each, since only the engine reads both
+at once; the fill and the readout take one bank at a time. With the gate
+closed the macro's read port holds its last word, where a free clock would
+have left it undefined, and every capture flop takes it only in the cycle
+after a read, as before. The gates are open in shift (test enable on
+``scan_en``) and follow the enables in capture.
+
 Clocks, resets and test
 =======================
 
@@ -432,6 +447,9 @@ takes its synchronous reset from the second pair, and so does the reset term
 ORed into every clock gate's enable. Using the asynchronously asserted output
 deeper would let distribution skew reset some flops of a request and not
 others for a whole cycle, or cut a gated clock into a runt pulse.
+The SRAM clock gates of release 2.1 have no reset term: no flop sits behind
+them, and their enable is the macro's own enable register, which the second
+pair clears at the first edge of the reset.
 
 The APB half sees the core reset through a two-flop synchronizer on
 ``pclk``. Up to release 1.5 its input was the second pair, which falls at
@@ -576,6 +594,23 @@ whose estimate reads the leads within 6 ps of the sign-off, keeps every
 lead between 60 and 105 ps, adding or taking out one padding buffer a chain
 in each of up to four rounds.
 
+From release 2.1 the chains end on the SRAMs' clock gates. Each gate stands
+at its SRAM's clock pin and drives it, and the tree stage sizes it from the
+synthesized ICGx1, whose 290 ps of slew at SS into the pin's 25 fF would
+break the clock transition limit, to ICGx8DC (about 45 ps of slew and 33 ps
+of delay at SS). The gate sits at the end of the chain, not at its head, so
+that its enable, a register beside the SRAM's pins, travels a few microns,
+and so that a pair keeps one chain: the chain's last buffer drives the two
+gates, and a single SRAM's gate takes the last buffer's place. The chains
+and the gates' clock pins still run at the full rate. The gate adds its
+delay to every chain, and with ICGx1 and a buffer after it (59 ps at SS) the
+far SRAMs of lane 2 led their registers by only 25 to 35 ps at SS, which
+the sizing and the dropped last buffer won back. A pad of the tree stage
+can move a pair's lead by more than the band is wide (26 ps on one layout),
+so a chain that would go back to a tap and pads that it had before stays
+as it is, and the global-route stage pads ahead of the buffer that drives a
+chain's gates.
+
 The leads are judged at FF as well, where the writes' hold binds. Every
 SRAM clock must lead the earliest register that writes into it by at least
 37 ps at FF, both taken midway between early and late. A write pin needs
@@ -638,7 +673,13 @@ layout): on a layout before it a 70 um link had taken an APB address
 register's clock to output from 64 to 140 ps, on a path of the 500 worst. Clock gates are
 ``clock_gate`` wrappers on the kit's ICG cell, with ``scan_en`` on the test
 enable. There is at least one for each lane's engine, readout and work sets,
-and for the root loader and the configuration registers.
+and for the root loader and the configuration registers, and from release
+2.1 one ahead of each SRAM clock pin (67 in all). A gate's output reaches
+only the registers or the SRAM behind it. Scan therefore observes a register
+gate through the flops behind it, but not an SRAM gate: one stuck closed is
+found only by functional patterns (a table written and read back over APB,
+or an occasion through a lane), and one stuck open costs power only and
+escapes every test, as release 2.0's free SRAM chains did.
 
 Stage margins
 =============
@@ -1000,6 +1041,107 @@ release 1.3's layout, so a register on an always-running ``clk_core`` costs
 1.21 uW before it loads anything). Registers belong to units by name, and any
 other cell takes the unit of the register that the fewest cells separate it
 from, as in the spare plan, so a lane's work-set logic counts with its engine.
+
+Budget of release 2.1
+---------------------
+
+Release 2.1 gates the SRAM clocks (*Memories*). Its targets at TT on the
+sustained workload, from sign-off's power by instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 1.1 GHz
+     - 1.0 GHz
+     - release 2.0 (1.1 / 1.0 GHz)
+   * - SRAMs' Liberty
+     - 45.6 mW
+     - 41.6 mW
+     - 68.34 / 62.44 mW
+   * - not SRAM, gates and chains included
+     - 18.9 mW
+     - 17.2 mW
+     - 16.30 / 14.83 mW
+   * - ``power_mw`` (with the analysis figures, 62.40 mW)
+     - 126.9 mW
+     - 121.2 mW
+     - 147.04 / 139.67 mW
+   * - leakage
+     - 2.935 mW
+     - 2.935 mW
+     - 2.9289 mW
+
+The SRAM targets are two thirds of release 2.0's figures. Leakage is held to
+the 1.0 GHz grade's 2.935 mW at both grades, since both sign one layout.
+``power_mw`` and leakage are goals of each grade's sign-off configuration, and
+``checks/power_budget`` holds the two parts to their limits.
+
+Sign-off's power runs the workload on the final netlist and takes the
+activity of every pin, clock pins included, so a gated clock counts at its
+simulated rate: on the first layout a work set's clock pin toggled 9.26e8
+times a second at 1.1 GHz, a duty of 0.421, as in the RTL. The power budget
+reads sign-off's power by instance and its activity, so it sees the same. No
+figure of the project counts a gated clock at the clock's full rate.
+
+``make sram-duty`` counts each macro's accesses on the workload (RTL, 909 ps,
+121,890 cycles between the traffic bounds). The clock gate assertions hold
+the edges at each clock pin to exactly the accesses outside shift, so the
+duty is also the share of edges that the pin sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macros
+     - duty
+     - SRAM Liberty, gated (free clock)
+   * - root store, active bank
+     - 4
+     - 0.076
+     - 0.71 mW (6.18)
+   * - root store, idle bank
+     - 4
+     - 0.007
+     - 0.30 mW (6.18)
+   * - work sets, filling
+     - 12
+     - 0.013
+     - 1.00 mW (18.52)
+   * - work sets, transforming
+     - 12
+     - 0.969
+     - 13.77 mW (14.19)
+   * - work sets, reading out
+     - 12
+     - 0.491
+     - 1.43 mW (2.80)
+   * - work sets, waiting for a start
+     - 12
+     - 0
+     - 0.07 mW (1.55)
+   * - twiddle tables
+     - 3
+     - 0.742
+     - 6.98 mW (9.27)
+   * - profile stores
+     - 3
+     - 0.037
+     - 0.72 mW (9.27)
+   * - all 22
+     - 
+     - 0.340
+     - 24.97 mW (67.94)
+
+A work set's cycles split by the state of its set, so a set's four states add
+up to its macros' cycles. The figures hold the clock pin's 2.69 pJ an
+access and the 0.129 mW of leakage a macro; the other pins' few hundredths of
+a pJ a toggle come on top. The correlator reads one macro of its bank a
+beat, and the loader only reaches the idle bank, so the root store, which
+ran free at 12.4 mW, takes about 1 mW. The transforms keep their work sets
+busy, so they save little. The kit's SRAM model charges the clock's energy
+whether ``ce_in`` is high or not; a real SRAM spends far less on an idle
+edge than on an access, so its saving would be smaller than this model's.
 
 Budget of release 2.0
 ---------------------
