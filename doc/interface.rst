@@ -5,7 +5,8 @@ PRACH and SRS correlation analyzer: interface
 This document gives what is seen at the ports and registers of
 ``prach_analyzer``, fully enough to verify the block from. Internal structure
 and the reasons behind the rules are in the specification (*PRACH and SRS
-correlation analyzer: specification*).
+correlation analyzer: specification*). Release 2.1 gates the
+SRAMs' clocks inside the block, which changes nothing in this document.
 
 Ports
 =====
