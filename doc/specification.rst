@@ -1617,3 +1617,12 @@ Synthesized against the 909 ps constraints, the netlist has 52,483 cells
 core of 42,830 um2, or 51.5% against the 52% of the specification (release
 1.5: 22,024 um2, 51.4%). The outline, pins, pin order, pin layers and scan
 ports stay those of release 1.3.
+
+Release 2.1 freezes the RTL again at commit a212c17, for both speed grades.
+Its one change since release 2.0 is a clock gate ahead of each SRAM clock
+pin (*Memories*), for power. Synthesized against the 909 ps constraints,
+the netlist has 52,468 cells, 11,270 registers and 67 clock gates. The
+floorplan measures it at 7,686 um2 of cells and 14,396 um2 of SRAM,
+22,082 um2 in the same core of 42,830 um2, or 51.6% against the 52% of the
+specification. The outline, pins, pin order, pin layers and scan ports stay
+those of release 1.3.
