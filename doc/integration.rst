@@ -181,36 +181,37 @@ clock tree check of the release run:
      - register skew
    * - ``clk_core``
      - SS
-     - 263.0 ps (244.4 to 276.5)
-     - 32.1 ps
+     - 264.2 ps (247.0 to 276.0)
+     - 29.0 ps
    * - ``clk_core``
      - TT
-     - 204.1 ps (192.1 to 215.7)
-     - 23.6 ps
+     - 203.0 ps (191.4 to 211.8)
+     - 20.5 ps
    * - ``clk_core``
      - FF
-     - 172.9 ps (160.9 to 185.0)
-     - 24.0 ps
+     - 170.4 ps (160.4 to 179.5)
+     - 19.1 ps
    * - ``pclk``
      - SS
-     - 62.3 ps
-     - 1.3 ps
+     - 64.1 ps
+     - 1.0 ps
    * - ``pclk``
      - TT
-     - 46.5 ps
-     - 1.5 ps
+     - 47.9 ps
+     - 1.0 ps
    * - ``pclk``
      - FF
-     - 37.6 ps
-     - 1.7 ps
+     - 38.8 ps
+     - 1.1 ps
 
 The registers include the spare flip-flops. The input capacitance of the
 clock pins, from the hand-off Liberty, is 3.39, 3.58 and 3.88 fF for
 ``clk_core`` and 3.77, 3.97 and 4.26 fF for ``pclk`` at SS, TT and FF. Each
-SRAM is clocked 65.8 to 97.1 ps before the registers' mean arrival at SS,
-from a chain of buffers of its own off the register tree. Clock transition
-stays under 100 ps at every clock pin and clock buffer input at SS (88.2 ps
-worst, at a leaf buffer's input on the free-running tree).
+SRAM is clocked 70.8 to 91.8 ps before the registers' mean arrival at SS,
+through a chain of buffers off the register tree and, from release 2.1, a
+clock gate of its own at its clock pin, which passes only the edges of the
+SRAM's accesses. Clock transition stays under 100 ps at every clock pin and
+clock buffer input at SS (60.2 ps worst).
 
 Resets
 ======
@@ -305,7 +306,8 @@ Power
 
 The block is one supply domain at the kit's nominal voltage, fed over the
 M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
-147.04 mW at 1.1 GHz and 139.67 mW at 1.0 GHz:
+103.98 mW at 1.1 GHz and 100.47 mW at 1.0 GHz (release 2.0: 147.04 and
+139.67 mW):
 
 .. list-table::
    :header-rows: 1
@@ -313,33 +315,36 @@ M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
    * - part
      - 1.1 GHz
      - 1.0 GHz
-   * - standard cells (registers, logic, clock tree with its 45 gates,
-       spare cells), of which leakage 0.09 mW
-     - 16.30 mW
-     - 14.83 mW
-   * - SRAMs, from their Liberty, of which leakage 2.84 mW
-     - 68.3 mW
-     - 62.4 mW
+   * - standard cells (registers, logic, clock tree with its 67 gates, SRAM
+       clock chains, spare cells), of which leakage 0.09 mW
+     - 16.20 mW
+     - 14.74 mW
+   * - SRAMs, from their Liberty with gated clocks, of which leakage 2.84 mW
+     - 25.4 mW
+     - 23.3 mW
    * - SRAMs, the specification's analysis figures (3.0 mW each 256x64,
        1.8 mW each 256x32), added on top
      - 62.4 mW
      - 62.4 mW
 
 The SRAMs are counted twice, by two estimates, so the total and the IR drop
-are pessimistic. The static IR drop inside the block is 2.36% (16.5 mV) at
-1.1 GHz and 2.21% at 1.0 GHz, against the 2.5% limit; a top-level grid adds
-its own drop.
-The clock gates stop most registers while the block is idle, so the chip's
-budget for an idle block is lower than this workload's; it was not
-measured.
+are pessimistic. From release 2.1 the SRAMs' clocks stop between accesses,
+so their Liberty power follows the traffic: the figures above are the
+sustained workload's, and an idle block's SRAMs take little more than their
+leakage. The kit's SRAM model charges a full clock edge whether the SRAM is
+enabled or not, so a real SRAM gains less from the gating. The static IR
+drop inside the block is 1.85% (12.9 mV) at 1.1 GHz and 1.75% at 1.0 GHz,
+against the 2.5% limit; a top-level grid adds its own drop. The clock gates
+stop most registers while the block is idle, so the chip's budget for an
+idle block is lower than this workload's; it was not measured.
 
 Hold buffers
 ============
 
-The final netlist holds 344 hold buffers, all BUFx2: 28 on scan links, 38
-behind the stream and APB inputs, whose minimum input delay is 0, and 278
+The final netlist holds 232 hold buffers, all BUFx2: 28 on scan links, 9
+behind the stream and APB inputs, whose minimum input delay is 0, and 195
 on register paths in function, most of them into registers behind clock
-gates. None is on a crossing or a reset net. The run record of release 2.0
+gates. None is on a crossing or a reset net. The run record of release 2.1
 gives them by cause.
 
 Metal-only changes
@@ -367,7 +372,7 @@ base layers. The chip integrator receives new GDS, netlist, SPEF, timing
 views and constraints, and the chain order where it changed. The LEF stays
 the same unless a pin moves, which a metal-only change never needs.
 
-A change on release 2.0 starts from its final layout as make rebuilds it
+A change on release 2.1 starts from its final layout as make rebuilds it
 and connects spare gates on M2 to M4. The scripts in ``eco/``
 serve every such change, which adds these files:
 
@@ -408,7 +413,7 @@ Open items
   tb/README.rst with the test tried; three of them are load conditions
   behind the clock gates of release 1.4 that only add loads while a gate
   is open.
-* The SRAM figures (timing, 130.7 mW at 1.1 GHz and 124.8 mW at 1.0 GHz,
+* The SRAM figures (timing, 87.8 mW at 1.1 GHz and 85.7 mW at 1.0 GHz,
   IR drop) rest on typical-only views.
 
 Software
