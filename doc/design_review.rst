@@ -401,9 +401,9 @@ serious findings were in the layout.
      - ``check-cell-lists``; its test sizes a register gate up and sees it
        refused.
    * - A gate left open (enable stuck high) fails nothing: the assertions
-       judged only closed gates, the duty counts ``ce_in``, two mutants on
-       the gates are set aside by rule, and the power goals of release 2.0
-       pass with free SRAM clocks.
+       judged only closed gates, the duty counts ``ce_in``, the mutant that
+       holds a twiddle ``ce_in`` at 1 is set aside by rule, and the power
+       goals of release 2.0 pass with free SRAM clocks.
      - minor
      - An assertion that the clock pin rises at no edge without an access
        outside shift, with a bad input that ties the profile gate's enable

@@ -403,8 +403,8 @@ into that capture cycle. Address, data and enables come straight from flops.
 From release 2.1 each SRAM's clock passes a clock gate of its own, so that a
 macro sees only the edges of its accesses. The kit's Liberty charges 1.345 pJ
 on each rise and each fall of an SRAM clock pin whether ``ce_in`` is high or
-not, and with free clocks the 22 clock pins took 68.34 mW of release 2.0's
-147.04 mW at 1.1 GHz. The gate's enable is the register that drives the
+not, and with free clocks the SRAMs' Liberty came to 68.34 mW of release
+2.0's 147.04 mW at 1.1 GHz, nearly all of it clock edges. The gate's enable is the register that drives the
 macro's ``ce_in``: it is loaded at the edge before the access and holds
 through the low phase in which the gate's latch is open, so the gate passes
 exactly the edges at which ``ce_in`` is high. No new logic feeds the gates.
