@@ -290,3 +290,23 @@ reach the stage that gives the figure.
      - 0
      - 9,208 um2 of cells, 55.5% utilization, 344 hold buffers, 45 clock gates, 49 spare groups, leakage 2.9289 mW
      - `Release 2.0 <release_2_0.rst>`_
+   * - release 2.1, layouts of the job (A to F, B's and F's other seeds)
+     - working trees from a212c17 to 83178e0
+     - full layout but A (stopped after the tree); sign-off at 909 ps on B and D, at both grades on F; own checks on F and on F's second seed (the flow's extraction)
+     - +62.2 (B, sign-off) to +66.1 (F, sign-off) at 909 ps
+     - -
+     - +5.5 to +6.1 (FF)
+     - 0
+     - 0
+     - 231 to 321 hold buffers; placement -83.4 (seed 1) or -40.4 (seed 2); leakage 2.9426 (B) to 2.9272 mW (F)
+     - `Release 2.1 <release_2_1.rst>`_
+   * - release 2.1
+     - 83178e0
+     - sign-off of both grades, SIGNOFF PASS with the lock item and --release, own checks passed but RC correlation (listed in tb/pending), hand-off of both grades read back
+     - +66.1 (909 ps), +157.1 (1,000 ps)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 9,208 um2 of cells, 55.5% utilization, 232 hold buffers, 67 clock gates, 50 spare groups, leakage 2.9272 mW, power 103.98 mW (SRAM Liberty 25.39)
+     - `Release 2.1 <release_2_1.rst>`_
