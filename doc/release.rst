@@ -2,13 +2,45 @@
 Release notes
 =============
 
-Release 2.0 of ``prach_analyzer`` is commit 28ca433. It is the 1.1 GHz
-speed grade of the block, a drop-in for release 1.5: the same outline
-(334.80 x 133.92 um), pins, pin order, pin layers, scan ports, SRAMs and
-cycle figures, with ``clk_core`` at 909 ps. One layout serves both grades
-and is signed off with each grade's configuration (``prach_analyzer_1100``
-at 909 ps, ``prach_analyzer`` at 1,000 ps). Release 1.5 (c59029c) stays
-the released 1.0 GHz part.
+Release 2.1 of ``prach_analyzer`` is commit 83178e0. It gates the clocks of
+the 22 SRAMs and is a drop-in for release 2.0 at both speed grades: the same
+outline (334.80 x 133.92 um), pins, pin order, pin layers, scan ports, SRAMs
+and cycle figures, with ``clk_core`` at 909 ps or 1,000 ps. One layout serves
+both grades and is signed off with each grade's configuration
+(``prach_analyzer_1100`` at 909 ps, ``prach_analyzer`` at 1,000 ps).
+
+Which release a chip takes
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - a new chip
+     - also signed off
+   * - 1.1 GHz
+     - release 2.1
+     - release 2.0
+   * - 1.0 GHz
+     - release 2.1
+     - releases 2.0 and 1.5
+
+Releases 2.0 and 2.1 are alike at every port, register, pin and timing
+budget; release 2.1 takes about 43 mW less on the sustained workload at
+1.1 GHz (39 mW at 1.0 GHz). A chip that already holds release 2.0 may keep
+it, or take release 2.1 for power alone, since the abstract is the same.
+
+A chip that holds release 1.5 at 1.0 GHz keeps a block whose core reset
+reaches ``rec_valid`` and ``s_axis_tready`` through the synchronizer's clear
+arc later than its own bound allowed (-69.9 and -42.0 ps, *Release 1.5 and
+its reset path*). That bound counted the reset pin from the registers' mean
+clock arrival. Timed from pin to pin with release 2.0's budgets (the pin
+within 100 ps of the ideal clock edge), the same layout meets them by 117.6
+and 145.5 ps. Such a chip is sound where its reset generator meets that
+100 ps budget; where it cannot, the port gates may fall up to 70 ps after the
+edge that the chip's own timing expects, so the top must take
+``rec_valid`` and ``s_axis_tready`` as undefined in the first core cycle of a
+reset, or move to release 2.0 or 2.1, which change nothing at the pins.
 
 What it is
 ==========
@@ -19,7 +51,7 @@ What it is
    * - item
      - commit or value
    * - RTL
-     - frozen again at 150b79b (specification, *RTL freeze*)
+     - frozen again at a212c17 (specification, *RTL freeze*)
    * - layout
      - ``make layout`` from the RTL, byte for byte at the pinned thread count
    * - modes signed off
@@ -49,12 +81,40 @@ Behaviour by release
      - 0x13 (revision 1)
      - holds at 0xFFFF until a core reset
 
-Releases 1.3 to 2.0 behave alike at every port and register; release
+Releases 1.3 to 2.1 behave alike at every port and register; release
 1.4 takes less power than 1.3, release 1.5 has release 1.4's RTL, and
 release 2.0 ends an APB access that a core reset cuts within four ``pclk``
 cycles of the reset at every phase of the two clocks (up to release 1.5 it
 could take two core cycles more). Software that reads ``CONFIG`` 7:4 as 0 must take a
 ``DROPPED`` read as a count modulo 65,536.
+
+Changes since release 2.0
+=========================
+
+The run record `Release 2.1 <../runs/release_2_1.rst>`_ gives the causes
+and figures.
+
+* RTL: a clock gate ahead of each SRAM clock pin, enabled by the register
+  that drives the macro's ``ce_in`` (22 gates, 67 in all). On the sustained
+  workload the SRAMs are clocked on 34% of the cycles, and their Liberty
+  power falls from 68.34 to 25.39 mW at 1.1 GHz (62.44 to 23.34 mW at
+  1.0 GHz).
+* Layout: the SRAM clock chains end on the gates, which the tree stage
+  sizes to ICGx8DC at each SRAM's clock pin; a single SRAM's gate takes its
+  chain's last buffer's place. The tree stage keeps a chain from going back
+  to a set-up that it had, so its rounds settle, and the global routes pad
+  ahead of the buffer that drives a chain's gates. The placer's seed is 2.
+* Power goals of 126.9 mW (1.1 GHz) and 121.2 mW (1.0 GHz), leakage
+  2.935 mW at both grades; the power budget holds the SRAM and logic parts
+  to their limits at each grade.
+* Own checks: clock gate assertions for the SRAM gates (open at every
+  access, an edge at every access and at no other outside shift) at both
+  grades' periods; the SRAM duty on the workload; the cell list check
+  admits the SRAM gate cell only on an SRAM gate.
+* Hand-off: the abstract equals release 2.0's, pin order included, with
+  the same 8 chains on the same scan ports and clocks; the timing views keep
+  their arcs and move with the layout, most on the core reset's paths to
+  the port gates (up to +36.4 ps, run record).
 
 Changes since release 1.5
 =========================
@@ -383,6 +443,9 @@ release run.
    * - 1.5
      - c59029c
      - the same, beside a lock of its own (below)
+   * - 2.0
+     - 28ca433
+     - ``make layout``, ``make signoff``, ``make handoff``
 
 The sign-off command's lock item compares the project with the locked
 files beside the checkout. From release 2.0 the lock also holds the
@@ -399,8 +462,9 @@ Their figures are in the run records `Release 1.0 <../runs/release_1_0.rst>`_,
 `Release 1.1 <../runs/release_1_1.rst>`_,
 `Release 1.2 <../runs/release_1_2.rst>`_,
 `Release 1.3 <../runs/release_1_3.rst>`_,
-`Release 1.4 <../runs/release_1_4.rst>`_ and
-`Release 1.5 <../runs/release_1_5.rst>`_.
+`Release 1.4 <../runs/release_1_4.rst>`_,
+`Release 1.5 <../runs/release_1_5.rst>`_ and
+`Release 2.0 <../runs/release_2_0.rst>`_.
 
 Known limits
 ============
@@ -408,7 +472,7 @@ Known limits
 * The sign-off command times the core reset's path to the port gates on the
   test-mode mux's consensus arc, since its timer leaves preset and clear
   arcs out; ``make check-reset-arcs`` times the real path through the
-  synchronizer's clear arc (+89.8 ps at ``rec_valid`` at 909 ps). A
+  synchronizer's clear arc (+67.7 ps at ``rec_valid`` at 909 ps). A
   top-level timer must time that arc too (integration notes).
 * The reset pins carry outside budgets of 100 ps (``core_rst_n``) and
   4.5 ns (``presetn``) from the ideal clock edge, which the chip must meet.
@@ -416,23 +480,35 @@ Known limits
   the reset, or five where the reset falls within the bridge's sampling
   window of a ``pclk`` edge (interface specification).
 * The stage margins pass on the release layout and on the second seed of the
-  release flow (on the flow's own extraction for the latter), with the
-  clock-tree stage closest: 44.3 of 75 ps lost on the second seed.
-* The tree stage's SRAM clock rounds end at their cap with two chains still
-  changing; the global routes settle the leads.
-* The leakage of 2.9289 mW meets the 1.0 GHz grade's goal of 2.935 mW by
-  6 uW.
+  release flow (seed 1, on the flow's own extraction), with the clock-tree
+  stage closest: 50.9 of 75 ps lost on the second seed. Seed 1 places the
+  stream logic 83.4 ps short of the placement bound and, on release 2.1's
+  first layout, took leakage to 2.9426 mW; the release flow places with
+  seed 2.
+* RC correlation misses on one of the 500 worst paths: the core reset to
+  ``rec_valid`` reads 7.4% slow on extraction against the global routes
+  (limit 5%), from the coupling on its long M4 and M6 wires; the bias over
+  the 462 paths that keep their cells is 0.75%. It stands in ``tb/pending``.
+* The slowest SRAM write lead at FF is 37.3 ps against the 37 ps floor (the
+  far twiddle table of lane 2).
+* The leakage of 2.9272 mW meets the goal of 2.935 mW by 7.8 uW.
 * The SRAMs' Liberty is typical-only. Their timing carries a 10% derate,
-  and every figure that rests on them (SRAM paths, 130.7 mW of the
-  147.04 mW at 1.1 GHz, the IR drop) is an estimate.
+  and every figure that rests on them (SRAM paths, 87.8 mW of the
+  103.98 mW at 1.1 GHz, the IR drop) is an estimate. The model charges a
+  full clock edge whether ``ce_in`` is high or not, so a real SRAM would
+  gain less from the clock gates than these figures show.
+* An SRAM gate stuck closed is found only by functional patterns, and one
+  stuck open costs power only; scan observes neither (specification,
+  *Test*).
 * The power figure counts the SRAMs twice, once from their Liberty and once
   from the specification's analysis figures, so power and IR drop are
   pessimistic.
 * Six mutants of the sign-off's draw survive the testbench
   (tb/README.rst); three are load conditions behind the clock gates, which
   only add loads while a gate is open.
-* No metal-only change has been run on releases 1.4 to 2.0; the ``eco/``
+* No metal-only change has been run on releases 1.4 to 2.1; the ``eco/``
   scripts were tried on release 1.3's outputs.
 * An APB access within four ``pclk`` cycles after ``core_rst_n`` rises may
   end with PSLVERR (interface specification, *APB*).
-* ``tb/pending`` holds only the locked row that admits any item.
+* ``tb/pending`` holds the locked row that admits any item and the RC
+  correlation row above.
