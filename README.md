@@ -108,9 +108,8 @@ Open and noticed:
 
 ## Use
 
-The test command, which CI runs (16.7 minutes on a clean clone of d193611
-with an empty HOME, by `.ci/run`, beside a sign-off run on the same
-machine):
+The test command, which CI runs (11.4 minutes on a clean clone of 2c1a439
+with an empty HOME, by `.ci/run`):
 
     make ci
 
