@@ -86,7 +86,9 @@ Open and noticed:
   run on M4 and M6, reads 238.6 ps on extraction against 220.9 ps on the
   global routes (-7.4%); the coupling on those wires is above the layer
   average that the estimate uses. The path meets its bound (+67.7 ps
-  through the clear arc).
+  through the clear arc). No layout was built to chase it, so the target
+  stays open without the three attempts that a listed miss needs; double
+  spacing on the reset's long nets or a layer RC refit are the next tries.
 - The sign-off command times the core reset's path to the port gates on
   the test-mode mux's consensus arc, because its timer leaves preset and
   clear arcs out; `make check-reset-arcs` times the real path. Release 1.5
