@@ -68,7 +68,7 @@ test-slvt-check:
 
 # landing checks: the RTL's bench, then the flow through placement and scan stitching, the stitched
 # netlist against the RTL, the early sign-off and the own checks that need no routing
-ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-power-budget-check bench \
+ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-rc-paths test-power-budget-check bench \
     bench-1000 check-clock-gates test-clock-gate-checks sram-duty test-sram-duty-check
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check

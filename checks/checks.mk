@@ -9,7 +9,7 @@ CHECK_TOOLS = --layout "$(LAYOUT)" --tech-dir $(TECH_DIR) --sdc-dir constraints
 
 .PHONY: parasitics check-clock-tree test-clock-tree-check check-rc-correlation test-rc-correlation-check \
         check-stage-margins stage-loss test-stage-loss-check test-stage-margins-check fit-layer-rc test-fit-layer-rc worst-paths \
-        path-reports gate-enable-paths test-gate-enable-paths
+        path-reports gate-enable-paths test-gate-enable-paths rc-paths test-rc-paths
 
 # sign-off's SPEF where its last run read this layout, else the kit's extraction
 parasitics: $(ROUTED_DB)
@@ -46,6 +46,18 @@ test-rc-correlation-check: $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb
 	LAYOUT="$(LAYOUT)" sh tests/rc_correlation_wrong_capacitance.sh $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb \
 	  $(TECH_DIR)
 
+# For the record, after check-rc-correlation, whose work it reads: the sample's share of wire delay and, for paths
+# whose global-route delay is off extraction by over 3%, each long net's estimated against extracted capacitance
+# and resistance and its routed layers. It judges nothing.
+rc-paths: $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb
+	$(PYTHON) checks/rc_paths --worst $(WORST_PATHS) --estimated $(CHECKS_DIR)/rc_correlation/estimated.tsv \
+	  --estimated-database $(PNR_DIR)/7_global_route.odb --def $(PNR_DIR)/$(ROUTED_STAGE).def \
+	  --parasitics $(PARASITICS_DIR)/SS.spef $(CHECK_TOOLS) --work $(CHECKS_DIR)/rc_paths | tee $(CHECKS_DIR)/rc_paths.txt
+	@grep -q "judges nothing" $(CHECKS_DIR)/rc_paths.txt
+
+test-rc-paths:
+	sh tests/rc_paths_unread_line.sh
+
 # slack lost on those paths from each stage, on its own database and model, to sign-off
 check-stage-margins: $(WORST_PATHS)
 	$(PYTHON) checks/stage_margins --settings flow/settings.tcl --worst $(WORST_PATHS) --stage-dir $(PNR_DIR) \
@@ -67,12 +79,13 @@ test-stage-margins-check: $(WORST_PATHS)
 
 # layer resistance and capacitance fitted to the extraction, for the technology set-up
 # The signal and clock rows, which placement and the tree builder use, keep their values unless
-# FIT_LAYER_RC_KEEP is emptied: a refit of every row moved the tree's insertion by 23 ps.
+# FIT_LAYER_RC_KEEP is emptied: a refit of every row moved the tree's insertion by 23 ps. Kept rows are copied
+# from the table, not from the technology set-up, whose signal row is the table's scaled for placement.
 FIT_LAYER_RC_KEEP ?= signal clock
 
 fit-layer-rc: parasitics
 	$(PYTHON) checks/fit_layer_rc --def $(PNR_DIR)/$(ROUTED_STAGE).def --spef $(PARASITICS_DIR)/TT.spef \
-	  --flow-values $(TECH_DIR)/parasitics.tcl --keep $(FIT_LAYER_RC_KEEP) --out $(CHECKS_DIR)/layer_rc/layer_rc.tsv
+	  --flow-values flow/layer_rc.tsv --keep $(FIT_LAYER_RC_KEEP) --out $(CHECKS_DIR)/layer_rc/layer_rc.tsv
 
 test-fit-layer-rc:
 	sh tests/fit_layer_rc_known_values.sh

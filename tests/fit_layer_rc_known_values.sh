@@ -1,6 +1,6 @@
 #!/bin/sh
-# The layer fit must recover known values from a made-up layout and its extraction, and must fail when
-# the extraction belongs to other nets.
+# The layer fit must recover known values from a made-up layout and its extraction, must copy kept rows from
+# the flow's table unchanged, and must fail when the extraction belongs to other nets or a kept row is missing.
 set -u
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -61,5 +61,26 @@ if python3 checks/fit_layer_rc --def "$work/good.def" --spef "$work/other.spef" 
 else
     grep FAIL "$work/bad.log"
 fi
-[ $status -eq 0 ] && echo "PASS: the fit recovers known values and refuses an extraction of other nets"
+# kept rows are copied from the flow's table unchanged, and a table without such a row is refused
+printf 'name\tresistance\tcapacitance\tlength_um\nsignal\t3.72463e-02\t1.64474e-01\t1\nclock\t5.32175e-02\t1.34067e-01\t1\n' \
+    > "$work/table.tsv"
+if ! python3 checks/fit_layer_rc --def "$work/good.def" --spef "$work/good.spef" --flow-values "$work/table.tsv" \
+        --keep signal clock --out "$work/kept.tsv" > "$work/kept.log"; then
+    cat "$work/kept.log"
+    echo "FAIL: the fit refused to keep rows that the table holds"
+    status=1
+elif ! grep -q "^signal	3.72463e-02	1.64474e-01	" "$work/kept.tsv"; then
+    grep "^signal" "$work/kept.tsv"
+    echo "FAIL: the kept signal row is not the table's"
+    status=1
+fi
+grep -v "^clock" "$work/table.tsv" > "$work/no_clock.tsv"
+if python3 checks/fit_layer_rc --def "$work/good.def" --spef "$work/good.spef" --flow-values "$work/no_clock.tsv" \
+        --keep signal clock --out "$work/no_clock_out.tsv" > "$work/no_clock.log"; then
+    echo "FAIL: the fit kept a clock row that the table does not hold"
+    status=1
+else
+    grep FAIL "$work/no_clock.log"
+fi
+[ $status -eq 0 ] && echo "PASS: the fit recovers known values, keeps the table's rows unchanged and refuses an extraction of other nets"
 exit $status
