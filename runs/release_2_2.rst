@@ -1,0 +1,228 @@
+===========
+Release 2.2
+===========
+
+Release 2.2 is a layout-only spin of release 2.1 (83178e0, RTL frozen at
+a212c17) that aims to close the one requirement release 2.1 missed: RC
+correlation (specification, *Wire model*). It is a drop-in for release 2.1
+at both speed grades: the same RTL and netlist, outline, pins, pin order,
+pin layers, scan ports, SRAMs and cycle figures. The RC correlation check,
+its sample (the 500 worst setup paths, func, SS, sign-off's parasitics), its
+split by cells kept and changed and its 5% and 2% bars are unchanged.
+
+This record is written in the order of the work: the cause first, then
+each attempt's plan, written and committed before its layout ran, then
+what the layout gave.
+
+Cause
+=====
+
+All figures in this section come from release 2.1's release layout (the
+release run of 83178e0, ``make layout`` on a clean checkout), read again
+without any change: its global-route database, its routed DEF and
+sign-off's SPEF of that run. Sign-off's SS, TT and FF SPEF files are the
+same file for this kit.
+
+Paths over 3%
+-------------
+
+``make rc-paths`` (``checks/rc_paths``, a report that judges nothing) times
+the 500 paths point by point on the global routes and on sign-off's SPEF,
+and splits each path's delay into cells and wires (each net's arc from its
+driver to its load on the path). On release 2.1's layout:
+
+* 5 paths are over 2% either way (3 slow at global route, 2 fast), 1 is
+  over 3% and the same 1 over 5%: the core reset to ``rec_valid``, -7.44%
+  (220.9 ps at global route, 238.6 ps extracted).
+* Wire delay is 1.3% of the extracted path delay on average over the 500.
+  The core reset's path has the largest share by far, 20.8% (49.7 ps); the
+  next paths, ``s_axis_tvalid`` into the ingest registers, have 6.3% and
+  read +1.1 to +1.5%.
+
+The path runs from ``core_rst_n`` through its input buffer and the reset
+synchronizer's output gate, along a chain of four inverters that the timing
+repair placed about 65 um apart on one horizontal line at y = 86 um, to the
+AND gate of ``rec_valid`` and its output buffer. Its long nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - wire delay, ps (est / ext)
+     - C, fF (est / ext)
+     - R, ohm (est / ext)
+     - global route
+     - routed, um by layer
+   * - net2559
+     - 5.9 / 7.5
+     - 8.34 / 8.28
+     - 775 / 851
+     - M7 43.9
+     - M3 2.4, M5 6.7, M7 33.9
+   * - net4918
+     - 9.4 / 14.8
+     - 11.68 / 15.61
+     - 957 / 1,231
+     - M6 66.7
+     - M2 1.5, M4 13.5, M6 50.1
+   * - net4920
+     - 9.8 / 15.9
+     - 10.99 / 13.15
+     - 995 / 1,330
+     - M6 66.7
+     - M2 10.6, M4 10.2, M6 44.5
+   * - net4921
+     - 5.2 / 7.8
+     - 9.07 / 9.06
+     - 956 / 1,363
+     - M6 66.1
+     - M4 39.2, M5 1.3, M6 24.9
+
+(est: ``estimate_parasitics -global_routing`` with the flow's table, written
+to SPEF by the report; ext: sign-off's SPEF; C is the net's wire
+capacitance, R the sum of its resistors.) What they have in common:
+
+* They are long two-pin nets of one repeater chain, 40 to 65 um between
+  pins, on a path where wires are a fifth of the delay. On any other path of
+  the 500 the same per-net error would move the path by a few tenths of a
+  percent.
+* Capacitance: net4918 and net4920 run on M6 in a full band. net4918's
+  M6 run at y = 86.16 um has signal wires on both next tracks (y = 86.096
+  and 86.224) over its whole length; sign-off extracts about 0.26 fF/um on
+  it, against the table's 0.153. Over this layout's signal nets with 30 um
+  or more on M6, the extracted capacitance is 0.68 to 1.41 times the
+  table's (5th to 95th percentile), 1.68 at most; the layer fit's per-net
+  rms error is 20.5% in C against 0.1% in R. A layer figure prices a mean
+  neighbourhood and can't see the neighbours of one net.
+* Resistance: the global routes put all three chain nets on M6 (66 um
+  each), and the detailed router moved 10 to 39 um of each to M4 and M2,
+  whose resistance per um is 1.5 and 2.5 times M6's, with 14 to 22 vias
+  where the estimate has about 10. The estimate's resistance is 22 to 30%
+  under extraction on these three nets. The table's resistance per layer is
+  right (0.1% rms): the wire is on other layers than the estimate's.
+* The same path has been the worst before: on the first layout with spare
+  cells it read +5.02%, on sparse channels along the west edge (0.08 fF/um
+  on a 40 um M4 run), the other way. The core reset's long repeater chains
+  swing with their neighbourhood in both directions.
+
+A wire model that reads the extraction rules does not see it either: the
+place-and-route tool's own forecast from the kit's extraction rules
+(``set_extraction_rules_file``) read the same global routes with a bias of
+0.42% and the path at -7.42%.
+
+Layer table
+-----------
+
+The flow's table (``flow/layer_rc.tsv``) was fitted on the first layout
+with spare cells, ahead of release 2.0. ``make fit-layer-rc`` on release
+2.1's layout and, for comparison, on release 2.0's release layout (its own
+sign-off SPEF), capacitance in fF/um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - table
+     - fit, release 2.0
+     - fit, release 2.1
+     - change
+     - routed um, table's layout
+     - routed um, release 2.1
+   * - M2
+     - 0.1666
+     - 0.1889
+     - 0.1911
+     - +14.7%
+     - 71,169
+     - 73,885
+   * - M3
+     - 0.1617
+     - 0.1518
+     - 0.1510
+     - -6.6%
+     - 113,575
+     - 116,949
+   * - M4
+     - 0.1713
+     - 0.1757
+     - 0.1736
+     - +1.3%
+     - 95,591
+     - 102,192
+   * - M5
+     - 0.1608
+     - 0.1489
+     - 0.1499
+     - -6.8%
+     - 86,857
+     - 91,531
+   * - M6
+     - 0.1534
+     - 0.1637
+     - 0.1647
+     - +7.4%
+     - 56,347
+     - 69,461
+   * - M7
+     - 0.1838
+     - 0.1634
+     - 0.1634
+     - -11.1%
+     - 41,042
+     - 38,571
+
+Resistance per layer and per cut moved by 0.1% or less. The layers moved
+between the table's layout and release 2.0, not between 2.0 and 2.1 (the two
+fits agree within 1.3%). The table's layout was routed against 1,000 ps;
+release 2.0 is the 909 ps layout, and its routes carry 24% more wire on M6
+(70,135 um) and 5% less on M7 (39,162 um) than the table's layout, so M6 is
+fuller (more neighbours, more coupling) and M7 emptier. Which of release
+2.0's changes moved the wire there was not traced. The SRAM gates, the
+gated chains and the tree of release 2.1 left the fit where release 2.0 had
+it. M2 and
+M3, which share most short nets, move against each other in a least-squares
+fit, and their sum over the usual pin-access mix moved less than either.
+The fitting script kept the placement-scaled signal row of the technology
+set-up instead of the table's (0.1891 instead of 0.1645 fF/um); it now keeps
+the table's rows, and its test checks that.
+
+The refitted table read on release 2.1's own global routes and extraction
+(no new layout): bias 0.88%, the core reset to ``rec_valid`` -6.61%. On
+release 2.0's layout (its own global routes and sign-off SPEF), with the
+table of release 2.1's fit: bias 0.71%, worst +2.07%, none over 5%; with the
+old table: bias 0.59%, worst -2.40%.
+
+Attempts
+========
+
+Attempt 1: the layer table refitted
+-----------------------------------
+
+*Plan, written before the layout ran.* Cause: the table is stale (M6 7.4%
+low, M7 11.1% high, M2 14.7% low against this layout). Change: the table
+of release 2.1's fit, signal and clock rows kept. Fitted on release 2.1's
+layout and checked on release 2.0's (pass, above). Predicted: on its own it
+does not close the path; the same global routes read -6.6% with it, and a
+new layout should read the path between -5.5% and -7.5% with a bias of
+about 0.9%. It is the base of the attempts that follow.
+
+Attempt 2: long near-critical nets kept off their neighbours
+------------------------------------------------------------
+
+*Plan, written before the layout ran.* Cause: coupling on long nets that
+the layer average can't see (net4918 0.26 fF/um against 0.153). Change, on
+top of attempt 1: at the start of the global-route stage, every signal net
+whose pins span 30 um or more and whose driver has 150 ps of setup slack or
+less gets a non-default rule with twice the spacing on M4 to M7 (the next
+tracks stay free); 150 ps lies above the least slack of the 500 worst paths
+on release 2.1 (131.2 ps). Chosen by span and slack only, not by name: on
+release 2.1's tree database the rule picks 276 nets, 11.1 mm of span in
+all, among them net4918, net4920 and net4921. The estimate keeps the layer
+figure for these nets (the rule changes no width), so their extracted
+capacitance should fall to between the isolated figure (about 0.10 fF/um on
+M6) and the layer's, and the path's wire delay from 49.7 ps to about 38 to
+45 ps, the resistance error of the layer changes remaining. Predicted: the
+core reset to ``rec_valid`` between -5% and -1%, bias 0.9 to 1.3% (the
+spaced nets read a little faster on extraction than estimated), no other
+path over 3%. The risk is the resistance: if the detailed router still
+moves these nets off M6, the path stays near -5%.
