@@ -226,3 +226,67 @@ core reset to ``rec_valid`` between -5% and -1%, bias 0.9 to 1.3% (the
 spaced nets read a little faster on extraction than estimated), no other
 path over 3%. The risk is the resistance: if the detailed router still
 moves these nets off M6, the path stays near -5%.
+
+*Result.* Layout A1, built in a working tree of 0ac6702, with release 2.1's
+netlist (the synthesis output is byte for byte release 2.1's) and placement
+(the same -40.4 ps; placement reads only the kept signal row). RC
+correlation passed on sign-off's extraction of the routed layout (``signoff
+run --only parasitics`` on the final DEF): 465 paths with the same cells,
+bias 0.72%, worst +2.27%; 35 with cells changed, bias 0.53%, worst -2.60%;
+no path over 3%. The core reset to ``rec_valid`` read -2.01% (235.4 ps
+against 240.2 ps), with a different chain: its long nets came out 41 to
+85 um, wire 34.8 ps estimated against 44.7 ps extracted. Stage margins lost
+12.9 / 29.9 / 12.8 / 2.5 ps (placement, tree, global route, detailed route).
+
+The prediction (-5.5 to -7.5%) was wrong, because the refit changed more
+than the estimate: the tree builder prices clock trunks by the layer values
+of the clock layers (M4 to M7), so the new M5 to M7 figures moved the tree.
+Its root buffer stood at the core's centre (166.0, 75.9 um) instead of
+beside the clock pin at the north edge (164.4, 131.0 um); the root's
+output came 80.8 ps after the clock edge instead of 41.2 ps (placement
+estimate, SS); latency 240.9 to 265.7 ps against 233.7 to 253.3, skew 24.8
+against 19.6 ps; 464 hold buffers at the tree stage against 150. The SRAM
+chains could not hang early enough: on the global routes the leads were
+50.8 to 104.8 ps at SS and from 30.4 ps at FF (release 2.1: 78.6 to 104.2
+and 42.4), and ``make check-clock-tree`` failed on the routed layout with
+lane 2's profile SRAM leading its earliest write register by 26.9 ps at
+FF, under the 37 ps floor. Attempt 1 is withdrawn (reverted in e179a65): a
+refit of the layer rows needs the tree's clock layers kept at the values
+its settings were derived on, which this job does not do; the table stays
+release 2.1's.
+
+*Result of attempt 2.* Layout A2, a working tree of 99df666 (attempt 1's
+table and the rule). The rule gave 304 nets (12,193 um of span). RC
+correlation failed the other way: bias 0.97% and the core reset to
+``rec_valid`` at +8.24% (255.5 ps at global route against 236.0 ps
+extracted); 23 paths read over 3%, all slow at global route, most of them
+``s_axis_tvalid`` into the ingest registers through spaced nets. Stage
+margins lost 14.9 / 26.4 / 11.9 / 1.3 ps. The extracted capacitance of the
+spaced nets fell as planned (the chain's nets 0.70 to 0.73 times the
+estimate), but the global router routed them on M2 and M3, where the rule
+kept single spacing and which were therefore their cheapest layers (net2558:
+63 um of M2 guides, routed on 53 um of M6 by the detailed router), so the
+estimate's resistance doubled (1,964 ohm against 958 extracted). Reverted in
+b7224a3.
+
+Attempt 3: the spacing given after the global routes
+----------------------------------------------------
+
+*Plan, written before the layout ran.* Cause: as attempt 2, coupling on
+long nets that the layer average can't see, with what attempt 2 showed
+about the global router taken into account. Change, on release 2.1's flow
+(the table and the tree are release 2.1's): the same rule (pins 30 um apart
+or more, driver slack 150 ps or less, twice the spacing on M4 to M7) is
+given at the start of the detailed-route stage, chosen on the global routes'
+estimate, so that the global routes and their estimate stay exactly those
+of release 2.1 and only the detailed router keeps the next tracks free. On
+release 2.1's global-route database the rule picks 251 nets (10,170 um of
+span), all four of the chain's long nets among them. The global-route
+database should come out byte for byte release 2.1's. Predicted: the core
+reset to ``rec_valid`` stays at 220.9 ps estimated and extracts at about
+220 to 228 ps (the spaced nets' capacitance at 0.70 to 0.85 times the
+estimate, as in attempt 2, with the detailed router's moves off M6 left),
+an error of -3% to +1%; bias 0.8 to 1.2%; no path over 3%; every target
+that rests on the tree and the global routes as release 2.1's. The risk is
+the detailed router: spaced nets in guides that were planned without the
+spacing may take detours or leave violations.
