@@ -56,6 +56,14 @@ set flow(spare_min_share) 0.010
 set flow(spare_plan_reach) 24
 set flow(spare_reach) 30
 
+# detailed route: long nets of near-critical paths get twice the spacing from M4 up, chosen on the global
+# routes by the span of their pins (um) and the setup slack at their driver (ps). On release 2.1's tree
+# database spans of 30 um and more with 150 ps or less were 276 nets, among them the three long runs of the
+# core reset's path to rec_valid; 150 ps lies above the least slack of the 500 worst setup paths there (131.2).
+set flow(spaced_net_rule) LONG_SPACED
+set flow(spaced_net_span) 30
+set flow(spaced_net_slack) 150
+
 # clock tree (ps)
 set flow(clock_max_skew) 30
 # at the clock pins, sign-off's limit at the typical corner
