@@ -290,3 +290,36 @@ an error of -3% to +1%; bias 0.8 to 1.2%; no path over 3%; every target
 that rests on the tree and the global routes as release 2.1's. The risk is
 the detailed router: spaced nets in guides that were planned without the
 spacing may take detours or leave violations.
+
+*Result.* Layout A3, a working tree of 30706d9. The global-route database
+came out byte for byte release 2.1's (its DEF compared equal), and the rule
+gave the same 251 nets. The detailed router left no violations. RC
+correlation failed by 0.18 points: 468 paths with the same cells, bias
+1.48%, worst +5.18% (``s_axis_tvalid`` to ``u_ingest.beat_data_q[23]``,
+295.5 ps at global route against 281.0 ps extracted); 32 with cells
+changed, bias 1.38%, worst +2.52%; 43 paths over 3%, all slow at global
+route. The core reset to ``rec_valid`` left the sample: its extracted delay
+fell so far that its slack is above the 500th path's (136.1 ps). Stage
+margins lost -17.2 / 23.9 / 1.4 / 0.3 ps.
+
+The spacing cut the coupling more than planned, on more nets than the ones
+it was meant for: the paths over 3% are the stream's valid into the ingest
+registers, which cross two spaced nets of 41 and 37 um (net7223 on 41 um of
+M4 extracts 3.59 fF against the estimate's 5.71, 0.63 times; net4942 on
+36 um of M6, 5.44 against 7.21, 0.75 times). On nets of 30 to 45 um, whose
+coupling spread moves a path by little (their wire delay grows with the
+square of the length), the spacing makes the estimate read high by more
+than the spread it takes away.
+
+Attempt 4: the spacing kept to the longest runs
+-----------------------------------------------
+
+*Plan, written before the layout ran.* Cause: as attempt 3, with its
+result: the spacing belongs only on nets long enough for their coupling
+spread to move a path by whole percents. Change: the rule's span from 30 to
+50 um (slack bound unchanged). On release 2.1's global routes it picks 33
+nets: the three 65 um runs of the core reset's chain, and no net of the
+stream's valid (41.2 and 37.5 um). Predicted: the stream's valid paths back
+at about +1.1 to +1.5%, as on release 2.1; the core reset to ``rec_valid``
+between -2% and 0% if it stays in the sample; bias 0.8 to 1.0%; no path over
+3%. The global routes and everything before them stay release 2.1's.
