@@ -323,3 +323,37 @@ stream's valid (41.2 and 37.5 um). Predicted: the stream's valid paths back
 at about +1.1 to +1.5%, as on release 2.1; the core reset to ``rec_valid``
 between -2% and 0% if it stays in the sample; bias 0.8 to 1.0%; no path over
 3%. The global routes and everything before them stay release 2.1's.
+
+*Result.* Layout A4, a working tree of the attempt's commit. The global
+routes were again release 2.1's, and the rule gave 34 nets. RC correlation
+failed as in attempt 3: bias 1.48% over 475 paths, worst +5.11% on the same
+stream path (``s_axis_tvalid`` to ``u_ingest.beat_data_q[23]``), 44 paths
+over 3%, all slow at global route. Stage margins lost -17.3 / 24.5 / 1.3 /
+0.9 ps.
+
+The plan's reading of attempt 3 was wrong. net7223, which this rule left
+alone, again extracted low (4.04 fF against 5.71 estimated; 4.97 on release
+2.1), now routed on 41 um of M6 where release 2.1 had it on M4; over all
+nets of more than 0.5 fF the extracted capacitance was 1.0% under release
+2.1's. Attempts 3 and 4 read both modes' constraints and timed the global
+routes ahead of the detailed router, to choose the nets; release 2.1's
+stage reads them only after routing. With timing loaded, this router spends
+layers and spacing by slack on every net (its help says so, and it took
+74.5 s of CPU against 41.7 s), so the near-critical paths, which are the
+sample, extract faster than the estimate on their own, whether their nets
+carry the rule or not. That, not the spaced nets of 37 to 41 um, made the
+stream's paths read slow in attempt 3.
+
+Attempt 5: the spacing without timing at the detailed router
+------------------------------------------------------------
+
+*Plan, written before the layout ran.* Cause: attempts 3 and 4 added a
+second change (a timing-driven detailed route) to the one they meant. Change:
+the global-route stage, which has its timing loaded anyway, chooses the
+nets by the same rule (span 50 um, slack 150 ps) at its end and lists them
+in a file, leaving its database untouched; the detailed-route stage gives
+the listed nets the spacing and routes without constraints, as release 2.1
+did. Predicted: global routes byte for byte release 2.1's, the detailed
+routes release 2.1's away from the 34 spaced nets; the stream's paths back
+at about +1.1 to +1.5%, bias about 0.8%; the core reset to ``rec_valid``
+between -2% and 0% if it stays in the sample; no path over 3%.
