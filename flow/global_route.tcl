@@ -48,4 +48,65 @@ set antennas [check_antennas -report_file $reports/7_antennas.txt]
 puts "global route: $antennas antenna violations"
 
 report_stage 7_global_route
+
+# Long nets of near-critical paths, for the spacing that the detailed-route stage gives them: signal nets
+# whose pins span flow(spaced_net_span) or more and whose driver has flow(spaced_net_slack) or less of setup
+# slack on the global routes. Only listed here; the database keeps no trace of them.
+proc list_long_nets {min_span max_slack list} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $list w]
+  puts $file "# net\tspan_um\tslack_ps: span at least $min_span um, slack at most $max_slack ps on the global routes"
+  set count 0
+  set total 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [get_ports -quiet [$bterm getName]]
+      }
+    }
+    if {[llength $xs] < 2 || [llength $driver] != 1} {
+      continue
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span < $min_span} {
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {![string is double -strict $slack] || $slack > $max_slack} {
+      continue
+    }
+    puts $file [format "%s\t%.1f\t%.1f" [$net getName] $span $slack]
+    incr count
+    set total [expr {$total + $span}]
+  }
+  close $file
+  puts [format "spaced nets: %d nets of %.0f um span or more and %.0f ps of slack or less listed, %.0f um in all" \
+    $count $min_span $max_slack $total]
+}
+list_long_nets $flow(spaced_net_span) $flow(spaced_net_slack) $results/7_spaced_nets.txt
+
 save_stage 7_global_route
