@@ -357,3 +357,28 @@ did. Predicted: global routes byte for byte release 2.1's, the detailed
 routes release 2.1's away from the 34 spaced nets; the stream's paths back
 at about +1.1 to +1.5%, bias about 0.8%; the core reset to ``rec_valid``
 between -2% and 0% if it stays in the sample; no path over 3%.
+
+*Result.* Layout A5, a working tree of the attempt's commit. The global
+routes were release 2.1's (the database compared equal), the detailed
+router ran as in release 2.1 (41.7 s of CPU, no violations) and 35 nets
+were spaced. The stream's paths came back to release 2.1's figures (+1.1 to
++1.5%) and the bias to 0.79%, as planned, but the core reset to
+``rec_valid`` read -14.31% (220.9 ps at global route against 257.7 ps
+extracted): the router put net4918 and net4920 on 55.6 and 47.8 um of M2,
+where the rule kept single spacing, and their resistance tripled (3,243 and
+2,836 ohm against 957 and 995 estimated) while their capacitance came out
+at the estimate. Attempt 2's global router had done the same. Stage margins
+lost 1.8 / 32.5 / 36.5 / 0.7 ps.
+
+Attempt 6: the spacing on every signal layer
+--------------------------------------------
+
+*Plan, written before the layout ran.* Cause: the rule priced M2 and M3 at
+single spacing, so both routers took them for the spaced nets. Change: twice
+the spacing on M2 to M7, so that no layer is cheaper for a spaced net and
+the router keeps to the guides' layer (M6 for the chain). Otherwise as
+attempt 5. Predicted: as attempt 5 away from the spaced nets (bias about
+0.8%, the stream's paths +1.1 to +1.5%); the chain's long nets on M6 with
+their capacitance at 0.7 to 0.9 times the estimate and their resistance as
+on release 2.1 or lower; the core reset to ``rec_valid`` between -3% and +1%
+if it stays in the sample.
