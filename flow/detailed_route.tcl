@@ -10,20 +10,22 @@ set_routing_layers -signal $tech(signal_layers) -clock $tech(clock_layers)
 set reports $results/reports
 file mkdir $reports
 
-# Long nets of near-critical paths route with twice the spacing from M4 up (a non-default rule): the layer
+# Long nets of near-critical paths route with twice the spacing on every signal layer (a non-default rule): the layer
 # values price a wire at the mean neighbourhood, and a long run between two neighbours on the next tracks
 # extracted up to 1.7 times that (release 2.1's core reset to rec_valid, three 65 um runs on M6 in a full
 # band). The global-route stage chooses them on its own timing and lists them; the rule is given here, after
 # the global routes, which stay those that the estimate read (given before them, the global router priced
 # the spaced nets itself and its estimate read the core reset's path 8% slow). No constraints are read
 # ahead of the router: with timing loaded the router spends spacing and layers by slack on every net, and
-# the estimate then read the stream's paths up to 5% slow.
+# the estimate then read the stream's paths up to 5% slow. The spacing holds on M2 and M3 too: where those
+# kept single spacing, the routers took them as the spaced nets' cheapest layers and ran 48 to 56 um of M2,
+# two and a half times M6's resistance.
 proc space_listed_nets {rule list} {
   global flow
   if {![file exists $list]} {
     error "spaced nets: no list $list from the global-route stage"
   }
-  create_ndr -name $rule -spacing [list M2:M3 *1 M4:$flow(top_signal_layer) *2]
+  create_ndr -name $rule -spacing [list M2:$flow(top_signal_layer) *2]
   set block [ord::get_db_block]
   set file [open $list]
   set count 0
