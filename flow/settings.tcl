@@ -56,10 +56,12 @@ set flow(spare_min_share) 0.010
 set flow(spare_plan_reach) 24
 set flow(spare_reach) 30
 
-# detailed route: long nets of near-critical paths get twice the spacing on M2 to M7, chosen on the global
+# detailed route: long nets of near-critical paths get twice the spacing from M4 up, chosen on the global
 # routes by the span of their pins (um) and the setup slack at their driver (ps). 150 ps lies above the least
-# slack of the 500 worst setup paths on release 2.1 (131.2). From 50 um the rule takes 33 nets on release
-# 2.1's global routes, the core reset's three 65 um runs among them; from 30 um it took 251.
+# slack of the 500 worst setup paths on release 2.1 (131.2). With spans from 30 um, 251 nets on release 2.1's
+# global routes, spaced nets of 37 to 41 um extracted 0.63 to 0.75 times the estimate, and the stream's valid
+# into the ingest registers, across two of them, read up to 5.2% slow at global route; from 50 um the rule
+# takes 33 nets there, the core reset's three 65 um runs among them.
 set flow(spaced_net_rule) LONG_SPACED
 set flow(spaced_net_span) 50
 set flow(spaced_net_slack) 150
