@@ -106,8 +106,8 @@ capacitance, R the sum of its resistors.) What they have in common:
   swing with their neighbourhood in both directions.
 
 A wire model that reads the extraction rules does not see it either: the
-place-and-route tool's own forecast from the kit's extraction rules
-(``set_extraction_rules_file``) read the same global routes with a bias of
+place-and-route tool's own estimate from the kit's extraction rules
+(tools/README.rst, *Release 2.2*) read the same global routes with a bias of
 0.42% and the path at -7.42%.
 
 Layer table
@@ -337,11 +337,11 @@ alone, again extracted low (4.04 fF against 5.71 estimated; 4.97 on release
 nets of more than 0.5 fF the extracted capacitance was 1.0% under release
 2.1's. Attempts 3 and 4 read both modes' constraints and timed the global
 routes ahead of the detailed router, to choose the nets; release 2.1's
-stage reads them only after routing. With timing loaded, this router spends
-layers and spacing by slack on every net (its help says so, and it took
-74.5 s of CPU against 41.7 s), so the near-critical paths, which are the
-sample, extract faster than the estimate on their own, whether their nets
-carry the rule or not. That, not the spaced nets of 37 to 41 um, made the
+stage reads them only after routing. With timing loaded, the router spends
+layers and spacing by slack on every net (tools/README.rst, *Release 2.2*;
+it took 74.5 s of CPU against 41.7 s), so the near-critical paths, which
+are the sample, extract faster than the estimate on their own, whether their
+nets carry the rule or not. That, not the spaced nets of 37 to 41 um, made the
 stream's paths read slow in attempt 3.
 
 Attempt 5: the spacing without timing at the detailed router
@@ -382,3 +382,82 @@ attempt 5. Predicted: as attempt 5 away from the spaced nets (bias about
 their capacitance at 0.7 to 0.9 times the estimate and their resistance as
 on release 2.1 or lower; the core reset to ``rec_valid`` between -3% and +1%
 if it stays in the sample.
+
+*Result.* Layout A6, a working tree of d7f3918. Global routes release
+2.1's, 35 nets spaced, no violations. RC correlation failed: bias 0.83%, the
+core reset to ``rec_valid`` at -6.83% (220.9 ps against 237.0 ps), the only
+path over 3%. The spacing did what it was for on capacitance (the chain's
+long nets at 0.81 to 0.96 times the estimate, against 1.00 to 1.34 on
+release 2.1), and net4920 and net4921 stayed on M6, but net4918 was routed
+over five layers (11 um of M2, 27 um of M4, 28 um of M6) at 2,732 ohm
+against 957 estimated, and its arc alone took 24.2 ps. The FF write lead of
+lane 2's twiddle SRAM came out at 36.9 ps, 0.1 ps under the 37 ps floor
+(``make check-clock-tree``). Stage margins lost 4.3 / 32.5 / 18.2 / 0.3 ps.
+
+Second seed
+-----------
+
+Each of attempts 3 to 6 was also built with the placer's seed 1 (the
+second seed of the stage margins), in a working tree that differs only in
+``flow(seed)``. RC correlation failed on each: attempt 3 with 5 paths over
+5% (worst +5.0%, ``s_axis_tuser[1]`` into the ingest), attempt 4 with 13
+(worst +5.4%, the same ends), attempt 5 at -7.56% (the core reset to
+``rec_valid``) and attempt 6 not judged here (its layout was built for the
+stage margins). Attempt 4's stage margins at seed 1 lost -1.8 / 20.2 /
+-3.0 / -1.6 ps, all within their margins.
+
+Where the attempts end
+----------------------
+
+Six attempts, each planned from what the one before showed; none gave a
+layout that passes RC correlation and keeps the other targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - RC correlation (worst, bias)
+     - what else
+   * - release 2.1
+     - none
+     - -7.44%, 0.75%
+     - FF write lead 37.3 ps
+   * - 1
+     - layer rows refitted
+     - **pass**: +2.27% (reset path -2.01%), 0.72%
+     - the tree moved: FF write lead 26.9 ps, fails
+   * - 2
+     - spacing from the global route on, M4 to M7
+     - +8.24%, 0.97%
+     - spaced nets globally routed on M2
+   * - 3
+     - spacing after the global route (30 um), router timed
+     - +5.18%, 1.48%
+     - the timed router made the sample fast
+   * - 4
+     - as 3, from 50 um
+     - +5.11%, 1.48%
+     - FF write lead 37.6 ps, 234 hold buffers
+   * - 5
+     - as 4, router untimed
+     - -14.31%, 0.79%
+     - spaced nets routed on M2
+   * - 6
+     - as 5, spacing on M2 to M7
+     - -6.83%, 0.83%
+     - FF write lead 36.9 ps, fails
+
+Release 2.2 takes attempt 4's flow (bae68c3): its layout has the best
+figure of those that keep the other targets in reach, 0.11 points over the
+5% bar, against release 2.1's 2.44. RC correlation stays a listed miss.
+What limits it: the sample's outliers are a handful of long nets whose
+delay the estimate can only price by layer from the global routes, while
+the detailed router decides their layers, detours and neighbours; every
+change to the routes moved the worst path by several percent one way or
+the other (from -14.3% to +8.2% over these layouts), and the path that
+sets the worst figure changed from one layout to the next. The one layout
+that passed did so with a tree that broke the SRAM write leads. Left open
+for a later spin: the refit with the tree's clock layers held at the values
+its settings were derived on, and buffering the core reset's long runs into
+shorter ones, which no attempt tried.
