@@ -401,10 +401,14 @@ Each of attempts 3 to 6 was also built with the placer's seed 1 (the
 second seed of the stage margins), in a working tree that differs only in
 ``flow(seed)``. RC correlation failed on each: attempt 3 with 5 paths over
 5% (worst +5.0%, ``s_axis_tuser[1]`` into the ingest), attempt 4 with 13
-(worst +5.4%, the same ends), attempt 5 at -7.56% (the core reset to
-``rec_valid``) and attempt 6 not judged here (its layout was built for the
-stage margins). Attempt 4's stage margins at seed 1 lost -1.8 / 20.2 /
--3.0 / -1.6 ps, all within their margins.
+(worst +5.4%, the same ends) and attempt 5 at -7.56% (the core reset to
+``rec_valid``). Attempt 6 passed at seed 1: 449 paths with the same cells,
+bias 0.78%, worst +3.75%, the core reset's path not in the sample. The same
+flow read -6.83% at seed 2, so a pass or a miss here is a draw of the
+placement as much as a property of the flow; the seed stays the one chosen
+for release 2.1 on placement and leakage, and no seed was chosen for this
+check. Attempt 4's stage margins at seed 1 lost -1.8 / 20.2 / -3.0 /
+-1.6 ps, all within their margins.
 
 Where the attempts end
 ----------------------
