@@ -837,6 +837,33 @@ with the table fitted on the first routed layout, ahead of release 1.0.
 The layer values refitted on that layout read the same global routes at
 4.35%, mainly because the M2 and M6 figures came down by 5 to 6%.
 
+From release 2.2 the table stays that fit, although fits on releases 2.0
+and 2.1 put M6 7.4% higher, M7 11.1% lower and M2 14.7% higher: the tree
+builder prices its trunks by the layer values of the clock layers (M4 to
+M7), and with the refitted rows it built another tree whose SRAM write
+leads fell to 26.9 ps at FF, under the 37 ps floor (run record of release
+2.2, *Attempts*). A refit of the layer rows therefore needs the tree's
+clock layers held at the values that its settings were derived on. The fit
+keeps the table's own signal and clock rows, not the placement-scaled one
+of the technology set-up.
+
+Spaced nets
+-----------
+
+From release 2.2, long nets of near-critical paths route with twice the
+spacing on M4 to M7 (a non-default rule, ``LONG_SPACED``): every signal net
+whose pins span 50 um or more and whose driver has 150 ps of setup slack or
+less on the global routes (both modes, SS and FF), 34 nets on the release
+layout. The rule is given at the start of the detailed-route stage, so that
+the global routes, which the wire model estimates, are not planned around
+it. Source: on release 2.1's layout the core reset's path to ``rec_valid``,
+whose three 65 um runs lay on M6 between two neighbours, extracted 7.4%
+slower than its global-route estimate, with capacitance up to 1.7 times the
+layer's figure on one run. The route stage reads both modes' constraints
+for the choice, so the router routes with timing. The run record of release
+2.2 gives six layouts of this rule and of others: none met every target
+with RC correlation inside its 5%, which release 2.2 misses by 0.11 points.
+
 Floorplan
 =========
 
@@ -1626,3 +1653,7 @@ floorplan measures it at 7,686 um2 of cells and 14,396 um2 of SRAM,
 22,082 um2 in the same core of 42,830 um2, or 51.6% against the 52% of the
 specification. The outline, pins, pin order, pin layers and scan ports stay
 those of release 1.3.
+
+Release 2.2 changes no RTL: it is built from the RTL of a212c17, and its
+synthesis output is byte for byte release 2.1's. Only the detailed-route
+stage changed (*Wire model*, *Spaced nets*).
