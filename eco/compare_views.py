@@ -4,7 +4,9 @@
 A metal-only change keeps the abstract, the pins and the scan chain order: those must be equal, and the
 comparison fails where they are not. A full-mask spin (--spin) keeps the abstract and the chains' ports and
 clocks, while its chain order may change. The netlist, parasitics, timing views, GDS and spare list are
-listed as equal or changed.
+listed as equal or changed; for a spin, each changed timing view is summarized (its tables, how many moved by
+more than 7 ps and the largest moves), and each changed constraint file is compared with its reference pins
+left out and its lines sorted.
 
     eco/compare_views.py --release build/handoff --change build/handoff_eco --out FILE
     eco/compare_views.py --spin --release OLD_HANDOFF --change build/handoff --out FILE
@@ -50,6 +52,68 @@ def chains(path):
     return found
 
 
+TABLE = re.compile(r"\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(")
+
+
+def timing_tables(path):
+    """{(pin, related pin, timing type, table, n): largest entry} of a Liberty view's delay and constraint tables"""
+    tables, seen = {}, {}
+    pin = related = kind = current = None
+    for line in path.read_text().splitlines():
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        if re.match(r"\s*timing\(\)", line):
+            related = kind = None
+            continue
+        match = re.match(r'\s*related_pin : "([^"]+)"', line)
+        if match:
+            related = match.group(1)
+            continue
+        match = re.match(r"\s*timing_type : (\w+)", line)
+        if match:
+            kind = match.group(1)
+            continue
+        match = TABLE.match(line)
+        if match:
+            key = (pin, related, kind, match.group(1))
+            seen[key] = seen.get(key, 0) + 1
+            current = key + (seen[key],)
+            tables[current] = []
+            continue
+        if current is not None:
+            if '"' in line:
+                tables[current] += [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line.split("values")[-1])]
+            if "}" in line:
+                current = None
+    if not tables or any(not values for values in tables.values()):
+        raise ValueError(f"{path}: no timing tables read")
+    return {key: max(values) for key, values in tables.items()}
+
+
+def table_moves(old, new, bound=7.0):
+    before, after = timing_tables(old), timing_tables(new)
+    if set(before) != set(after):
+        return f"tables differ: {len(set(before) - set(after))} only in the release, {len(set(after) - set(before))} only in the change"
+    moves = sorted(((after[key] - before[key], key) for key in before), key=lambda item: -abs(item[0]))
+    largest = "; ".join(f"{key[0]} from {key[1]} {key[2]} {key[3]} {move:+.1f}" for move, key in moves[:4])
+    over = sum(1 for move, _ in moves if abs(move) > bound)
+    return f"same {len(moves)} tables, {over} moved by over {bound:.0f} ps, largest: {largest}"
+
+
+def constraint_moves(old, new):
+    reference = re.compile(r" -reference_pin \[get_pins \{([^}]*)\}\]")
+    texts = [path.read_text() for path in (old, new)]
+    pins = [sorted(set(reference.findall(text))) for text in texts]
+    lines = [sorted(reference.sub("", text).splitlines()) for text in texts]
+    if lines[0] == lines[1]:
+        if pins[0] == pins[1]:
+            return "equal but for the order of its lines"
+        return f"equal but for the reference pins ({', '.join(pins[0])} to {', '.join(pins[1])}) and line order"
+    return f"{len(set(lines[0]) ^ set(lines[1]))} lines differ beside the reference pins"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--release", required=True)
@@ -89,6 +153,13 @@ def main():
                     else:
                         counts = ", ".join(f"{k} {old_chains[k][1]}/{new_chains[k][1]}" for k in sorted(new_chains))
                         state = f"same chains and clocks, order changed (flops {counts})"
+            if state == "changed" and args.spin and name.endswith(".lib"):
+                try:
+                    state = f"changed: {table_moves(old, new)}"
+                except ValueError as error:
+                    failures.append(str(error))
+            if state == "changed" and args.spin and name.endswith(".sdc"):
+                state = f"changed: {constraint_moves(old, new)}"
             if name in kept and not state.startswith("equal"):
                 failures.append(f"{name}: changed, but {'a new spin' if args.spin else 'a metal-only change'} must keep it")
         lines.append(f"{name:40s} {state}")
