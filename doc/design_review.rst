@@ -478,3 +478,69 @@ serious findings were in the layout.
        in shift.
      - The clock gate assertions over the twelve runs at both periods;
        gate-level simulation from random starts.
+
+Release 2.2 plan
+================
+
+The flow of release 2.2 (long near-critical nets spaced at the detailed
+route, the router timed) was reviewed once against the requirements, the
+specification and the job's layouts, after the six layouts and while the
+release run ran; the findings from the release run's own checks are added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The route stage reads both modes' constraints to choose the spaced
+       nets, so the router routes every net by slack; the near-critical
+       paths then extract faster than the global-route estimate, and the
+       stream's valid reads 5.11% slow, over the 5% of RC correlation.
+     - serious
+     - None in this release: without timing the router put spaced nets on
+       M2 or left the core reset's chain as slow as before (attempts 5 and
+       6). Listed in ``tb/pending``, the README and the release notes.
+     - ``check-rc-correlation`` (fails), ``make rc-paths``.
+   * - The SRAM write lead at FF keeps 0.6 ps over its 37 ps floor, and
+       depends on the routes of the chains' last nets: the same tree and
+       global routes read 36.7 to 36.9 ps on three of the job's layouts.
+     - minor
+     - None; the release layout passes. A later spin that touches the
+       routes must judge it again (integration notes, release notes).
+     - ``check-clock-tree`` on the release layout.
+   * - The spacing rule holds only on M4 to M7; both routers took M2 and M3,
+       where it is single, for spaced nets when it suited them (attempts 2
+       and 5). On the release layout 384 um of the 34 spaced nets' 2,378 um
+       lie on M2 and M3, up to 44 of one net's 59 um.
+     - minor
+     - Kept: a rule on M2 to M7 with the untimed router left a chain net on
+       five layers (attempt 6).
+     - ``make rc-paths`` on the release layout.
+   * - The stage margin check's test set the placement margin to 0 ps, which
+       is no fault on a layout where every path gains slack after placement;
+       it failed on the release run.
+     - minor
+     - The test sets the margin under the worst loss that the check reads.
+     - ``test-stage-margins-check`` after the release run.
+   * - The layer table was fitted before release 2.0 and is 7 to 15% off on
+       M2, M6 and M7; a refit moves the tree, whose trunks are priced by the
+       clock layers' values.
+     - minor
+     - Kept as it is, stated in the specification (*Wire model*); a refit
+       needs the tree's clock layers held.
+     - Attempt 1's layout.
+   * - The fitting script kept the placement-scaled signal row of the
+       technology set-up, so a refit would have scaled it twice.
+     - minor
+     - It keeps the table's rows; its test sees the old behaviour fail.
+     - ``test-fit-layer-rc`` in CI.
+   * - The final DEF carries a non-default rule on 34 nets; the hand-off's
+       LEF and the chip's view are unchanged.
+     - note
+     - None needed: sign-off's DRC, LVS and extraction read it, and the
+       abstract compares equal to release 2.1's.
+     - Sign-off and ``make handoff-compare``.
+

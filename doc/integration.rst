@@ -305,9 +305,9 @@ Power
 =====
 
 The block is one supply domain at the kit's nominal voltage, fed over the
-M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
-103.98 mW at 1.1 GHz and 100.47 mW at 1.0 GHz (release 2.0: 147.04 and
-139.67 mW):
+M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off of
+release 2.2 reads 103.95 mW at 1.1 GHz and 100.44 mW at 1.0 GHz (release
+2.1: 103.98 and 100.47 mW; release 2.0: 147.04 and 139.67 mW):
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +317,8 @@ M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off reads
      - 1.0 GHz
    * - standard cells (registers, logic, clock tree with its 67 gates, SRAM
        clock chains, spare cells), of which leakage 0.09 mW
-     - 16.20 mW
-     - 14.74 mW
+     - 16.16 mW
+     - 14.71 mW
    * - SRAMs, from their Liberty with gated clocks, of which leakage 2.84 mW
      - 25.4 mW
      - 23.3 mW
@@ -341,11 +341,11 @@ idle block is lower than this workload's; it was not measured.
 Hold buffers
 ============
 
-The final netlist holds 232 hold buffers, all BUFx2: 28 on scan links, 9
-behind the stream and APB inputs, whose minimum input delay is 0, and 195
-on register paths in function, most of them into registers behind clock
-gates. None is on a crossing or a reset net. The run record of release 2.1
-gives them by cause.
+The final netlist of release 2.2 holds 234 hold buffers, all BUFx2: 27 on
+scan links, 8 behind the stream and APB inputs, whose minimum input delay is
+0, and 199 on register paths in function, most of them into registers behind
+clock gates (release 2.1: 232). None is on a crossing or a reset net. The run
+records of releases 2.1 and 2.2 give them by cause.
 
 Metal-only changes
 ==================
@@ -372,7 +372,7 @@ base layers. The chip integrator receives new GDS, netlist, SPEF, timing
 views and constraints, and the chain order where it changed. The LEF stays
 the same unless a pin moves, which a metal-only change never needs.
 
-A change on release 2.1 starts from its final layout as make rebuilds it
+A change on release 2.2 starts from its final layout as make rebuilds it
 and connects spare gates on M2 to M4. The scripts in ``eco/``
 serve every such change, which adds these files:
 
@@ -415,6 +415,13 @@ Open items
   is open.
 * The SRAM figures (timing, 87.8 mW at 1.1 GHz and 85.7 mW at 1.0 GHz,
   IR drop) rest on typical-only views.
+* The flow's wire estimate misses the specification's RC correlation on
+  release 2.2 by 0.11 points (the stream's valid into the ingest, 5.11% slow
+  at global route against extraction): the block's timing views and
+  sign-off rest on extraction, not on the estimate, so the miss touches no
+  view. From release 2.2 the final DEF holds a non-default rule
+  (``LONG_SPACED``, twice the spacing on M4 to M7) on 34 nets; the LEF and
+  GDS layers are as before.
 
 Software
 ========

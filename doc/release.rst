@@ -2,12 +2,14 @@
 Release notes
 =============
 
-Release 2.1 of ``prach_analyzer`` is commit 83178e0. It gates the clocks of
-the 22 SRAMs and is a drop-in for release 2.0 at both speed grades: the same
-outline (334.80 x 133.92 um), pins, pin order, pin layers, scan ports, SRAMs
-and cycle figures, with ``clk_core`` at 909 ps or 1,000 ps. One layout serves
-both grades and is signed off with each grade's configuration
-(``prach_analyzer_1100`` at 909 ps, ``prach_analyzer`` at 1,000 ps).
+Release 2.2 of ``prach_analyzer`` is commit bae68c3, a layout-only spin of
+release 2.1 (83178e0) and a drop-in for it at both speed grades: the same RTL
+(a212c17) and netlist but for two hold buffers and three input buffers sized
+again, the same outline (334.80 x 133.92 um), pins, pin order, pin layers,
+scan ports, SRAMs and cycle figures, with ``clk_core`` at 909 ps or
+1,000 ps. One layout serves both grades and is signed off with each grade's
+configuration (``prach_analyzer_1100`` at 909 ps, ``prach_analyzer`` at
+1,000 ps). Release 2.1 gated the clocks of the 22 SRAMs.
 
 Which release a chip takes
 ==========================
@@ -19,11 +21,20 @@ Which release a chip takes
      - a new chip
      - also signed off
    * - 1.1 GHz
-     - release 2.1
-     - release 2.0
+     - release 2.2
+     - releases 2.1 and 2.0
    * - 1.0 GHz
-     - release 2.1
-     - releases 2.0 and 1.5
+     - release 2.2
+     - releases 2.1, 2.0 and 1.5
+
+Releases 2.1 and 2.2 are alike at every port, register, pin and power
+figure; release 2.2 routes 34 long near-critical nets with twice the
+spacing and its router with timing, which leaves 5.4 ps more setup slack at
+909 ps and the paths to ``rec_valid`` 19 to 24 ps faster in the timing
+views. Both miss the specification's RC correlation (release 2.1 by 2.44
+points, release 2.2 by 0.11; *Changes since release 2.1*), a figure of the
+flow's estimate, not of the block. A chip that holds release 2.1 may keep
+it, since the abstract is the same.
 
 Releases 2.0 and 2.1 are alike at every port, register, pin and timing
 budget; release 2.1 takes about 43 mW less on the sustained workload at
@@ -40,7 +51,7 @@ and 145.5 ps. Such a chip is sound where its reset generator meets that
 100 ps budget; where it cannot, the port gates may fall up to 70 ps after the
 edge that the chip's own timing expects, so the top must take
 ``rec_valid`` and ``s_axis_tready`` as undefined in the first core cycle of a
-reset, or move to release 2.0 or 2.1, which change nothing at the pins.
+reset, or move to release 2.0, 2.1 or 2.2, which change nothing at the pins.
 
 What it is
 ==========
@@ -51,7 +62,8 @@ What it is
    * - item
      - commit or value
    * - RTL
-     - frozen again at a212c17 (specification, *RTL freeze*)
+     - frozen again at a212c17 (specification, *RTL freeze*); release 2.2
+       changes no RTL
    * - layout
      - ``make layout`` from the RTL, byte for byte at the pinned thread count
    * - modes signed off
@@ -81,15 +93,37 @@ Behaviour by release
      - 0x13 (revision 1)
      - holds at 0xFFFF until a core reset
 
-Releases 1.3 to 2.1 behave alike at every port and register; release
+Releases 1.3 to 2.2 behave alike at every port and register; release
 1.4 takes less power than 1.3, release 1.5 has release 1.4's RTL, and
 release 2.0 ends an APB access that a core reset cuts within four ``pclk``
 cycles of the reset at every phase of the two clocks (up to release 1.5 it
 could take two core cycles more). Software that reads ``CONFIG`` 7:4 as 0 must take a
 ``DROPPED`` read as a count modulo 65,536.
 
-Changes since release 2.0
+Changes since release 2.1
 =========================
+
+The run record `Release 2.2 <../runs/release_2_2.rst>`_ gives the causes
+and figures.
+
+* Layout only: long nets of near-critical paths (pins 50 um or more apart,
+  driver slack 150 ps or less on the global routes; 34 nets) route with
+  twice the spacing on M4 to M7, and the detailed router routes with the
+  constraints loaded. The tree and the global routes are release 2.1's.
+* Setup at SS: +71.5 ps at 909 ps and +162.5 ps at 1,000 ps (release 2.1:
+  +66.1 and +157.1); hold +6.1 ps at FF; power 103.95 / 100.44 mW; leakage
+  2.9272 mW; IR drop 1.85% / 1.75%.
+* RC correlation is still missed: the stream's valid into the ingest reads
+  5.11% slow at global route against extraction (limit 5%); release 2.1's
+  miss (the core reset to ``rec_valid``, -7.44%) is gone. Six layouts were
+  built to close it (run record).
+* The core reset reaches ``rec_valid`` with 92.4 ps to spare through the
+  clear arc (release 2.1: 67.7 ps) and ``s_axis_tready`` with 101.7 ps.
+* The SRAM write lead at FF is 37.6 ps against its 37 ps floor (release
+  2.1: 37.3 ps).
+
+Changes in release 2.1 since release 2.0
+========================================
 
 The run record `Release 2.1 <../runs/release_2_1.rst>`_ gives the causes
 and figures.
@@ -506,7 +540,7 @@ Known limits
 * Six mutants of the sign-off's draw survive the testbench
   (tb/README.rst); three are load conditions behind the clock gates, which
   only add loads while a gate is open.
-* No metal-only change has been run on releases 1.4 to 2.1; the ``eco/``
+* No metal-only change has been run on releases 1.4 to 2.2; the ``eco/``
   scripts were tried on release 1.3's outputs.
 * An APB access within four ``pclk`` cycles after ``core_rst_n`` rises may
   end with PSLVERR (interface specification, *APB*).

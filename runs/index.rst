@@ -310,3 +310,23 @@ reach the stage that gives the figure.
      - 0
      - 9,208 um2 of cells, 55.5% utilization, 232 hold buffers, 67 clock gates, 50 spare groups, leakage 2.9272 mW, power 103.98 mW (SRAM Liberty 25.39)
      - `Release 2.1 <release_2_1.rst>`_
+   * - release 2.2, layouts of the job (A1 to A6, A3 to A6 at the second seed)
+     - working trees from 0ac6702 to d7f3918
+     - full layout; sign-off's extraction of each routed layout, own RC correlation, stage margins and, but for A2 and the second seeds, clock tree and hold buffers
+     - +57.4 (A1) to +62.9 (A4), own timing on sign-off's extraction at 909 ps
+     - -
+     - -
+     - not read
+     - router 0 on every layout but A2, whose log was removed before it was read
+     - 231 to 631 hold buffers; RC correlation from -14.31% (A5) to +8.24% (A2), passed on A1 (its tree broke the FF write lead) and on A6 at seed 1
+     - `Release 2.2 <release_2_2.rst>`_
+   * - release 2.2
+     - bae68c3
+     - sign-off of both grades, SIGNOFF PASS with the lock item and --release, own checks passed but RC correlation (listed in tb/pending) and the stage margin check's test (mended after the run), hand-off of both grades read back
+     - +71.5 (909 ps), +162.5 (1,000 ps)
+     - 0
+     - +6.1 (FF)
+     - release 2.1's global routes, unchanged
+     - 0
+     - 9,208 um2 of cells, 55.5% utilization, 234 hold buffers, 34 spaced nets, leakage 2.9272 mW, power 103.95 mW (SRAM Liberty 25.38)
+     - `Release 2.2 <release_2_2.rst>`_

@@ -465,3 +465,307 @@ that passed did so with a tree that broke the SRAM write leads. Left open
 for a later spin: the refit with the tree's clock layers held at the values
 its settings were derived on, and buffering the core reset's long runs into
 shorter ones, which no attempt tried.
+
+Layouts of the job
+==================
+
+Every layout was built in a working tree of the commit named, with release
+2.1's netlist (52,468 cells) and placement (-40.4 ps at seed 2, -83.4 ps at
+seed 1). RC correlation and the stage margins are the own checks on sign-off's
+extraction of each routed layout (``signoff run ... --only parasitics`` on its
+final DEF, 909 ps configuration); the worst slack is the least of the 500
+paths on that extraction at SS, func, 909 ps (the stage margin table's
+sign-off column). Clock figures are ``make check-clock-tree`` at SS (skew,
+tree slew, SRAM leads over the registers' mean) and FF (write leads). Hold,
+power and leakage were judged by sign-off on the release layout only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 22 22 22
+
+   * - layout
+     - change
+     - RC correlation (worst, bias, over 3%)
+     - stage margins lost (ps), worst slack
+     - clock tree, hold buffers
+   * - release 2.1
+     - (83178e0, release run)
+     - -7.44%, 0.75%, 1
+     - 6.2 / 32.3 / 20.1 / 3.1; +66.1 (sign-off)
+     - skew 29.0, slew 60.2, leads 70.8-91.8 / 37.3; 232 (28 scan)
+   * - A1
+     - layer rows refitted (0ac6702)
+     - **+2.27%**, 0.72%, 0
+     - 12.9 / 29.9 / 12.8 / 2.5; +57.4
+     - skew 35.0, slew 79.2, leads 49.1-99.9 / **26.9** (fails); 631 (36)
+   * - A2
+     - A1 and spacing from the global route (99df666)
+     - +8.24%, 0.97%, 23
+     - 14.9 / 26.4 / 11.9 / 1.3; +57.8
+     - not checked (its build was removed before the check)
+   * - A3
+     - spacing after the global route, 30 um, router timed (30706d9)
+     - +5.18%, 1.48%, 43
+     - -17.2 / 23.9 / 1.4 / 0.3; +62.0
+     - skew 29.2, slew 59.5, leads 70.9-92.4 / **36.7** (fails); 238 (28)
+   * - A4
+     - as A3 from 50 um (b82ed29); the release's flow
+     - +5.11%, 1.48%, 44
+     - -17.3 / 24.5 / 1.3 / 0.9; +62.9
+     - skew 27.8, slew 59.6, leads 71.1-92.5 / 37.6; 234 (27)
+   * - A5
+     - as A4, router untimed (28c4638)
+     - -14.31%, 0.79%, 1
+     - 1.8 / 32.5 / 36.5 / 0.7; +58.1
+     - skew 29.0, slew 59.9, leads 70.4-91.4 / **36.8** (fails); 232 (28)
+   * - A6
+     - as A5, spacing on M2 to M7 (d7f3918)
+     - -6.83%, 0.83%, 1
+     - 4.3 / 32.5 / 18.2 / 0.3; +58.2
+     - skew 28.9, slew 60.0, leads 70.5-91.5 / **36.9** (fails); 231 (27)
+   * - A3 to A6, seed 1
+     - the same with the placer's seed 1
+     - A3 +5.0% (5 over 5%), A4 +5.4% (13), A5 -7.56%, A6 **+3.75%**, 0.78%
+     - A4 -1.8 / 20.2 / -3.0 / -1.6; A6 36.2 / 42.3 / 15.4 / -1.5
+     - not checked
+
+The tree and the global routes of A3 to A6 are release 2.1's, and so are
+their SRAM leads on the global routes; the write leads at FF on the routed
+layouts fall between 36.7 and 37.6 ps with the routes of the chains'
+last nets, against the 37 ps floor.
+
+Release run
+===========
+
+A clean checkout of bae68c3 with the locked files beside it and an empty
+``build``: ``make layout``, ``make signoff SIGNOFF_FLAGS=--record`` (both
+grades and every own check), ``make handoff``, ``make handoff-compare``
+against release 2.1's views, then ``--release`` with each configuration.
+The final DEF and GDS came out byte for byte those of layout A4, built from
+b82ed29 in another folder (bae68c3 changes only comments of the route
+stage): SHA-256 f5725c3a and 9f2c284e.
+
+Sign-off's summary lines of the ``--record`` runs::
+
+    SIGNOFF PASS prach_analyzer_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS prach_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and of the ``--release`` runs that followed the hand-off::
+
+    SIGNOFF PASS prach_analyzer_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prach_analyzer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The row that ``tb/pending`` adds for the RC correlation miss names an own
+check, so no item of the command stood open under it. The release commit
+carries release 2.1's wording of that row; its figures were brought up to
+date after the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz
+     - 1.0 GHz
+     - release 2.1 (1.1 / 1.0 GHz)
+   * - setup at SS, func / shift
+     - +71.5 / +146.6 ps
+     - +162.5 / +237.6 ps
+     - +66.1 / +121.9, +157.1 / +212.9 ps
+   * - hold at FF / SS
+     - +6.1 / +22.0 ps
+     - +6.1 / +22.0 ps
+     - +6.1 / +22.7 ps
+   * - power (``power_mw``)
+     - 103.95 mW
+     - 100.44 mW
+     - 103.98 / 100.47 mW
+   * - of it SRAM Liberty, not SRAM (power budget)
+     - 25.38 mW, 16.16 mW
+     - 23.33 mW, 14.71 mW
+     - 25.39 / 23.34 mW, 16.20 / 14.74 mW
+   * - leakage at TT
+     - 2.9272 mW
+     - 2.9272 mW
+     - 2.9272 mW
+   * - static IR drop
+     - 1.85%
+     - 1.75%
+     - 1.85 / 1.75%
+   * - clock skew (sign-off), port skew
+     - 25.0 ps, 14.1 ps
+     - 25.0 ps, 14.1 ps
+     - 25.1 ps, 14.9 ps
+   * - SLVT share, cells placed
+     - 1.7%, 59,159
+     - the same
+     - 1.7%, 59,157
+   * - coverage, mutants
+     - 99.8% lines, 99.5% branches; 29 of 30, 15 of 20
+     - the same
+     - the same
+
+Own checks as printed (excerpts)::
+
+    stage           model          paths  margin   worst    mean  over   slack
+    placement       placement        500    90.0   -17.3   -49.1     0   -40.4
+    clock tree      clock_tree       500    75.0    24.5   -21.1     0    30.1
+    global route    global_route     500    50.0     1.3   -11.5     0    59.6
+    detailed route  extracted        500    10.0     0.9    -4.1     0    62.9
+    stage margins: pass
+    paths            count    bias   worst over 5%   est ps   ext ps
+    same cells         475   1.48%   5.11%       1    704.7    695.1
+    cells changed       25   1.34%   2.50%       0    697.7    688.2
+    rc correlation: +5.1% 295.5 ps against 281.2 ps, s_axis_tvalid to u_ingest.beat_data_q[23]$_DFFE_PP_/D
+    rc correlation: FAIL 1 paths with the same cells differ by over 5%
+    func  SS     clk_core register   11374   248.0   275.8   264.5    27.8    51.2
+    func  SS     clk_core sram lead     22    71.1    92.5    82.1
+    func  SS     clk_core spare        200   248.7   265.8   256.8    17.1    51.2
+    func  SS     clk_core tree        1540                                    59.6  clkbuf_0__012570_/A
+    func  FF     clk_core sram write    22    37.6    62.3    53.7
+    clock tree: pass
+    hold buffers of build/pnr/final.v: 234
+    register to register (function)          199
+    scan links (shift)                        27
+    input ports to registers                   8
+    func core_rst_n to rec_valid: 92.4 ps
+    func core_rst_n to s_axis_tready: 101.7 ps
+    reset arcs: pass
+    slvt share: 988 of 59159 cell instances, 1.7% (LVT 58171, RVT 0, SRAM-Vt 0), limit 35%
+    floorplan_check: 750 spare cells in 50 groups (50 complete), 1.29% of 58359 logic cells, at least 1.0%
+    floorplan_check: farthest register from a complete spare group 21.8 um
+    scan shift: 8 chains, 11256 flops, pattern of 1852 bits, 3450 cycles at 100 MHz, test_mode and scan_en at 1
+    scan shift: pass
+    cell lists: PASS
+    power budget: SRAMs 25.382 mW, limit 45.600 mW
+    power budget: not SRAM 16.164 mW, limit 18.900 mW
+    power budget: SRAMs 23.334 mW, limit 41.600 mW
+    power budget: not SRAM 14.708 mW, limit 17.200 mW
+    clock gate runs: 12 of 12 passed
+    reset check: pass
+    FAIL: the stage margin check did not refuse a placement margin of 0 ps (exit 0)
+    own check failed: check-rc-correlation
+    own check failed: test-stage-margins-check
+
+Two own checks failed on the release run:
+
+* RC correlation, by 0.11 points: 1 of 475 paths over 5%, the stream's
+  valid into ``u_ingest.beat_data_q[23]`` (+5.11%; 44 paths over 3%, all
+  slow at global route). The core reset's path to ``rec_valid`` is out of
+  the sample: its slack on sign-off's extraction rose (+92.4 ps through the
+  clear arc against +67.7 ps) above the 500th path's. It stands in
+  ``tb/pending``.
+* The stage margin check's test: its bad input, a placement margin of 0 ps,
+  is no fault on this layout, where every path of the sample gains slack
+  from placement to sign-off (the worst loss is -17.3 ps), so the check
+  rightly passed it and the test failed. The check itself passed. The test
+  now sets the placement margin 1 ps under the worst loss that the check
+  reads (0 ps where a path loses slack); run after the release run on the
+  release build, it saw the check refuse a margin of -18.3 ps. The release
+  commit carries the old test.
+
+Every other own check passed, and each other check's test saw it fail on
+its bad input.
+
+Clock tree
+----------
+
+The tree stage's output is release 2.1's (its database compared equal),
+with its rounds settled in round 4. On the routed layout the registers'
+mean arrival at SS is 264.5 ps (248.0 to 275.8, 27.8 ps of skew) and the
+worst tree pin's slew is 59.6 ps. The SRAM gates lead the registers' mean
+by 71.1 to 92.5 ps at SS and their earliest write register by 37.6 to
+62.3 ps at FF; the least is lane 2's twiddle table, 0.6 ps over the 37 ps
+floor (release 2.1: 37.3 ps). That margin is the routing's: layouts A3, A5
+and A6, with the same tree and global routes, read 36.7 to 36.9 ps.
+
+Power and IR
+------------
+
+Power is release 2.1's within 0.04 mW at both grades (103.95 and 100.44 mW
+against 103.98 and 100.47), the SRAM Liberty figures 25.38 and 23.33 mW,
+and leakage 2.9272 mW, 7.8 uW under the 2.935 mW goal. The spacing added no
+cells; the two more hold buffers (234 against 232) and the three input
+buffers sized again (one more SLVT cell, 988 against 987) add no leakage
+that shows at this precision. Static IR drop is 1.85% at 1.1 GHz and 1.75% at
+1.0 GHz.
+
+Worst paths
+-----------
+
+Read after the release run by ``make path-reports`` and ``make
+gate-enable-paths`` (the project's timer on sign-off's parasitics, 909 ps).
+The worst setup path at SS in function mode runs from lane 2's peak
+tracker sum to its float converter's exponent, +68.0 ps (sign-off's own
+figure is +71.5 ps at 909 ps and +162.5 ps at 1,000 ps); the next are the
+butterflies' twiddle products (+71.1 ps) and the readout squares (+71.5 ps).
+In shift mode the worst is the core reset to ``rec_valid``, +144.6 ps. The
+core reset reaches ``rec_valid`` through the clear arc with 92.4 ps to
+spare (``check-reset-arcs``; ``s_axis_tready`` 101.7 ps). The worst hold
+path at FF runs from ``u_ingest.beat_index_q`` to the correlator's index
+(+6.1 ps). The worst SRAM gate enable runs from ``u_root_store.ce_q[3]`` to
+its gate, +476.9 ps; every gate's enable has between 476.9 and 547.6 ps.
+
+Hand-off
+--------
+
+``make handoff`` read every figure back within 1 ps of sign-off's in both
+modes at SS, TT and FF, for each grade (``handoff timing: pass``), and the
+abstract and GDS agree (222 ports, 224 LEF pins). ``make handoff-compare``
+against release 2.1's views, as the release run printed it::
+
+    prach_analyzer.lef                       equal
+    prach_analyzer.scan_chains.txt           equal
+    prach_analyzer.spare_cells.txt           equal
+    prach_analyzer.gds, .v, .spef, .lib, .sdc  changed
+
+The abstract is equal to release 2.1's, pin order included, and so are the
+scan chains and the spare list. The comparison now names what changed in
+the timing and constraint views; run after the release run on the same two
+folders (both grades' views alike), it gave at 1.1 GHz::
+
+    prach_analyzer_func_SS.lib  same 845 tables, 32 moved by over 7 ps, largest: rec_valid from core_rst_n
+                                combinational -23.6; rec_valid from clk_core rising_edge -23.5
+    prach_analyzer_func_FF.lib  same 845 tables, 19 moved by over 7 ps, largest: rec_valid -19.0
+    prach_analyzer_shift_SS.lib same 885 tables, 39 moved by over 7 ps, largest: rec_valid -23.7,
+                                s_axis_tlast setup -23.5
+    prach_analyzer_*.sdc        equal but for the reference pins and line order
+
+The timing views have the same tables. The paths to ``rec_valid`` are
+faster by 19 to 24 ps (the core reset's chain, spaced and routed with
+timing); the other moves over 7 ps are setup and hold at stream inputs
+(``s_axis_tlast`` -23.5 ps, ``s_axis_tuser[4]`` -21.2 / +18.8 ps) and at
+``apb_pwdata[22]`` (+19.5 ps setup on its 10 ns period). The constraint
+views differ only in the registers that stand for the tree's mean arrival
+in the port budgets, which the writer picks again on each layout. The
+netlist differs from release 2.1's by two hold buffers (hold8919 and
+hold8920) and three input buffers sized again after routing (input8338 and
+input8391 from BUFx2 to BUFx3, the second in SLVT, and input8399 from BUFx3
+to BUFx2).
+
+What failed on the way and what was not checked
+-----------------------------------------------
+
+* Six attempts at RC correlation (*Attempts*); none gave a layout that
+  meets every target with RC correlation within 5%. Attempt 1 passed it but
+  broke the SRAM write leads. The plans of attempts 1 and 3 were wrong about
+  what their change would do, and attempt 4's plan read attempt 3's result
+  wrongly; both are stated beside the results.
+* The stage margin check's test failed on the release run (above); the
+  test was mended after it.
+* Layout A2's build was removed before its clock tree was checked; the
+  second-seed layouts were judged on RC correlation and stage margins only.
+* Hold, power, leakage and IR were judged by sign-off on the release layout
+  only; the attempts' figures for them are not known.
+* The seed was not chosen for RC correlation (attempt 6 passed at seed 1
+  and missed at seed 2).
+* The SRAM write lead at FF keeps 0.6 ps over its floor; on three of the
+  job's layouts the same tree missed it by 0.1 to 0.3 ps.
+* Release 2.1's open items stand: the review of the plan came after the RTL
+  change of release 2.1, a stuck SRAM gate escapes scan, the SRAM figures
+  are typical-only estimates and the power counts the SRAMs twice, and the
+  mutant survivors of release 2.1 stand.
+
+.. image:: release_2_2_layout.png
+
+*Routed block of release 2.2 (the release run's build, drawn by
+``flow/picture.tcl``).*
