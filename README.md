@@ -124,7 +124,7 @@ Open and noticed:
 
 ## Use
 
-The test command, which CI runs (11.4 minutes on a clean clone of 2c1a439
+The test command, which CI runs (13.1 minutes on a clean clone of ed38073
 with an empty HOME, by `.ci/run`):
 
     make ci
