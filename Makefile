@@ -68,7 +68,8 @@ test-slvt-check:
 
 # landing checks: the RTL's bench, then the flow through placement and scan stitching, the stitched
 # netlist against the RTL, the early sign-off and the own checks that need no routing
-ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-rc-paths test-power-budget-check bench \
+ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-rc-paths test-rc-correlation-sample \
+    test-power-budget-check bench \
     bench-1000 check-clock-gates test-clock-gate-checks sram-duty test-sram-duty-check
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check
@@ -79,7 +80,7 @@ ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer
 OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-shift check-clock-tree check-reset-arcs \
               test-reset-arcs-check check-rc-correlation \
               check-stage-margins stage-loss hold-paths check-cell-lists test-floorplan-check test-slvt-check test-scan-shift-check test-clock-tree-check \
-              test-rc-correlation-check test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
+              test-rc-correlation-check test-rc-correlation-sample test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
               test-hold-paths-check test-hold-compare-check test-stage-loss-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget power-budget-1000 \
               test-power-budget-check check-clock-gates test-clock-gate-checks test-gate-picture test-handoff-compare \
               sram-duty test-sram-duty-check

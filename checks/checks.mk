@@ -8,6 +8,7 @@ PARASITICS_DIR = $(CHECKS_DIR)/parasitics/$(ROUTED_STAGE)
 CHECK_TOOLS = --layout "$(LAYOUT)" --tech-dir $(TECH_DIR) --sdc-dir constraints
 
 .PHONY: parasitics check-clock-tree test-clock-tree-check check-rc-correlation test-rc-correlation-check \
+        test-rc-correlation-sample \
         check-stage-margins stage-loss test-stage-loss-check test-stage-margins-check fit-layer-rc test-fit-layer-rc worst-paths \
         path-reports gate-enable-paths test-gate-enable-paths rc-paths test-rc-paths
 
@@ -45,6 +46,10 @@ check-rc-correlation: $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb
 test-rc-correlation-check: $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb
 	LAYOUT="$(LAYOUT)" sh tests/rc_correlation_wrong_capacitance.sh $(WORST_PATHS) $(PNR_DIR)/7_global_route.odb \
 	  $(TECH_DIR)
+
+# a sample of paths without a layout, in which one path whose cells changed is 8% off
+test-rc-correlation-sample:
+	sh tests/rc_correlation_changed_cells.sh
 
 # For the record, after check-rc-correlation, whose work it reads: the sample's share of wire delay and, for paths
 # whose global-route delay is off extraction by over 3%, each long net's estimated against extracted capacitance
