@@ -77,7 +77,6 @@ module axis_ingest #(
   logic [3:0]                  hold_q;
   logic [NUM_LANES-1:0][12:0]  lane_wait_q;
   logic [10:0]                 effective_length_q;
-  logic                        effective_one_q;
   logic                        effective_two_q;
 
   logic                        beat_valid_q;
@@ -142,7 +141,7 @@ module axis_ingest #(
   assign accept = s_axis_tvalid & tready_q;
   assign first_accept = accept & !in_occasion_q;
   assign beat_good = in_occasion_q ? !ignore_q : (format != 2'd3);
-  assign beat_is_end = in_occasion_q ? end_q : (format == 2'd2) & effective_one_q;
+  assign beat_is_end = in_occasion_q & end_q;
   assign launch = accept & beat_good & beat_is_end & s_axis_tlast;
   assign drop = accept & (beat_good ? (beat_is_end ^ s_axis_tlast) : !in_occasion_q);
 
@@ -168,7 +167,7 @@ module axis_ingest #(
   // ready for the next edge
   always_comb begin
     if (!in_occasion_next) begin
-      tready_next = stream_en & ((effective_length_next != 11'd1) | lane_ready[turn_next]);
+      tready_next = stream_en;
     end else if (!ignore_next & end_next) begin
       tready_next = lane_ready[turn_next];
     end else begin
@@ -191,7 +190,6 @@ module axis_ingest #(
       dropped_q <= 16'd0;
       hold_q <= 4'd0;
       effective_length_q <= 11'd1024;
-      effective_one_q <= 1'b0;
       effective_two_q <= 1'b0;
       beat_valid_q <= 1'b0;
       beat_launch_q <= 1'b0;
@@ -203,7 +201,6 @@ module axis_ingest #(
       turn_q <= turn_next;
 
       effective_length_q <= effective_length_next;
-      effective_one_q <= (effective_length_next == 11'd1);
       effective_two_q <= (effective_length_next == 11'd2);
 
       // the first beat takes a swap that was pending before its edge

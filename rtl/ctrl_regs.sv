@@ -118,6 +118,7 @@ module ctrl_regs #(
 
   // status
   logic                        in_flight_q;
+  logic                        in_flight;
   logic [NUM_LANES-1:0]        lane_busy_q;
   logic [NUM_LANES-1:0][5:0]   profile_seq_q;
   logic [NUM_LANES-1:0]        profile_valid_q;
@@ -176,14 +177,14 @@ module ctrl_regs #(
   assign wdata_win_length = access_wdata[26:16];
 
   assign value_error = (hit_low & (word[2:0] == 3'd6) & ((wdata_win_count == 7'd0) | (wdata_win_count > 7'd64)))
-                     | (hit_bank & (word[1:0] == 2'd0) & ((wdata_srs_length == 11'd0) | (wdata_srs_length > 11'd1024)))
+                     | (hit_bank & (word[1:0] == 2'd0) & ((wdata_srs_length < 11'd2) | (wdata_srs_length > 11'd1024)))
                      | (hit_win & ((wdata_win_length < 11'd4) | (wdata_win_length > 11'd1024)));
 
   always_comb begin
     status = 32'd0;
     status[0] = active_bank;
     status[1] = swap_pending;
-    status[2] = in_flight_q;
+    status[2] = in_flight;
     status[13:8] = first_seq;
     status[21:16] = next_seq;
     status[24 +: NUM_LANES] = lane_busy_q;
@@ -216,11 +217,15 @@ module ctrl_regs #(
     end
   end
 
-  // rules that depend on state at the check
+  // An occasion is in flight from the edge of its first beat, the edge at which next_seq counts it, so the
+  // ingest's own busy flag is taken ahead of the registered flag.
+  assign in_flight = ingest_busy | in_flight_q;
+
+  // Every root access is refused while a swap is pending. The first beat that takes the swap reads root 0 of
+  // the new bank in its own cycle, and a loader read of that macro in the same cycle would get its word.
   assign check_error = decode_error_q
-                     | ((bank_write_q | (root_q & access_write)) & ((target_bank_q == active_bank) | swap_pending))
-                     | (root_q & !access_write & (target_bank_q == active_bank))
-                     | ((win_write_q | win_count_write_q | twiddle_q) & in_flight_q);
+                     | ((bank_write_q | root_q) & ((target_bank_q == active_bank) | swap_pending))
+                     | ((win_write_q | win_count_write_q | twiddle_q) & in_flight);
 
   // access sequence
   always_ff @(posedge clk) begin

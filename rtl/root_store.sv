@@ -101,7 +101,8 @@ module root_store (
     assign loader_read_hit = load_request & ({load_bank, load_index[9]} == 2'(m));
     assign loader_write_hit = phase_q[2] & write_q & ({bank_q, index_q[9]} == 2'(m));
 
-    // The loader only reaches the inactive bank, so the correlator never has to wait for it.
+    // The control registers refuse every root access while a swap is pending, so the loader only reaches a
+    // bank that no beat reads and the correlator never has to wait for it.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ce_q[m] <= 1'b0;
