@@ -9,6 +9,9 @@ RESET_CHECK_DIR ?= $(BUILD)/checks
 # the bench with the clock gate assertions bound in, one run per command
 BENCH_SIMULATOR = $(SIMULATOR) --top prach_analyzer_tb
 
+# directed tests of the root, STATUS and SRS_LEN rules
+DIRECTED_SIMULATOR = $(SIMULATOR) --top prach_directed_tb
+
 .PHONY: reset-check test-reset-check
 
 # no control output unknown after reset, from an unknown start
