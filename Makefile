@@ -36,6 +36,16 @@ bench:
 bench-1000:
 	$(SIGNOFF) run $(CONFIG_1000) --only lock,design,bench -j 6 --out $(BUILD)/signoff/bench_1000
 
+# Directed tests beside the locked bench at both grades' periods, and each of them on a copy of the RTL with its
+# fault put back
+.PHONY: directed test-directed-check
+
+directed:
+	$(PYTHON) checks/directed_runs --simulator "$(DIRECTED_SIMULATOR)" --work $(BUILD)/checks/directed
+
+test-directed-check:
+	SIMULATOR="$(DIRECTED_SIMULATOR)" sh tests/directed_faults.sh
+
 # Every bench run again under the simulator, with the clock gate assertions bound into the RTL. They stay
 # out of design.json because sign-off's design check refuses a bench that binds into the design.
 check-clock-gates:
@@ -70,7 +80,7 @@ test-slvt-check:
 # netlist against the RTL, the early sign-off and the own checks that need no routing
 ci: cases model-test reset-check test-reset-check test-slvt-check test-fit-layer-rc test-rc-paths test-rc-correlation-sample \
     test-power-budget-check bench \
-    bench-1000 check-clock-gates test-clock-gate-checks sram-duty test-sram-duty-check
+    bench-1000 directed test-directed-check check-clock-gates test-clock-gate-checks sram-duty test-sram-duty-check
 	$(MAKE) stitch place-summary check-floorplan test-floorplan-check check-slvt
 	$(MAKE) SCAN_STAGE=5_stitch check-scan-shift test-scan-shift-check
 	$(MAKE) equivalence
@@ -83,7 +93,7 @@ OWN_CHECKS := check-floorplan check-floorplan-final check-slvt-final check-scan-
               test-rc-correlation-check test-rc-correlation-sample test-stage-margins-check test-cell-lists-check test-hold-buffers-check \
               test-hold-paths-check test-hold-compare-check test-stage-loss-check test-fit-layer-rc reset-check test-reset-check check-hold-buffers power-budget power-budget-1000 \
               test-power-budget-check check-clock-gates test-clock-gate-checks test-gate-picture test-handoff-compare \
-              sram-duty test-sram-duty-check
+              sram-duty test-sram-duty-check directed test-directed-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; each grade's run keeps its own folder
 signoff: layout
