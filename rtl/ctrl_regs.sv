@@ -117,7 +117,6 @@ module ctrl_regs #(
   logic [31:0]                 mem_wdata_q;
 
   // status
-  logic                        in_flight_q;
   logic                        in_flight;
   logic [NUM_LANES-1:0]        lane_busy_q;
   logic [NUM_LANES-1:0][5:0]   profile_seq_q;
@@ -217,9 +216,10 @@ module ctrl_regs #(
     end
   end
 
-  // An occasion is in flight from the edge of its first beat, the edge at which next_seq counts it, so the
-  // ingest's own busy flag is taken ahead of the registered flag.
-  assign in_flight = ingest_busy | in_flight_q;
+  // An occasion is in flight from the edge of its first beat, the edge at which next_seq counts it, to its drop
+  // or its lane's end of flight, so bit 2 takes the ingest's busy flag at that edge and the lanes' bits of the
+  // same STATUS value. The lane flags rise within the ingest's hold after beat L - 1, leaving no gap.
+  assign in_flight = ingest_busy | (|lane_busy_q);
 
   // Every root access is refused while a swap is pending. The first beat that takes the swap reads root 0 of
   // the new bank in its own cycle, and a loader read of that macro in the same cycle would get its word.
@@ -354,10 +354,8 @@ module ctrl_regs #(
   // status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_flight_q <= 1'b0;
       lane_busy_q <= '0;
     end else begin
-      in_flight_q <= ingest_busy | (|lane_busy);
       lane_busy_q <= lane_busy;
     end
   end
