@@ -430,6 +430,8 @@ After a core reset software writes the twiddle table (once after power-up),
 the window table and ``WIN_COUNT``, the inactive bank's roots, ``SRS_LEN``
 and thresholds, then writes ``SWAP`` and sets ``CTRL.stream_en``. Roots for
 the next occasion can be loaded into the inactive bank at any time when no
-swap is pending. To change the window or twiddle table, software clears
+swap is pending. Every ``ROOT`` access fails while a swap is pending, and only
+a first beat or a core reset ends the swap, so software reads the roots back
+before it writes ``SWAP``. To change the window or twiddle table, software clears
 ``stream_en``, waits for ``STATUS`` bit 2 to fall, writes, and sets
 ``stream_en`` again.

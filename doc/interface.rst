@@ -186,11 +186,16 @@ occasion (reserved format, ``tlast`` early, or no ``tlast`` on beat ``L - 1``)
 is accepted to its ``tlast`` and dropped: it sends no record, and ``DROPPED``
 counts it. From revision 1 (``CONFIG`` 7:4) the count holds at 0xFFFF, so
 that a read of 0xFFFF tells software that 65,535 or more occasions were
-dropped since the core reset. Releases 1.3 and later are revision 1 and
-behave alike at every port and register. On revision 0 (releases 1.0 to 1.2)
+dropped since the core reset. Releases 1.3 and later are revision 1, and
+releases 1.3 to 2.2 behave alike at every port and register. Release 2.3
+refuses a ``ROOT`` read while a swap is pending and a write of 1 to
+``SRS_LEN``, and sets ``STATUS`` bit 2 from the first beat's edge (*Release
+notes*, *Changes since release 2.2*). On revision 0 (releases 1.0 to 1.2)
 the count wraps to 0, and 65,536 drops between two reads look like none. Only a
 core reset clears it. A late occasion is dropped as soon as beat ``L - 1`` arrives
-without ``tlast``, and its further beats are accepted and ignored.
+without ``tlast``, and its further beats are accepted and ignored. An occasion of
+the reserved format is dropped at its first beat, and its further beats are
+accepted and ignored.
 
 Each occasion, good or dropped, takes the next sequence number at its first
 beat (``STATUS.next_seq``, 6 bits, wrapping). At its first beat it also takes
@@ -201,18 +206,16 @@ them.
 ``s_axis_tready`` is low:
 
 * while ``core_rst_n`` is low, and until the core has left reset;
-* on a first beat, while ``CTRL.stream_en`` is 0 or while the work set that it
-  will fill is still in use by an earlier occasion;
+* on a first beat, while ``CTRL.stream_en`` is 0 (the work set that it will
+  fill is always free by then, because the lane's previous beat ``L - 1``
+  waited for the lane to be idle);
 * on beat ``L - 1`` of formats 0 to 2, until its lane is idle and the cycle is
   in the lane's slot (up to 6,321 cycles after the lane's previous beat
   ``L - 1``).
 
-When the active bank's ``SRS_LEN`` is 1, a first beat can also be beat
-``L - 1``, so while it is 1 every first beat waits as beat ``L - 1`` does,
-whatever its format.
-
-A source that keeps ``s_axis_tvalid`` high sees one occasion taken every
-2,107 cycles or fewer, and about one beat a cycle within an occasion.
+A source that keeps ``s_axis_tvalid`` high sees three occasions taken every
+6,321 cycles or fewer (2,107 on average, in bunches of one a lane), and about
+one beat a cycle within an occasion.
 
 Records
 =======
@@ -247,7 +250,9 @@ backpressure.
    * - 0
      - last record of the occasion (window ``WIN_COUNT - 1``)
 
-The powers, floats and the tracking rule are defined in the specification
+Peak power and window power are the record floats of the true powers, the
+peak ``P`` and the window's sum of ``P``, each shifted left by ``2E``. The
+powers, floats and the tracking rule are defined in the specification
 (sections *Number formats*, *Readout, power and profile* and *Peak tracker*).
 
 Latency and order: the last record of every good occasion arrives exactly
@@ -265,12 +270,13 @@ APB4, 32 bits, on ``pclk``. Every access is carried into ``clk_core`` and
 answered from there, so ``apb_pready`` stays low for several ``pclk`` cycles.
 Addresses are byte addresses, and bits 1:0 are ignored. A write needs
 ``apb_pstrb`` = 0xF; any other strobe ends with PSLVERR and changes nothing.
-``apb_pprot`` is ignored. An access ends with PSLVERR, changes nothing and
+``apb_pprot`` is ignored. Outside resets, ``apb_pready`` rises within eight
+``pclk`` cycles of the setup edge. An access ends with PSLVERR, changes nothing and
 reads 0 when:
 
 * the address is not in the map, or a write goes to a read-only register;
 * the rule of the register refuses it (below);
-* ``core_rst_n`` is low, or goes low before the access is answered, or rose
+* ``core_rst_n`` is low, or goes low before the core has answered the access, or rose
   less than four ``pclk`` cycles before the access began (the APB half sees
   the core leave reset through a two-flop synchronizer, so an access in that
   window may still end with PSLVERR; a later one is served).
@@ -305,10 +311,12 @@ Register map
    * - 0x000C
      - ``STATUS``
      - RO
-     -
+     - 0
      - 0 active bank; 1 swap pending; 2 in flight; 13:8 ``first_seq``, the
        sequence number of the first occasion on the active bank; 21:16
-       ``next_seq``; 26:24 lane busy, a bit a lane
+       ``next_seq``; 26:24 lane busy, a bit a lane: 1 while the lane's
+       transform or readout runs, from its beat ``L - 1`` to the end of that
+       occasion's flight (free within 16 cycles after each)
    * - 0x0010
      - ``SWAP``
      - WO
@@ -334,7 +342,7 @@ Register map
      - ``SRS_LEN[b]``
      - RW, bank rule
      - 1,024
-     - 10:0 SRS length of bank ``b``, 1 to 1,024
+     - 10:0 SRS length of bank ``b``, 2 to 1,024
    * - 0x0044 + 16b
      - ``THR_839[b]``
      - RW, bank rule
@@ -379,7 +387,7 @@ Register map
 
 Reserved bits read as 0 and are ignored on writes. Reading a write-only
 register returns 0 without error. Value checks: ``WIN_COUNT`` outside 1 to 64,
-a window length outside 4 to 1,024 and ``SRS_LEN`` outside 1 to 1,024 end with
+a window length outside 4 to 1,024 and ``SRS_LEN`` outside 2 to 1,024 end with
 PSLVERR.
 
 Rules
@@ -388,9 +396,10 @@ Rules
 Bank rule and root rule. Bank 0 is active after core reset. A write to any
 ``ROOT``, ``SRS_LEN`` or ``THR`` location of the active bank fails, and so does
 every such write, to either bank, while a swap is pending. A read of the
-active bank's ``ROOT`` fails; its ``SRS_LEN`` and ``THR`` can always be read.
-Writes to the inactive bank are accepted at any other time, including while
-occasions are in flight.
+active bank's ``ROOT`` fails, and so does a read of either bank's ``ROOT``
+while a swap is pending. ``SRS_LEN`` and ``THR`` can always be read. Writes
+and root reads of the inactive bank are accepted at any other time, including
+while occasions are in flight.
 
 Swap. A write of ``SWAP`` names the bank that software wants active. If that
 bank is already active, or a swap to it is already pending, the write changes
@@ -408,7 +417,11 @@ for bit 2 to fall, writes, and sets ``stream_en`` again.
 Profile. A lane writes its profile store during every readout, unless its
 ``CTRL.profile_hold`` bit was set when that readout began. ``PROFILE_INFO``
 shows whether a profile pass is running (writing) and the sequence number of
-the last completed pass. Reads are accepted at any time.
+the last completed pass. ``PROFILE_INFO.writing`` rises, and the pass samples
+``profile_hold``, within 16 cycles before the readout's first read
+(``t + 5,296``). Writing falls, and the sequence number and valid bit take the
+new pass, between the readout's last read (``t + 6,319``) and the end of its
+flight (``t + 6,335``). Reads are accepted at any time.
 
 Where requests meet
 -------------------
@@ -428,22 +441,30 @@ Where requests meet
      - order free: the beat is either refused or taken
    * - a ``SWAP`` write in the cycle of a first beat
      - the beat takes only a swap that was pending before that cycle
+   * - a ``ROOT`` access, or an ``SRS_LEN`` or ``THR`` write, that meets the
+       first beat that takes a swap
+     - one to the bank that the beat makes active fails; one to the other
+       bank either fails, or is done (a read returns the word asked for)
+   * - a ``STATUS`` read in the cycle of a first beat
+     - bit 2 and ``next_seq`` either both count the occasion or neither does
    * - a write to the inactive bank while occasions of the active bank are in
-       flight
+       flight and no swap is pending
      - accepted; those occasions keep the length and threshold taken at their
        first beats
    * - ``core_rst_n`` low during an APB access
      - the access ends with PSLVERR within four ``pclk`` cycles of the fall
        (five if the fall comes within the bridge's sampling window of a
        ``pclk`` edge, bounded by one core cycle and about 0.1 ns on the
-       release layout); a root or twiddle write in it may
-       or may not have been done
+       release layout), or, where the core had already answered it, may end
+       normally with that answer; a root or twiddle write in it may or may
+       not have been done
    * - ``presetn`` low during an access
      - ``apb_pready`` and ``apb_pslverr`` go low at once; the core completes
-       any access already handed to it, and a repeat of that access has the
-       same result
+       any access already handed to it before the bridge can take another,
+       and a repeat of that access has the same result
    * - an access in the first ``pclk`` cycle after ``presetn`` rises
-     - held (``apb_pready`` low) until the bridge has left reset, then served
+     - held (``apb_pready`` low) until the bridge has left reset, then taken
+       as an access that begins at that moment
 
 Resets
 ======

@@ -259,8 +259,10 @@ Each lane has two work sets and alternates between them. A lane's fill set
 takes the next occasion while its engine transforms the previous one.
 
 A work set is released when the readout of its occasion has issued its last
-read. The ingest holds an occasion's first beat (``s_axis_tready`` low) until
-the set that it will fill is released and the stream is enabled. It holds beat
+read. The ingest holds an occasion's first beat (``s_axis_tready`` low) only
+while the stream is disabled: the set that it will fill is always released by
+then, because the lane's previous beat ``L - 1`` waited for the lane to be
+idle. It holds beat
 ``L - 1`` until that lane's engine and readout are idle and the cycle's slot is
 the lane's own (below). From the accepted beat ``L - 1``, everything runs on a
 fixed schedule with no backpressure.
@@ -636,7 +638,8 @@ the four flops of its own ``reset_sync``, the two-flop synchronizer through
 which the other domain sees it, and the four-phase handshake that it must
 clear (a core reset ends a pending APB access with PSLVERR within four
 ``pclk`` cycles, or five where it falls within the APB synchronizer's
-sampling window of a ``pclk`` edge). ``core_rst_n`` alone resets the core and leaves the APB half
+sampling window of a ``pclk`` edge, unless the core had already answered
+the access, which may then end normally with that answer). ``core_rst_n`` alone resets the core and leaves the APB half
 running. ``presetn`` alone resets the APB half, and the core completes any
 access already handed to it.
 
@@ -1164,7 +1167,8 @@ A work set's cycles split by the state of its set, so a set's four states add
 up to its macros' cycles. The figures hold the clock pin's 2.69 pJ an
 access and the 0.129 mW of leakage a macro; the other pins' few hundredths of
 a pJ a toggle come on top. The correlator reads one macro of its bank a
-beat, and the loader only reaches the idle bank, so the root store, which
+beat, and the loader only reaches the idle bank (every root access is
+refused while a swap is pending), so the root store, which
 ran free at 12.4 mW, takes about 1 mW. The transforms keep their work sets
 busy, so they save little. The kit's SRAM model charges the clock's energy
 whether ``ce_in`` is high or not; a real SRAM spends far less on an idle
