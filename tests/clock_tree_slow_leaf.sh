@@ -1,5 +1,6 @@
 #!/bin/sh
-# The clock tree check must fail when one leaf net of clk_core has ten times its extracted resistance.
+# The clock tree check must fail when one leaf net of clk_core has ten times its extracted resistance. The leaf
+# is the free tree's leaf net with the most resistance at SS, so that the fault is one on any layout.
 # Usage: LAYOUT="..." tests/clock_tree_slow_leaf.sh DATABASE SPEF_DIR
 set -u
 database=$1
@@ -14,14 +15,46 @@ done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# resistors of the first leaf net scaled in each corner's copy
+# the free tree's leaf net with the most resistance
+net=$(python3 - "$spef_dir/SS.spef" <<'EOF'
+import re
+import sys
+
+names, totals = {}, {}
+net = None
+section = False
+for line in open(sys.argv[1]):
+    match = re.match(r"(\*\d+)\s+(\S+)$", line.strip())
+    if match and not line.startswith("*D_NET"):
+        names[match.group(1)] = match.group(2)
+    if line.startswith("*D_NET"):
+        name = names.get(line.split()[1], line.split()[1])
+        net = name if re.fullmatch(r"clknet_leaf_\d+_clk_core", name) else None
+        section = False
+        if net:
+            totals[net] = 0.0
+    elif line.startswith("*END"):
+        net = None
+    elif net and line.startswith("*"):
+        section = line.startswith("*RES")
+    elif net and section and line.strip():
+        totals[net] += float(line.split()[-1])
+if not totals:
+    sys.exit("no leaf net of clk_core's free tree")
+print(max(totals, key=totals.get))
+EOF
+) || { echo "FAIL: no leaf net found in $spef_dir/SS.spef"; exit 1; }
+echo "slow leaf: $net"
+
+# its resistors scaled in each corner's copy
 for corner in SS TT FF; do
-    python3 - "$spef_dir/$corner.spef" "$work/$corner.spef" <<'EOF' || exit 1
+    NET=$net python3 - "$spef_dir/$corner.spef" "$work/$corner.spef" <<'EOF' || exit 1
+import os
 import re
 import sys
 
 source, out = sys.argv[1:]
-net = "clknet_leaf_0_clk_core"
+net = os.environ["NET"]
 index = None
 inside = section = False
 scaled = 0
