@@ -330,3 +330,23 @@ reach the stage that gives the figure.
      - 0
      - 9,208 um2 of cells, 55.5% utilization, 234 hold buffers, 34 spaced nets, leakage 2.9272 mW, power 103.95 mW (SRAM Liberty 25.38)
      - `Release 2.2 <release_2_2.rst>`_
+   * - release 2.3, layouts of the job (L1; the release layout at the second seed)
+     - working tree of a04afd1; f9484d6 with the placer's seed 1
+     - L1 full layout, not signed off; the seed 1 layout to sign-off's extraction, own stage margins and RC correlation
+     - +59.7 (L1, global route); +58.9 (seed 1, own timing on sign-off's extraction at 909 ps)
+     - -
+     - -
+     - not read
+     - 0 (router)
+     - L1: the first mended RTL, whose registered in-flight flag the review took out; seed 1: stage margins -13.0 / 14.5 / -1.1 / -1.7 ps, RC correlation +2.93% (bias 1.18%), 41 spaced nets
+     - `Release 2.3 <release_2_3.rst>`_
+   * - release 2.3
+     - f9484d6 (RTL b761e4b)
+     - sign-off of both grades, SIGNOFF PASS with the lock item and --release, own checks passed but the clock tree check's test (mended after the run), hand-off of both grades read back
+     - +68.0 (909 ps), +159.0 (1,000 ps)
+     - 0
+     - +6.0 (FF)
+     - 22 tracks on 22 edges after the global route's iterations (release 2.2: 15)
+     - 0
+     - 9,235 um2 of cells, 55.6% utilization, 348 hold buffers, 55 spaced nets, 48 spare groups, leakage 2.9328 mW, power 104.07 mW (SRAM Liberty 25.40), RC correlation +4.71%
+     - `Release 2.3 <release_2_3.rst>`_
