@@ -544,3 +544,79 @@ release run ran; the findings from the release run's own checks are added.
        abstract compares equal to release 2.1's.
      - Sign-off and ``make handoff-compare``.
 
+
+Release 2.3 plan
+================
+
+The three RTL mends of release 2.3 (``ROOT`` reads refused while a swap is
+pending, ``STATUS`` bit 2 from the first beat's edge, ``SRS_LEN`` from 2)
+were reviewed on the first mended RTL (a04afd1) against the requirements
+and the interface specification, before the release layout. The reviewer
+worked the cases cycle by cycle and ran them on a scratch copy, on the
+mended RTL and on release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The locked bench passes all twelve runs on release 2.2's RTL, which
+       has all three faults: it never reads a root while a swap is pending,
+       never writes an ``SRS_LEN`` of 1 and reads no ``STATUS`` at a first
+       beat's edge.
+     - serious
+     - Directed tests beside the locked bench, from the interface
+       specification, each failing on release 2.2's RTL.
+     - ``make directed`` and ``make test-directed-check`` in CI.
+   * - ``STATUS`` bit 2 and the table rule stayed in flight one edge past a
+       drop (the registered flag lagged the ingest at both ends).
+     - minor
+     - Bit 2 takes the ingest's busy flag and the lanes' busy bits of the
+       same ``STATUS`` value; the registered flag goes (b761e4b).
+     - Reviewer's sweep of a ``WIN`` write across the drop edge; no test in
+       the project.
+   * - The interface said that releases 1.3 and later behave alike at every
+       port and register, and ``CONFIG`` still reads revision 1.
+     - minor
+     - The interface and release notes name release 2.3's three changes.
+       The revision stays 1, since the locked bench expects ``CONFIG`` =
+       0x13.
+     - Release notes, *Behaviour by release*.
+   * - The interface and specification said that a first beat waits while
+       its work set is in use; that wait can never happen, since the lane's
+       previous beat ``L - 1`` waited for the lane to be idle.
+     - minor
+     - Both documents say so.
+     - The locked bench's ``review`` run.
+   * - "One occasion every 2,107 cycles or fewer" holds only on average:
+       with ``s_axis_tvalid`` high the beats ``L - 1`` come 841, 841 and
+       4,639 cycles apart for format 0.
+     - minor
+     - The interface gives three occasions in 6,321 cycles.
+     - The ``srs_length`` directed test judges three intervals together.
+   * - While a swap is pending every ``ROOT`` access fails and the swap
+       cannot be withdrawn, so software cannot read back a root after
+       writing ``SWAP``.
+     - minor
+     - None in the RTL; the integration notes tell software to read the
+       roots back before ``SWAP``.
+     - Integration notes, *Software*.
+   * - *Where requests meet* had no row for a bank write meeting the first
+       beat that takes a swap, nor for a ``STATUS`` read at a first beat, and
+       its inactive-bank row did not except a pending swap.
+     - minor
+     - Rows added and the row narrowed.
+     - ``root_race`` and ``status_edge`` directed tests (reads only).
+
+Found sound on the review: no loader access and correlator read can meet on
+one root macro (61 offsets of a read and a write against the first beat,
+and accesses accepted before a swap); a core reset in mid-access; a table
+write at the first beat's edge (taken) and one edge later (refused); no
+reachable state where a first beat is beat ``L - 1``; format 2 at ``L`` = 2
+bit for bit against the model; the mean rate of 2,107 cycles for formats 0
+and 1 and ``SRS_LEN`` of 2, 3 and 1,024. The timing of the new path from
+the ingest's busy flags into the control registers' check was left to the
+layout (sign-off passed it).

@@ -170,7 +170,7 @@ Clocks
 ``clk_core`` (1.1 GHz, or 1.0 GHz in that grade) and ``pclk`` (100 MHz) are
 asynchronous and need no phase relation. In shift both run at 100 MHz. The insertion delay below is
 the mean arrival at the registers' clock pins with the late derate, from the
-clock tree check of the release run:
+clock tree check of release 2.3's release run:
 
 .. list-table::
    :header-rows: 1
@@ -181,37 +181,37 @@ clock tree check of the release run:
      - register skew
    * - ``clk_core``
      - SS
-     - 264.2 ps (247.0 to 276.0)
-     - 29.0 ps
+     - 262.7 ps (244.8 to 276.6)
+     - 31.8 ps
    * - ``clk_core``
      - TT
-     - 203.0 ps (191.4 to 211.8)
-     - 20.5 ps
+     - 201.5 ps (191.8 to 211.5)
+     - 19.7 ps
    * - ``clk_core``
      - FF
-     - 170.4 ps (160.4 to 179.5)
-     - 19.1 ps
+     - 169.2 ps (160.2 to 180.1)
+     - 19.9 ps
    * - ``pclk``
      - SS
-     - 64.1 ps
-     - 1.0 ps
+     - 66.7 ps
+     - 0.8 ps
    * - ``pclk``
      - TT
-     - 47.9 ps
-     - 1.0 ps
+     - 49.9 ps
+     - 0.8 ps
    * - ``pclk``
      - FF
-     - 38.8 ps
-     - 1.1 ps
+     - 40.7 ps
+     - 0.8 ps
 
 The registers include the spare flip-flops. The input capacitance of the
-clock pins, from the hand-off Liberty, is 3.39, 3.58 and 3.88 fF for
-``clk_core`` and 3.77, 3.97 and 4.26 fF for ``pclk`` at SS, TT and FF. Each
-SRAM is clocked 70.8 to 91.8 ps before the registers' mean arrival at SS,
+clock pins, from the hand-off Liberty, is 2.72, 2.92 and 3.22 fF for
+``clk_core`` and 4.23, 4.42 and 4.72 fF for ``pclk`` at SS, TT and FF. Each
+SRAM is clocked 64.3 to 96.7 ps before the registers' mean arrival at SS,
 through a chain of buffers off the register tree and, from release 2.1, a
 clock gate of its own at its clock pin, which passes only the edges of the
 SRAM's accesses. Clock transition stays under 100 ps at every clock pin and
-clock buffer input at SS (60.2 ps worst).
+clock buffer input at SS (70.7 ps worst).
 
 Resets
 ======
@@ -306,8 +306,8 @@ Power
 
 The block is one supply domain at the kit's nominal voltage, fed over the
 M9 straps ``VDD`` and ``VSS``. On the workload run at TT the sign-off of
-release 2.2 reads 103.95 mW at 1.1 GHz and 100.44 mW at 1.0 GHz (release
-2.1: 103.98 and 100.47 mW; release 2.0: 147.04 and 139.67 mW):
+release 2.3 reads 104.07 mW at 1.1 GHz and 100.55 mW at 1.0 GHz (release
+2.2: 103.95 and 100.44 mW; release 2.0: 147.04 and 139.67 mW):
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +317,8 @@ release 2.2 reads 103.95 mW at 1.1 GHz and 100.44 mW at 1.0 GHz (release
      - 1.0 GHz
    * - standard cells (registers, logic, clock tree with its 67 gates, SRAM
        clock chains, spare cells), of which leakage 0.09 mW
-     - 16.16 mW
-     - 14.71 mW
+     - 16.27 mW
+     - 14.81 mW
    * - SRAMs, from their Liberty with gated clocks, of which leakage 2.84 mW
      - 25.4 mW
      - 23.3 mW
@@ -333,7 +333,7 @@ so their Liberty power follows the traffic: the figures above are the
 sustained workload's, and an idle block's SRAMs take little more than their
 leakage. The kit's SRAM model charges a full clock edge whether the SRAM is
 enabled or not, so a real SRAM gains less from the gating. The static IR
-drop inside the block is 1.85% (12.9 mV) at 1.1 GHz and 1.75% at 1.0 GHz,
+drop inside the block is 1.64% (11.5 mV) at 1.1 GHz and 1.56% at 1.0 GHz,
 against the 2.5% limit; a top-level grid adds its own drop. The clock gates
 stop most registers while the block is idle, so the chip's budget for an
 idle block is lower than this workload's; it was not measured.
@@ -341,16 +341,16 @@ idle block is lower than this workload's; it was not measured.
 Hold buffers
 ============
 
-The final netlist of release 2.2 holds 234 hold buffers, all BUFx2: 27 on
+The final netlist of release 2.3 holds 348 hold buffers, all BUFx2: 26 on
 scan links, 8 behind the stream and APB inputs, whose minimum input delay is
-0, and 199 on register paths in function, most of them into registers behind
-clock gates (release 2.1: 232). None is on a crossing or a reset net. The run
-records of releases 2.1 and 2.2 give them by cause.
+0, and 314 on register paths in function, most of them into registers behind
+clock gates (release 2.2: 234). None is on a crossing or a reset net. The run
+records of releases 2.1 to 2.3 give them by cause.
 
 Metal-only changes
 ==================
 
-The block carries 49 groups of spare cells (735 cells and a tie cell a
+The block carries 48 groups of spare cells (720 cells and a tie cell a
 group), so that a late fix of a few gates and up to four flip-flops can be
 made in metal only, on the routed database of a release, without a new
 placement or new base masks. Every register has a complete group within
@@ -362,7 +362,7 @@ group, unit and placed location (lower left corner, um).
 
 Every input of a spare is held low by its group's tie cell, and no output
 is connected. The spare flip-flops are scan flops on the free-running clock
-tree, sinks of the tree like any register (within the registers' 32.1 ps of
+tree, sinks of the tree like any register (within the registers' 31.8 ps of
 skew at SS), with ``scan_en`` on their scan enable. They are on no scan chain, so the hand-off's chain order does not
 list them. A change that uses one links it into a chain and delivers a new
 chain order.
@@ -372,7 +372,7 @@ base layers. The chip integrator receives new GDS, netlist, SPEF, timing
 views and constraints, and the chain order where it changed. The LEF stays
 the same unless a pin moves, which a metal-only change never needs.
 
-A change on release 2.2 starts from its final layout as make rebuilds it
+A change on release 2.3 starts from its final layout as make rebuilds it
 and connects spare gates on M2 to M4. The scripts in ``eco/``
 serve every such change, which adds these files:
 
@@ -409,19 +409,15 @@ too.
 Open items
 ==========
 
-* Six mutants of the sign-off's draw survive the testbench, listed in
-  tb/README.rst with the test tried; three of them are load conditions
-  behind the clock gates of release 1.4 that only add loads while a gate
-  is open.
+* Seven mutants of the sign-off's draw on release 2.3's RTL survive the
+  testbench, listed in tb/README.rst with the test tried; four of them are
+  load conditions behind clock gates that only add loads while a gate is
+  open or whose loads are never used.
 * The SRAM figures (timing, 87.8 mW at 1.1 GHz and 85.7 mW at 1.0 GHz,
   IR drop) rest on typical-only views.
-* The flow's wire estimate misses the specification's RC correlation on
-  release 2.2 by 0.11 points (the stream's valid into the ingest, 5.11% slow
-  at global route against extraction): the block's timing views and
-  sign-off rest on extraction, not on the estimate, so the miss touches no
-  view. From release 2.2 the final DEF holds a non-default rule
-  (``LONG_SPACED``, twice the spacing on M4 to M7) on 34 nets; the LEF and
-  GDS layers are as before.
+* From release 2.2 the final DEF holds a non-default rule
+  (``LONG_SPACED``, twice the spacing on M4 to M7), on 55 nets in release
+  2.3; the LEF and GDS layers are as before.
 
 Software
 ========

@@ -2,14 +2,17 @@
 Release notes
 =============
 
-Release 2.2 of ``prach_analyzer`` is commit bae68c3, a layout-only spin of
-release 2.1 (83178e0) and a drop-in for it at both speed grades: the same RTL
-(a212c17) and netlist but for two hold buffers and three input buffers sized
-again, the same outline (334.80 x 133.92 um), pins, pin order, pin layers,
+Release 2.3 of ``prach_analyzer`` is commit f9484d6, with the RTL frozen
+again at b761e4b for three mends at the registers and the stream: every
+``ROOT`` access is refused while a swap is pending, ``STATUS`` bit 2 counts
+an occasion from the edge of its first beat, and ``SRS_LEN`` runs from 2 to
+1,024, so that full-rate PRACH keeps its 2,107 cycles an occasion at every
+legal setting. It is laid out afresh from that RTL with release 2.2's flow
+and keeps the outline (334.80 x 133.92 um), pins, pin order, pin layers,
 scan ports, SRAMs and cycle figures, with ``clk_core`` at 909 ps or
 1,000 ps. One layout serves both grades and is signed off with each grade's
 configuration (``prach_analyzer_1100`` at 909 ps, ``prach_analyzer`` at
-1,000 ps). Release 2.1 gated the clocks of the 22 SRAMs.
+1,000 ps).
 
 Which release a chip takes
 ==========================
@@ -21,18 +24,34 @@ Which release a chip takes
      - a new chip
      - also signed off
    * - 1.1 GHz
-     - release 2.2
-     - releases 2.1 and 2.0
+     - release 2.3
+     - releases 2.2, 2.1 and 2.0
    * - 1.0 GHz
-     - release 2.2
-     - releases 2.1, 2.0 and 1.5
+     - release 2.3
+     - releases 2.2, 2.1, 2.0 and 1.5
+
+Release 2.3 differs from release 2.2 at the registers only where software
+met a fault: a ``ROOT`` read while a swap is pending ends with PSLVERR (on
+release 2.2 a read of the inactive bank was served, and one that met the
+first beat taking the swap could return root 0's word as OKAY), a write of
+0 or 1 to ``SRS_LEN`` ends with PSLVERR (release 2.2 took 1, and full-rate
+format 0 then ran at 2,387 cycles an occasion), and ``STATUS`` bit 2 rises
+at the first beat's edge with ``next_seq`` (one edge later on release 2.2)
+and falls at a drop's edge. Software that reads the roots back before it
+writes ``SWAP`` and keeps ``SRS_LEN`` at 2 or more sees no difference. The
+abstract and chain ports are release 2.2's; the netlist, SPEF and timing
+views are new, and their largest moves are on the ``pclk`` side (up to
+114 ps on its 10 ns period). A chip that holds release 2.2 may keep it
+where its software keeps to those two rules and does not read ``STATUS`` bit
+2 at a first beat's edge; it takes release 2.3 for the faults' sake alone,
+since the abstract is the same.
 
 Releases 2.1 and 2.2 are alike at every port, register, pin and power
 figure; release 2.2 routes 34 long near-critical nets with twice the
 spacing and its router with timing, which leaves 5.4 ps more setup slack at
 909 ps and the paths to ``rec_valid`` 19 to 24 ps faster in the timing
 views. Both miss the specification's RC correlation (release 2.1 by 2.44
-points, release 2.2 by 0.11; *Changes since release 2.1*), a figure of the
+points, release 2.2 by 0.11; *Changes in release 2.2 since release 2.1*), a figure of the
 flow's estimate, not of the block. A chip that holds release 2.1 may keep
 it, since the abstract is the same.
 
@@ -62,8 +81,7 @@ What it is
    * - item
      - commit or value
    * - RTL
-     - frozen again at a212c17 (specification, *RTL freeze*); release 2.2
-       changes no RTL
+     - frozen again at b761e4b (specification, *RTL freeze*)
    * - layout
      - ``make layout`` from the RTL, byte for byte at the pinned thread count
    * - modes signed off
@@ -92,7 +110,12 @@ Behaviour by release
    * - 1.3, 1.4, 1.5
      - 0x13 (revision 1)
      - holds at 0xFFFF until a core reset
+   * - 2.0 to 2.3
+     - 0x13 (revision 1)
+     - holds at 0xFFFF until a core reset
 
+Release 2.3 keeps revision 1, since the locked bench reads ``CONFIG`` as
+0x13; its three changes above are told apart only by their accesses.
 Releases 1.3 to 2.2 behave alike at every port and register; release
 1.4 takes less power than 1.3, release 1.5 has release 1.4's RTL, and
 release 2.0 ends an APB access that a core reset cuts within four ``pclk``
@@ -100,8 +123,33 @@ cycles of the reset at every phase of the two clocks (up to release 1.5 it
 could take two core cycles more). Software that reads ``CONFIG`` 7:4 as 0 must take a
 ``DROPPED`` read as a count modulo 65,536.
 
-Changes since release 2.1
+Changes since release 2.2
 =========================
+
+The run record `Release 2.3 <../runs/release_2_3.rst>`_ gives the causes
+and figures.
+
+* RTL (b761e4b): every ``ROOT`` access is refused while a swap is pending,
+  as writes already were; ``STATUS`` bit 2 and the table rule take the
+  ingest's busy flag and the lanes' busy bits of the same ``STATUS`` value;
+  ``SRS_LEN`` runs from 2 to 1,024 and a first beat no longer waits for a
+  lane. Two registers fewer (11,268).
+* Directed tests beside the locked bench (``make directed``, in CI): each
+  fails on release 2.2's RTL at both periods and passes on release 2.3's.
+* The RC correlation check judges every one of the 500 paths and the bias
+  over all of them, as the specification's limit reads; release 2.2's check
+  had judged the paths that keep their cells only. Release 2.3 meets it:
+  worst +4.71%, bias 1.24%.
+* Layout: release 2.2's flow on the new netlist; 55 spaced nets, 348 hold
+  buffers, 48 spare groups. Setup at SS +68.0 ps at 909 ps and +159.0 ps at
+  1,000 ps (release 2.2: +71.5 and +162.5); hold +6.0 ps at FF; power
+  104.07 / 100.55 mW; leakage 2.9328 mW, 2.2 uW under its goal; IR drop
+  1.64% / 1.56%.
+* The SRAM write lead at FF is 43.4 ps (release 2.2: 37.6 ps against the
+  37 ps floor), and the clock tree's register skew 31.8 ps at SS.
+
+Changes in release 2.2 since release 2.1
+========================================
 
 The run record `Release 2.2 <../runs/release_2_2.rst>`_ gives the causes
 and figures.
@@ -480,6 +528,14 @@ release run.
    * - 2.0
      - 28ca433
      - ``make layout``, ``make signoff``, ``make handoff``
+   * - 2.1
+     - 83178e0
+     - the same, beside a lock of its own (below)
+   * - 2.2
+     - bae68c3
+     - the same, beside a lock of its own; its final DEF and GDS came out
+       byte for byte again when it was rebuilt for release 2.3's hand-off
+       comparison
 
 The sign-off command's lock item compares the project with the locked
 files beside the checkout. From release 2.0 the lock also holds the
@@ -490,7 +546,9 @@ its checkout: ``signoff/prach_analyzer.limits.toml``,
 ``tb/prach_analyzer_tb.sv``, ``tb/models/`` and ``tb/pending``, at the same
 paths in the lock folder beside the checkout's folder. Its own
 configuration then reads and compares them as it did at its release run.
-The earlier releases keep their own locked files in the same way.
+The earlier releases keep their own locked files in the same way. From
+release 2.3 the locked bench writes an ``SRS_LEN`` field of 2 in its
+reserved-bit test, so releases 2.0 to 2.2 need such a folder too.
 
 Their figures are in the run records `Release 1.0 <../runs/release_1_0.rst>`_,
 `Release 1.1 <../runs/release_1_1.rst>`_,
@@ -506,7 +564,7 @@ Known limits
 * The sign-off command times the core reset's path to the port gates on the
   test-mode mux's consensus arc, since its timer leaves preset and clear
   arcs out; ``make check-reset-arcs`` times the real path through the
-  synchronizer's clear arc (+67.7 ps at ``rec_valid`` at 909 ps). A
+  synchronizer's clear arc (+95.6 ps at ``rec_valid`` at 909 ps). A
   top-level timer must time that arc too (integration notes).
 * The reset pins carry outside budgets of 100 ps (``core_rst_n``) and
   4.5 ns (``presetn``) from the ideal clock edge, which the chip must meet.
@@ -514,21 +572,20 @@ Known limits
   the reset, or five where the reset falls within the bridge's sampling
   window of a ``pclk`` edge (interface specification).
 * The stage margins pass on the release layout and on the second seed of the
-  release flow (seed 1, on the flow's own extraction), with the clock-tree
-  stage closest: 50.9 of 75 ps lost on the second seed. Seed 1 places the
-  stream logic 83.4 ps short of the placement bound and, on release 2.1's
-  first layout, took leakage to 2.9426 mW; the release flow places with
-  seed 2.
-* RC correlation misses on one of the 500 worst paths: the core reset to
-  ``rec_valid`` reads 7.4% slow on extraction against the global routes
-  (limit 5%), from the coupling on its long M4 and M6 wires; the bias over
-  the 462 paths that keep their cells is 0.75%. It stands in ``tb/pending``.
-* The slowest SRAM write lead at FF is 37.3 ps against the 37 ps floor (the
-  far twiddle table of lane 2).
-* The leakage of 2.9272 mW meets the goal of 2.935 mW by 7.8 uW.
+  release flow (seed 1, on sign-off's extraction of that layout), with the
+  clock-tree stage and the global route closest: 14.5 of 75 ps and 9.8 of
+  50 ps lost. On release 2.1's netlist seed 1 placed the stream logic
+  83.4 ps short of the placement bound and took leakage to 2.9426 mW; the
+  release flow places with seed 2.
+* RC correlation passes on release 2.3 (every path within 4.71%, bias
+  1.24%), with no change to the flow since release 2.2, which missed it by
+  0.11 points; over release 2.2's layouts the worst path moved between
+  -14.3% and +8.2%, so a later layout may miss it again.
+* The slowest SRAM write lead at FF is 43.4 ps against the 37 ps floor.
+* The leakage of 2.9328 mW meets the goal of 2.935 mW by 2.2 uW.
 * The SRAMs' Liberty is typical-only. Their timing carries a 10% derate,
   and every figure that rests on them (SRAM paths, 87.8 mW of the
-  103.98 mW at 1.1 GHz, the IR drop) is an estimate. The model charges a
+  104.07 mW at 1.1 GHz, the IR drop) is an estimate. The model charges a
   full clock edge whether ``ce_in`` is high or not, so a real SRAM would
   gain less from the clock gates than these figures show.
 * An SRAM gate stuck closed is found only by functional patterns, and one
@@ -537,12 +594,12 @@ Known limits
 * The power figure counts the SRAMs twice, once from their Liberty and once
   from the specification's analysis figures, so power and IR drop are
   pessimistic.
-* Six mutants of the sign-off's draw survive the testbench
-  (tb/README.rst); three are load conditions behind the clock gates, which
-  only add loads while a gate is open.
-* No metal-only change has been run on releases 1.4 to 2.2; the ``eco/``
+* Seven mutants of the sign-off's draw on release 2.3's RTL survive the
+  testbench (tb/README.rst); four are load conditions behind clock gates
+  whose extra loads are never used.
+* No metal-only change has been run on releases 1.4 to 2.3; the ``eco/``
   scripts were tried on release 1.3's outputs.
 * An APB access within four ``pclk`` cycles after ``core_rst_n`` rises may
   end with PSLVERR (interface specification, *APB*).
-* ``tb/pending`` holds the locked row that admits any item and the RC
-  correlation row above.
+* ``tb/pending`` holds only the locked row that admits any item; the RC
+  correlation row of releases 2.1 and 2.2 left it after release 2.3's run.

@@ -856,8 +856,8 @@ Spaced nets
 From release 2.2, long nets of near-critical paths route with twice the
 spacing on M4 to M7 (a non-default rule, ``LONG_SPACED``): every signal net
 whose pins span 50 um or more and whose driver has 150 ps of setup slack or
-less on the global routes (both modes, SS and FF), 34 nets on the release
-layout. The rule is given at the start of the detailed-route stage, so that
+less on the global routes (both modes, SS and FF), 34 nets on release
+2.2's layout and 55 on release 2.3's. The rule is given at the start of the detailed-route stage, so that
 the global routes, which the wire model estimates, are not planned around
 it. Source: on release 2.1's layout the core reset's path to ``rec_valid``,
 whose three 65 um runs lay on M6 between two neighbours, extracted 7.4%
@@ -866,6 +866,8 @@ layer's figure on one run. The route stage reads both modes' constraints
 for the choice, so the router routes with timing. The run record of release
 2.2 gives six layouts of this rule and of others: none met every target
 with RC correlation inside its 5%, which release 2.2 misses by 0.11 points.
+Release 2.3's layout, the same flow on the mended RTL, meets it: every one of
+the 500 paths is within 4.71% and the bias is 1.24%.
 
 Floorplan
 =========
@@ -1661,3 +1663,18 @@ those of release 1.3.
 Release 2.2 changes no RTL: it is built from the RTL of a212c17, and its
 synthesis output is byte for byte release 2.1's. Only the detailed-route
 stage changed (*Wire model*, *Spaced nets*).
+
+Release 2.3 freezes the RTL again at commit b761e4b, for both speed grades,
+with three mends found by directed tests at the ports: every ``ROOT`` access
+is refused while a swap is pending (a read that met the first beat taking
+the swap returned root 0's word as OKAY); ``STATUS`` bit 2 and the table
+rule take the ingest's busy flag and the lanes' busy bits of the same
+``STATUS`` value, so an occasion is in flight from the edge at which
+``next_seq`` counts it; and ``SRS_LEN`` runs from 2 to 1,024, so that no first
+beat can be beat ``L - 1`` and no first beat waits for a lane (with
+``SRS_LEN`` at 1, full-rate format 0 ran at 2,387 cycles an occasion).
+Synthesized against the 909 ps constraints, the netlist has 52,459 cells by
+the sign-off's count, 11,268 registers (two fewer) and 67 clock gates. The
+floorplan measures it at 9,156 um2 of cells with scan and taps at placement
+and 14,396 um2 of SRAM, 55.0% of the same core of 42,830 um2. The outline, pins, pin order, pin layers and scan ports stay those
+of release 1.3.
