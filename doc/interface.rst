@@ -187,10 +187,8 @@ is accepted to its ``tlast`` and dropped: it sends no record, and ``DROPPED``
 counts it. From revision 1 (``CONFIG`` 7:4) the count holds at 0xFFFF, so
 that a read of 0xFFFF tells software that 65,535 or more occasions were
 dropped since the core reset. Releases 1.3 and later are revision 1, and
-releases 1.3 to 2.2 behave alike at every port and register. Release 2.3
-refuses a ``ROOT`` read while a swap is pending and a write of 1 to
-``SRS_LEN``, and sets ``STATUS`` bit 2 from the first beat's edge (*Release
-notes*, *Changes since release 2.2*). On revision 0 (releases 1.0 to 1.2)
+the release notes give how they differ (*Behaviour by release*). On
+revision 0 (releases 1.0 to 1.2)
 the count wraps to 0, and 65,536 drops between two reads look like none. Only a
 core reset clears it. A late occasion is dropped as soon as beat ``L - 1`` arrives
 without ``tlast``, and its further beats are accepted and ignored. An occasion of

@@ -115,8 +115,10 @@ Behaviour by release
      - holds at 0xFFFF until a core reset
 
 Release 2.3 keeps revision 1, since the locked bench reads ``CONFIG`` as
-0x13; its three changes above are told apart only by their accesses.
-Releases 1.3 to 2.2 behave alike at every port and register; release
+0x13, and differs from release 2.2 in three accesses: a ``ROOT`` read while a
+swap is pending and a write of 1 to ``SRS_LEN`` end with PSLVERR, and
+``STATUS`` bit 2 is set from the edge of an occasion's first beat to its
+drop or the end of its flight. Releases 1.3 to 2.2 behave alike at every port and register; release
 1.4 takes less power than 1.3, release 1.5 has release 1.4's RTL, and
 release 2.0 ends an APB access that a core reset cuts within four ``pclk``
 cycles of the reset at every phase of the two clocks (up to release 1.5 it

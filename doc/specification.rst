@@ -866,8 +866,8 @@ layer's figure on one run. The route stage reads both modes' constraints
 for the choice, so the router routes with timing. The run record of release
 2.2 gives six layouts of this rule and of others: none met every target
 with RC correlation inside its 5%, which release 2.2 misses by 0.11 points.
-Release 2.3's layout, the same flow on the mended RTL, meets it: every one of
-the 500 paths is within 4.71% and the bias is 1.24%.
+Release 2.3's layout, the same flow on a new netlist, meets it (every path
+within 4.71%, bias 1.24%).
 
 Floorplan
 =========
@@ -1665,14 +1665,12 @@ synthesis output is byte for byte release 2.1's. Only the detailed-route
 stage changed (*Wire model*, *Spaced nets*).
 
 Release 2.3 freezes the RTL again at commit b761e4b, for both speed grades,
-with three mends found by directed tests at the ports: every ``ROOT`` access
-is refused while a swap is pending (a read that met the first beat taking
-the swap returned root 0's word as OKAY); ``STATUS`` bit 2 and the table
-rule take the ingest's busy flag and the lanes' busy bits of the same
-``STATUS`` value, so an occasion is in flight from the edge at which
-``next_seq`` counts it; and ``SRS_LEN`` runs from 2 to 1,024, so that no first
-beat can be beat ``L - 1`` and no first beat waits for a lane (with
-``SRS_LEN`` at 1, full-rate format 0 ran at 2,387 cycles an occasion).
+with three changes at the registers: every ``ROOT`` access is refused while
+a swap is pending; ``STATUS`` bit 2 and the table rule take the ingest's busy
+flag and the lanes' busy bits of the same ``STATUS`` value, so an occasion is
+in flight from the edge at which ``next_seq`` counts it; and ``SRS_LEN`` runs
+from 2 to 1,024, so that no first beat can be beat ``L - 1`` and no first
+beat waits for a lane. The run record of release 2.3 gives their causes.
 Synthesized against the 909 ps constraints, the netlist has 52,459 cells by
 the sign-off's count, 11,268 registers (two fewer) and 67 clock gates. The
 floorplan measures it at 9,156 um2 of cells with scan and taps at placement
