@@ -124,7 +124,7 @@ Open and noticed:
 
 ## Use
 
-The test command, which CI runs (13.1 minutes on a clean clone of ed38073
+The test command, which CI runs (11.9 minutes on a clean clone of f5c30e4
 with an empty HOME, by `.ci/run`):
 
     make ci
