@@ -551,9 +551,9 @@ Release 2.3 plan
 The three RTL mends of release 2.3 (``ROOT`` reads refused while a swap is
 pending, ``STATUS`` bit 2 from the first beat's edge, ``SRS_LEN`` from 2)
 were reviewed on the first mended RTL (a04afd1) against the requirements
-and the interface specification, before the release layout. The reviewer
-worked the cases cycle by cycle and ran them on a scratch copy, on the
-mended RTL and on release 2.2's.
+and the interface specification, before the release layout. The review
+worked the cases cycle by cycle and ran them in simulation on the mended
+RTL and on release 2.2's.
 
 .. list-table::
    :header-rows: 1
@@ -576,8 +576,8 @@ mended RTL and on release 2.2's.
      - minor
      - Bit 2 takes the ingest's busy flag and the lanes' busy bits of the
        same ``STATUS`` value; the registered flag goes (b761e4b).
-     - Reviewer's sweep of a ``WIN`` write across the drop edge; no test in
-       the project.
+     - The review's sweep of a ``WIN`` write across the drop edge; no test
+       in the project.
    * - The interface said that releases 1.3 and later behave alike at every
        port and register, and ``CONFIG`` still reads revision 1.
      - minor
